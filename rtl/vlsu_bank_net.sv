@@ -37,10 +37,17 @@ module vlsu_bank_net (
 
   logic [3:0] bank_set_delay [3];
 
+  // Held straight in reset, so that no unknown setting steers a valid bit
   always_ff @(posedge clk) begin
-    bank_set_delay[0] <= route_bank_set;
-    bank_set_delay[1] <= bank_set_delay[0];
-    bank_set_delay[2] <= bank_set_delay[1];
+    if (!rst_n) begin
+      bank_set_delay[0] <= '0;
+      bank_set_delay[1] <= '0;
+      bank_set_delay[2] <= '0;
+    end else begin
+      bank_set_delay[0] <= route_bank_set;
+      bank_set_delay[1] <= bank_set_delay[0];
+      bank_set_delay[2] <= bank_set_delay[1];
+    end
   end
 
   // ==========================================================================

@@ -39,8 +39,10 @@ module vlsu_center (
   // ==========================================================================
 
   // Each copy of the reset register serves one group of flip-flops, and all
-  // copies take rst_n at the same edge.
-  localparam int RESET_COPIES = 4;
+  // copies take rst_n at the same edge. Copies 4 and 5 serve the switch
+  // settings: every register that steers a valid or write bit is reset, so
+  // that no setting is unknown while the routing pipeline fills after reset.
+  localparam int RESET_COPIES = 6;
 
   logic [RESET_COPIES-1:0] reset_n;
 
@@ -116,6 +118,7 @@ module vlsu_center (
 
   vlsu_route_level16 u_level16 (
     .clk              (clk),
+    .rst_n            (reset_n[0]),
     .lane_bank        (lane_bank),
     .bank_lane        (bank_lane),
     .step             (step),
@@ -137,6 +140,7 @@ module vlsu_center (
   for (genvar h = 0; h < 2; h++) begin : g_half
     vlsu_route_level8 u_level8 (
       .clk          (clk),
+      .rst_n        (reset_n[0]),
       .destination  (half_destination[h]),
       .source       (half_source[h]),
       .in_swap      (half_in_swap[h]),
@@ -166,6 +170,7 @@ module vlsu_center (
       .COPIES(FORWARD_GROUPS)
     ) u_level4 (
       .clk             (clk),
+      .rst_n           (reset_n[4]),
       .half_in_swap    (half_in_swap[q / 2]),
       .half_out_swap   (half_out_swap[q / 2]),
       .half_destination(half_destination_q[q / 2]),
@@ -184,8 +189,13 @@ module vlsu_center (
   logic [7:0] bank_swap_q;
 
   always_ff @(posedge clk) begin
-    lane_swap_q <= lane_swap;
-    bank_swap_q <= bank_swap;
+    if (!reset_n[0]) begin
+      lane_swap_q <= '0;
+      bank_swap_q <= '0;
+    end else begin
+      lane_swap_q <= lane_swap;
+      bank_swap_q <= bank_swap;
+    end
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
@@ -290,16 +300,20 @@ module vlsu_center (
   logic [3:0][RETURN_GROUPS-1:0][5:0] return_set;
 
   always_ff @(posedge clk) begin
-    middle_delay[1] <= middle_delay[0];
-    for (int q = 0; q < 4; q++)
-      middle_delay[0][q] <= {last_swap[q][0], middle_swap[q][0], first_swap[q][0]};
+    if (!reset_n[5]) begin
+      middle_delay <= '0;
+    end else begin
+      middle_delay[1] <= middle_delay[0];
+      for (int q = 0; q < 4; q++)
+        middle_delay[0][q] <= {last_swap[q][0], middle_swap[q][0], first_swap[q][0]};
+    end
   end
 
   for (genvar g = 0; g < RETURN_GROUPS; g++) begin : g_return_set
     (* keep *)
     always_ff @(posedge clk)
       for (int q = 0; q < 4; q++)
-        return_set[q][g] <= middle_delay[1][q];
+        return_set[q][g] <= reset_n[5] ? middle_delay[1][q] : '0;
   end
 
   // ==========================================================================

@@ -90,16 +90,17 @@ module vlsu_lane_net (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fwd_lane_valid <= '0;
+      fwd_lane_write <= '0;
     end else begin
       for (int q = 0; q < 4; q++) begin
         fwd_lane_valid[q] <= port[q].valid;
+        fwd_lane_write[q] <= port[q].write;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      fwd_lane_write[q]         <= port[q].write;
       fwd_lane_word[9*q +: 9]   <= port[q].word;
       fwd_lane_data[32*q +: 32] <= port[q].data;
     end
@@ -111,10 +112,17 @@ module vlsu_lane_net (
 
   logic [3:0] lane_set_delay [5];
 
+  // Held straight in reset, so that no unknown setting steers a valid bit
   always_ff @(posedge clk) begin
-    lane_set_delay[0] <= route_lane_set;
-    for (int stage = 1; stage < 5; stage++) begin
-      lane_set_delay[stage] <= lane_set_delay[stage-1];
+    if (!rst_n) begin
+      for (int stage = 0; stage < 5; stage++) begin
+        lane_set_delay[stage] <= '0;
+      end
+    end else begin
+      lane_set_delay[0] <= route_lane_set;
+      for (int stage = 1; stage < 5; stage++) begin
+        lane_set_delay[stage] <= lane_set_delay[stage-1];
+      end
     end
   end
 

@@ -4,6 +4,7 @@
 
 module vlsu_route_level16 (
   input  logic                  clk,
+  input  logic                  rst_n,
   input  logic [15:0][3:0]      lane_bank,
   input  logic [15:0][3:0]      bank_lane,
   input  logic [4:0][15:0][3:0] step,
@@ -118,9 +119,18 @@ module vlsu_route_level16 (
     end
   end
 
+  // The outer settings are held straight in reset, see vlsu_center
   always_ff @(posedge clk) begin
-    lane_swap         <= colour;
-    bank_swap         <= out_swap;
+    if (!rst_n) begin
+      lane_swap <= '0;
+      bank_swap <= '0;
+    end else begin
+      lane_swap <= colour;
+      bank_swap <= out_swap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     upper_destination <= upper_destination_next;
     lower_destination <= lower_destination_next;
     upper_source      <= upper_source_next;

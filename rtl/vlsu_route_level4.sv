@@ -7,6 +7,7 @@ module vlsu_route_level4 #(
   parameter int COPIES = 1
 ) (
   input  logic                        clk,
+  input  logic                        rst_n,
   input  logic [3:0]                  half_in_swap,
   input  logic [3:0]                  half_out_swap,
   input  logic [7:0][2:0]             half_destination,
@@ -60,13 +61,21 @@ module vlsu_route_level4 #(
     middle_next[1] = colour[0] ? destination[0][1] : destination[1][1];
   end
 
-  // Each copy drives one group of data bits
+  // Each copy drives one group of data bits. The reset holds the switches
+  // straight until the routing pipeline has filled after reset, so that no
+  // unknown setting steers a valid or write bit.
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      first_swap[c]  <= first_next;
-      middle_swap[c] <= middle_next;
-      last_swap[c]   <= last_next;
+      if (!rst_n) begin
+        first_swap[c]  <= '0;
+        middle_swap[c] <= '0;
+        last_swap[c]   <= '0;
+      end else begin
+        first_swap[c]  <= first_next;
+        middle_swap[c] <= middle_next;
+        last_swap[c]   <= last_next;
+      end
     end
   end
 

@@ -4,6 +4,7 @@
 
 module vlsu_route_level8 (
   input  logic            clk,
+  input  logic            rst_n,
   input  logic [7:0][2:0] destination,
   input  logic [7:0][2:0] source,
   output logic [3:0]      in_swap,
@@ -43,9 +44,19 @@ module vlsu_route_level8 (
     end
   end
 
+  // The settings leave the center as route_lane_set and route_bank_set, so
+  // they are held straight in reset.
   always_ff @(posedge clk) begin
-    in_swap       <= colour;
-    out_swap      <= bank_side;
+    if (!rst_n) begin
+      in_swap  <= '0;
+      out_swap <= '0;
+    end else begin
+      in_swap  <= colour;
+      out_swap <= bank_side;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     destination_q <= destination;
     source_q      <= source;
   end
