@@ -63,13 +63,18 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Every driver of a slice input holds its output for 30 ps after its clock
+# (the partners' -min -30). Hold is timed against that guarantee, because
+# with 0 the repair ran out of buffers at 3,586 on the input and SRAM paths.
+set input_hold 30
+
 # ----------------------------------------------------------------------------
 # Top and north strip
 # ----------------------------------------------------------------------------
 
 set north_inputs [get_ports {rst_n slice_id* spine_*}]
 set_input_delay {*}$outside -max 300 $north_inputs
-set_input_delay {*}$outside -min 0   $north_inputs
+set_input_delay {*}$outside -min $input_hold $north_inputs
 
 set north_outputs [get_ports {bank_* lane_*}]
 set_output_delay {*}$outside -max 450 $north_outputs
@@ -81,7 +86,7 @@ set_output_delay {*}$outside -min -30 $north_outputs
 
 set center_inputs [get_ports {route_* fwd_bank_* ret_lane_*}]
 set_input_delay {*}$outside -max 250 $center_inputs
-set_input_delay {*}$outside -min 0   $center_inputs
+set_input_delay {*}$outside -min $input_hold $center_inputs
 
 set center_outputs [get_ports {fwd_lane_* ret_bank_*}]
 set_output_delay {*}$outside -max 550 $center_outputs
@@ -93,7 +98,7 @@ set_output_delay {*}$outside -min -30 $center_outputs
 
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 300 $scan_inputs
-set_input_delay {*}$outside -min 0   $scan_inputs
+set_input_delay {*}$outside -min $input_hold $scan_inputs
 
 set_output_delay {*}$outside -max 450 [get_ports scan_out*]
 set_output_delay {*}$outside -min -30 [get_ports scan_out*]

@@ -92,14 +92,15 @@ $(CI_DIR)/vlsu_center.placed: $(CI_DIR)/vlsu_center.synth
 # ----------------------------------------------------------------------------
 
 # The top synthesizes against abstracts of both partitions, here written
-# at the slow corner from the CI placements into a folder of their own.
+# at the slow and fast corners from the CI placements into a folder of their
+# own, since every OpenROAD stage reads both corners.
 CI_TOP = BUILD_DIR=$(CI_DIR) BLOCK_DIR=$(CI_DIR)/blocks
 
 $(CI_DIR)/vlsu.synth: $(CI_DIR)/vlsu_slice.placed $(CI_DIR)/vlsu_center.placed \
                       $(wildcard $(PROJECT_ROOT)/flow/vlsu/*)
 	rm -rf $(CI_DIR)/vlsu $(CI_DIR)/blocks $@
 	$(MAKE) -f $(PROJECT_ROOT)/flow/vlsu/top.mk top-abstract $(CI_TOP) \
-	  ABSTRACT_STAGE=3_3_place_gp ABSTRACT_CORNERS=slow
+	  ABSTRACT_STAGE=3_3_place_gp ABSTRACT_CORNERS="slow fast"
 	$(MAKE) -f $(PROJECT_ROOT)/flow/vlsu/top.mk top-synth $(CI_TOP) $(CI_ARGS)
 	touch $@
 

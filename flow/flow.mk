@@ -7,7 +7,9 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SHELL        := /bin/bash
 BUILD_DIR    := $(PROJECT_ROOT)/build/flow
-NUM_CORES    := 6
+CORES_vlsu_slice  := 8
+CORES_vlsu_center := 6
+CORES_vlsu        := 8
 
 # ----------------------------------------------------------------------------
 # Cell selection
@@ -28,7 +30,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD_DIR)/$(1) \
   PROJECT_ROOT=$(PROJECT_ROOT) \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(CORES_$(1)) \
   DONT_USE_CELLS='$(2)' $(FLOW_ARGS)
 
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
@@ -36,7 +38,7 @@ results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 FLOW_LEVELS = slice center
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-flow \
-  $(level)-report $(level)-grt $(level)-cts $(level)-check $(level)-picture $(level)-clean)
+  $(level)-report $(level)-grt $(level)-cts $(level)-route $(level)-final $(level)-gds $(level)-check $(level)-picture $(level)-clean)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -70,6 +72,19 @@ $(1)-grt:
 
 $(1)-cts:
 	$$(call orfs,vlsu_$(1),$$(DONT_USE_PLACE)) do-cts
+
+# Global and detailed routing, fill cells
+$(1)-route:
+	$$(call orfs,vlsu_$(1),$$(DONT_USE_PLACE)) do-route
+
+# Metal fill, final report, GDS
+$(1)-final:
+	$$(call orfs,vlsu_$(1),$$(DONT_USE_PLACE)) do-finish
+	$$(call orfs,vlsu_$(1),$$(DONT_USE_PLACE)) do-gds
+
+# Every stage from the RTL to the GDS
+$(1)-gds:
+	$$(MAKE) -f $$(firstword $$(MAKEFILE_LIST)) $(1)-flow $(1)-cts $(1)-route $(1)-final
 
 $(1)-check:
 	CHECK_LEVEL=vlsu_$(1) \

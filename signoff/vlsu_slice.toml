@@ -24,14 +24,14 @@ name = "fakeram7_256x32"
 # Port budgets of the specification, Section 9
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.25]
+input_ns  = [0.03, 0.25]
 output_ns = [-0.03, 0.45]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name     = ["rst_n", "slice_id*", "spine_*", "scan_en", "scan_in*"]
-input_ns = [0.0, 0.30]
+input_ns = [0.03, 0.30]
 
 [[timing.port]]
 name      = ["fwd_lane_*", "ret_bank_*"]
@@ -42,3 +42,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after placement"
+
+# Remainder of 1.5 mW per accessed SRAM beyond its Liberty clock energy,
+# derived in the specification, Section 8
+[power]
+macro_mw.fakeram7_256x32 = 0.074

@@ -15,6 +15,14 @@ export ASAP7_USE_VT          = LVT RVT SLVT
 export ADDITIONAL_LEFS       = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
+export GDS_ALLOW_EMPTY       = fakeram.*
+
+# Synthesis maps at the slow corner (CORNER). Placement, the tree and
+# routing repair setup at the slow corner and hold at both, since sign-off
+# times hold at the fast corner too. The SRAM has one view, used in both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export SHARED_RTL = $(RTL_DIR)/vlsu_pkg.sv \
                     $(RTL_DIR)/vlsu_switch.sv \
@@ -46,6 +54,7 @@ export ADDER_MAP_FILE          =
 # Floorplan
 # ----------------------------------------------------------------------------
 
+export MAKE_TRACKS        = $(FLOW_DIR)/common/tracks.tcl
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
 export PDN_TCL            = $(FLOW_DIR)/common/pdn.tcl

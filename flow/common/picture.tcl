@@ -1,9 +1,13 @@
 # ============================================================================
-# picture.tcl : PNG of the placed partition
+# picture.tcl : PNG of a partition stage
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage 6_final
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+load_design $stage.odb $stage.sdc
 
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
@@ -24,6 +28,6 @@ gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-set picture $::env(WORK_HOME)/[file tail $::env(WORK_HOME)]_place.png
+set picture $::env(WORK_HOME)/[file tail $::env(WORK_HOME)]_$stage.png
 save_image -area $area -width 1400 $picture
 puts "Picture: $picture"

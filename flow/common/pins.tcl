@@ -3,11 +3,12 @@
 # ============================================================================
 
 # Pins sit on every second track. Vertical edges take M4 and M6, horizontal
-# edges M5, so no signal pin lies above M6. ORFS sources this inside a
+# edges M5, so no signal pin lies above M6. The M4 offset follows
+# flow/common/tracks.tcl. ORFS sources this inside a
 # proc, hence the global names.
 array set ::pin_layers {
-  west  {{M4 0.096 0.012 0.024} {M6 0.128 0.016 0.032}}
-  east  {{M4 0.096 0.012 0.024} {M6 0.128 0.016 0.032}}
+  west  {{M4 0.096 0.024 0.024} {M6 0.128 0.016 0.032}}
+  east  {{M4 0.096 0.024 0.024} {M6 0.128 0.016 0.032}}
   north {{M5 0.096 0.012 0.024}}
   south {{M5 0.096 0.012 0.024}}
 }

@@ -45,7 +45,8 @@ place_pin_group east [expr {$die_ly + 2.0}] 1 $center_pins
 # the vertical channel beside the center, so these pins stay on the inner
 # edge as well. The group starts at mid-height and runs up, so that it lies
 # near the middle of the edge in every orientation. It is not centred on
-# mid-height because the floorplan check wants these ports on the upper half.
+# mid-height because the floorplan check wants these ports on the upper half,
+# and it starts 50 nm above it so that the first pin is not on the middle.
 set chains 0
 while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
   incr chains
@@ -70,7 +71,7 @@ set north_pins [concat \
   [bus_bits scan_in 0 $chains] \
   [bus_bits scan_out 0 $chains]]
 
-place_pin_group east [expr {($die_ly + $die_uy) / 2.0}] 1 [lreverse $north_pins]
+place_pin_group east [expr {($die_ly + $die_uy) / 2.0 + 0.05}] 1 [lreverse $north_pins]
 
 # ----------------------------------------------------------------------------
 # Clock
