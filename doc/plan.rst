@@ -410,13 +410,20 @@ charges 1.345 pJ of clock energy on every edge whether or not the macro is
 accessed. Read data is used only under a registered read-valid, because the
 macro's output is unknown after a cycle without ``ce_in``.
 
-The H-tree runs on M7, with M6 drops to buffers in the channels, from the
-``clk`` port at the southwest corner to a root near the die centre, and ends
-in one tap for each partition. The center tap lies near the root and is
-delayed to match the slice taps within 12 ps. M7 is vertical in ASAP7, so the
-tree's horizontal runs use M6 segments that its script lays out. Partition
-trees are built to one common insertion target, and the top's own registers
-are balanced to the partitions' register arrival.
+The H-tree runs from the ``clk`` port at the southwest corner east through
+the south margin, north up the middle column and over the center to a root
+just north of it. A branch buffer in each vertical channel feeds the two
+slice taps at the horizontal channel, so the four slice taps are
+equidistant from the root. Clock nets at the top route on M6 and M7 only (M7
+vertical, M6 horizontal), and the trunk takes double width and spacing.
+Each partition's own tree is built with its layout, and its mean register
+arrival behind its clock pin is written with its timing views. The H-tree
+script then adds delay buffers in front of each early tap until every
+partition's register arrival (tap arrival plus that mean) lies within 2 ps
+of the latest. The center tap, next to the root, takes the longest chain.
+After the top's own tree is built from a sixth tap, that tap is balanced to
+the same arrival. The limit on the spread of the five partition arrivals is
+12 ps at every corner.
 
 Top port delays count from the mean clock arrival at the port registers, as
 the sign-off timing does (``at_mean_arrival``), because the vector core is
@@ -446,6 +453,12 @@ M6, with supply pins on M6. The top adds M7 for signals and the H-tree. M8 and
 M9 carry power over the whole die, joined to the partitions' M6 pins through
 M7. The static IR drop limit of 3% per rail is shared as 2% for the top and 1%
 for each partition, with 1.5 mW counted for each accessed SRAM.
+
+With its clock gated by ``ce_in``, an SRAM draws its Liberty clock energy of
+1.345 pJ only when accessed, which is 1.426 mW at 943 ps. The remaining
+0.074 mW per access is added to every SRAM instance in the power settings.
+That is an upper bound, since at most half of the SRAMs are accessed in any
+cycle.
 
 The outlines follow from the first synthesis counts and the target
 utilizations (slice 53%, center 50%) and are derived in ``runs/``.
@@ -483,11 +496,13 @@ center         ``ret_lane_``    .          500         slice stages 1, 0
 
 Hold at the crossings between partitions is budgeted as follows. Each output
 holds its value for at least 30 ps after the partition's own clock arrival
-(``set_output_delay -min -30``), and each input is timed for hold with a
-minimum input delay of 0. The partition clock arrivals match within the tap
-spread (12 ps) plus the partitions' own skew, so 30 ps covers an arrival
-difference of up to 30 ps beyond the receiver's own hold repair. Flat timing
-across both levels reports these crossings separately.
+(``set_output_delay -min -30``). The center times its inputs for hold with a
+minimum input delay of 0, so 30 ps covers an arrival difference of up to
+30 ps beyond its own hold repair. The slice takes the partners' 30 ps as its
+minimum input delay, which saves hold buffers on its inputs. The tap spread
+(12 ps) and the partitions' own skew are then not covered at the slice
+inputs by the budget, and flat timing across both levels, which reports
+these crossings separately, decides them.
 
 10 Margins
 ==========

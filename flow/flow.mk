@@ -38,7 +38,7 @@ results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 FLOW_LEVELS = slice center
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-flow \
-  $(level)-report $(level)-grt $(level)-cts $(level)-route $(level)-final $(level)-gds $(level)-check $(level)-picture $(level)-clean)
+  $(level)-report $(level)-grt $(level)-cts $(level)-route $(level)-final $(level)-eco $(level)-gds $(level)-check $(level)-picture $(level)-clean)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -77,9 +77,14 @@ $(1)-cts:
 $(1)-route:
 	$$(call orfs,vlsu_$(1),$$(DONT_USE_PLACE)) do-route
 
-# Metal fill, final report, GDS
+# Metal fill, final report, threshold ECO, GDS
 $(1)-final:
 	$$(call orfs,vlsu_$(1),$$(DONT_USE_PLACE)) do-finish
+	$$(MAKE) -f $$(firstword $$(MAKEFILE_LIST)) $(1)-eco
+
+$(1)-eco:
+	$$(call orfs,vlsu_$(1),$$(DONT_USE_PLACE)) run \
+	  RUN_SCRIPT=$$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$$(call orfs,vlsu_$(1),$$(DONT_USE_PLACE)) do-gds
 
 # Every stage from the RTL to the GDS

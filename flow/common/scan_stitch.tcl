@@ -21,20 +21,60 @@ if {$chain_count == 0} {
 # ----------------------------------------------------------------------------
 
 # Serpentine over 5.4 um bands, so that each cut of the list is one compact
-# region of the partition.
+# region of the partition. Flops behind one clock gate stay together, because
+# the tree builder balances gated against free branches only to about 40 ps,
+# and a scan link across that skew needs three hold buffers.
 set band_height [ord::microns_to_dbu 5.4]
-set flops {}
+
+proc serpentine {x y} {
+  upvar band_height band_height
+  set band [expr {$y / $band_height}]
+  list $band [expr {$band % 2 ? -$x : $x}]
+}
+
+set groups [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set group [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
   lassign [$inst getLocation] x y
-  set band [expr {$y / $band_height}]
-  set key [expr {$band % 2 ? -$x : $x}]
-  lappend flops [list $band $key $inst]
+  dict lappend groups $group [list {*}[serpentine $x $y] $x $y $inst]
 }
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
+
+# The free clock's flops first, then the gated groups by their centres
+set free_group {}
+set gated {}
+dict for {group members} $groups {
+  if {$free_group eq {} || [llength $members] > [llength [dict get $groups $free_group]]} {
+    set free_group $group
+  }
+}
+dict for {group members} $groups {
+  if {$group eq $free_group} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 2]
+    incr sum_y [lindex $member 3]
+  }
+  set count [llength $members]
+  lappend gated [list {*}[serpentine [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $group]
+}
+set gated [lsort -integer -index 1 $gated]
+set gated [lsort -integer -index 0 $gated]
+
+set flops {}
+foreach group [list $free_group {*}[lmap entry $gated {lindex $entry 2}]] {
+  set members [lsort -integer -index 1 [dict get $groups $group]]
+  foreach member [lsort -integer -index 0 $members] {
+    lappend flops [list 0 0 [lindex $member 4]]
+  }
+}
+puts "Scan order: [llength $flops] flops in [dict size $groups] clock groups"
 
 set flop_count [llength $flops]
 set chain_length [expr {($flop_count + $chain_count - 1) / $chain_count}]
