@@ -26,8 +26,11 @@ DONT_USE_PLACE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* \
                  ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
 DONT_USE_SYNTH = $(DONT_USE_PLACE) SDF* *_ASAP7_75t_SL
 
+# The platform sets MAKE_TRACKS after the design's settings, so the own
+# tracks are given on the command line.
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+  MAKE_TRACKS=$(PROJECT_ROOT)/flow/common/tracks.tcl \
   WORK_HOME=$(BUILD_DIR)/$(1) \
   PROJECT_ROOT=$(PROJECT_ROOT) \
   NUM_CORES=$(CORES_$(1)) \

@@ -2,7 +2,7 @@
 # vlsu.toml : sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/vlsu.limits.toml"
+include  = ["signoff/vlsu.limits.toml", "signoff/vlsu_sources.toml"]
 design   = "design.json"
 patience = 4
 
@@ -23,11 +23,19 @@ sdc  = ["constraints/vlsu.sdc"]
 name = "fakeram7_256x32"
 
 # Hardened partitions; their views come from their own runs
+# Hardened partitions: abstract and views from flow/vlsu/abstract.tcl, one
+# session a corner, from each partition's routed database
 [[macro]]
 name = "vlsu_slice"
+lef  = "build/flow/blocks/vlsu_slice.lef"
+gds  = "build/flow/vlsu_slice/results/asap7/vlsu_slice/base/6_final.gds"
+lib  = { slow = "build/flow/blocks/vlsu_slice_slow.lib", typical = "build/flow/blocks/vlsu_slice_typical.lib", fast = "build/flow/blocks/vlsu_slice_fast.lib" }
 
 [[macro]]
 name = "vlsu_center"
+lef  = "build/flow/blocks/vlsu_center.lef"
+gds  = "build/flow/vlsu_center/results/asap7/vlsu_center/base/6_final.gds"
+lib  = { slow = "build/flow/blocks/vlsu_center_slow.lib", typical = "build/flow/blocks/vlsu_center_typical.lib", fast = "build/flow/blocks/vlsu_center_fast.lib" }
 
 # Drivers and loads at the north edge
 [[timing.port]]

@@ -54,7 +54,6 @@ export ADDER_MAP_FILE          =
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export MAKE_TRACKS        = $(FLOW_DIR)/common/tracks.tcl
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
 export PDN_TCL            = $(FLOW_DIR)/common/pdn.tcl

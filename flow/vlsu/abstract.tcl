@@ -62,6 +62,28 @@ if {$stage >= 6 && [file exists $spef]} {
 }
 
 # ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+
+# Mean, least and greatest register arrival behind the clock pin (ps). The
+# H-tree balances its taps with the mean.
+if {$stage >= 4} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    error "No register arrival in $block_name"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set channel [open $output_dir/${block_name}_$corner.insertion w]
+  puts $channel [format "%.2f %.2f %.2f" $mean \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  close $channel
+  puts [format "Insertion delay at %s: mean %.1f ps over %d registers" $corner $mean [llength $arrivals]]
+}
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 

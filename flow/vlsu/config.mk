@@ -37,6 +37,12 @@ BLOCK_DIR ?= $(PROJECT_ROOT)/build/flow/blocks
 
 export ADDITIONAL_LEFS += $(BLOCK_DIR)/vlsu_slice.lef $(BLOCK_DIR)/vlsu_center.lef
 export ADDITIONAL_LIBS += $(BLOCK_DIR)/vlsu_slice_slow.lib $(BLOCK_DIR)/vlsu_center_slow.lib
+export ADDITIONAL_GDS   = $(PROJECT_ROOT)/build/flow/vlsu_slice/results/asap7/vlsu_slice/base/6_final.gds \
+                          $(PROJECT_ROOT)/build/flow/vlsu_center/results/asap7/vlsu_center/base/6_final.gds
+
+# Each corner takes the partitions' view of its own corner
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BLOCK_DIR)/vlsu_slice_slow.lib $(BLOCK_DIR)/vlsu_center_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BLOCK_DIR)/vlsu_slice_fast.lib $(BLOCK_DIR)/vlsu_center_fast.lib
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -88,3 +94,22 @@ export PLACE_DENSITY         = 0.60
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/vlsu/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vlsu/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The H-tree is built by script ahead of the tree builder, which then makes
+# only the trees of the top's own tap and its clock gates (htree.tcl sets
+# CTS_ARGS). Clock nets route on M6 and M7.
+export PRE_CTS_TCL           = $(FLOW_DIR)/vlsu/htree.tcl
+export POST_CTS_TCL          = $(FLOW_DIR)/vlsu/cts_post.tcl
+export MIN_CLK_ROUTING_LAYER = M6
+export BLOCK_DIR
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# M8 and M9 need a resistance for the drop analysis, see parasitics.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/vlsu/parasitics.tcl

@@ -118,16 +118,16 @@ proc aligned {block master orientation axis target direction layer_names} {
 # ----------------------------------------------------------------------------
 
 # West and east slices stand on the core's side edges and the south slices
-# on the south margin. In the mirrored copies the M4 and M6 pin lines cannot
-# both be on track (the two layers' track offsets differ by 4 nm, which
-# mirroring turns into 12), so MX and R180 align M6 only.
+# on the south margin. The M4 and M6 track offsets differ by 8 nm at every
+# level (flow/common/tracks.tcl), so the mirrored copies too have both
+# layers' pins on track.
 set vertical_channel   [dbu $::env(VERTICAL_CHANNEL)]
 set horizontal_channel [dbu $::env(HORIZONTAL_CHANNEL)]
 set south_margin       [dbu $::env(SOUTH_MARGIN)]
 
 set west_x  [aligned $block $slice_master R0 x [$core xMin] 1 {M5}]
 set east_x  [aligned $block $slice_master MY x [expr {[$core xMax] - $slice_width}] -1 {M5}]
-set south_y [aligned $block $slice_master MX y [expr {[$core yMin] + $south_margin}] 1 {M6}]
+set south_y [aligned $block $slice_master MX y [expr {[$core yMin] + $south_margin}] 1 {M4 M6}]
 set north_y [aligned $block $slice_master R0 y \
   [expr {$south_y + $slice_height + $horizontal_channel}] 1 {M4 M6}]
 

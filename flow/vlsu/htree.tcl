@@ -1,15 +1,15 @@
 # ============================================================================
-# htree.tcl : clock H-tree buffers and taps (sketch, before CTS)
+# htree.tcl : clock H-tree from the corner port to the taps
 # ============================================================================
 
-# Routing plan. The trunk enters on M6 through the south margin, climbs on
-# M7 over the center to the root just north of it, and branches on M6 to
-# the two vertical channels, where M7 drops reach the slice taps at the
-# horizontal channel. Every trunk net takes a double-width, double-spacing
-# rule. The center tap sits beside the root and takes delay cells until it
-# arrives within 12 ps of the slice taps. Afterwards clock_tree_synthesis
-# gets -clk_nets with the top's own tap net only, so the trunk is not
-# buffered again.
+# The trunk runs east through the south margin, north up the middle column
+# and over the center to the root just north of it. From the root, one
+# branch buffer in each vertical channel feeds the two slice taps at the
+# horizontal channel, so the four slice taps are equidistant. The center's
+# clock pin lies beside the root, so its tap gets a delay chain to match
+# the slices. The top's own registers hang on a tap of their own, whose
+# tree the tree builder makes, and which cts_post.tcl balances.
+source $::env(FLOW_DIR)/vlsu/clock_balance.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -22,32 +22,8 @@ proc dbu {microns} {
   ord::microns_to_dbu $microns
 }
 
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set tap_master   [$db findMaster BUFx8_ASAP7_75t_L]
-
-# ----------------------------------------------------------------------------
-# Geometry by query
-# ----------------------------------------------------------------------------
-
-set clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in {vlsu_slice vlsu_center}} {
-    set pin [$inst findITerm clk]
-    dict set clock_pins [$inst getName] [$pin getBBox]
-  }
-}
-set center_box [[$block findInst u_center] getBBox]
-set port_box   [[$block findBTerm clk] getBBox]
-set middle_x   [expr {([$center_box xMin] + [$center_box xMax]) / 2}]
-set margin_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set root_y     [expr {[$center_box yMax] + [dbu 1.08]}]
-
-# ----------------------------------------------------------------------------
-# Buffers and nets
-# ----------------------------------------------------------------------------
-
 proc clock_buffer {block master name x y input} {
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$buffer findITerm A] connect $input
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
@@ -57,38 +33,68 @@ proc clock_buffer {block master name x y input} {
   return $output
 }
 
-# The trunk replaces the port net at every partition clock pin
-set port_net [[$block findBTerm clk] getNet]
-set corner_net [clock_buffer $block $trunk_master htree_corner \
-  [expr {[$center_box xMin] - [dbu 12]}] $margin_y $port_net]
-set south_net [clock_buffer $block $trunk_master htree_south \
-  $middle_x $margin_y $corner_net]
-set root_net [clock_buffer $block $trunk_master htree_root \
-  $middle_x $root_y $south_net]
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
 
-# One tap a partition. The slice taps stand in the vertical channels at
-# the horizontal channel, next to the slices' clock pins.
-dict for {name box} $clock_pins {
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$name eq "u_center"} {
-    set tap_x [expr {$x + [dbu 2]}]
-    set tap_y $root_y
-  } else {
-    set tap_x [expr {$x < $middle_x ? $x + [dbu 3] : $x - [dbu 3]}]
-    set tap_y $y
-  }
-  set tap_net [clock_buffer $block $tap_master htree_tap_$name $tap_x $tap_y $root_net]
+set center_box [[$block findInst u_center] getBBox]
+set west_box   [[$block findInst u_slice0] getBBox]
+set east_box   [[$block findInst u_slice1] getBBox]
+set port_box   [[$block findBTerm clk] getBBox]
+set halo       [dbu $::env(PARTITION_HALO_X)]
+
+set middle_x [expr {([$center_box xMin] + [$center_box xMax]) / 2}]
+set margin_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set lower_y  [expr {[$center_box yMin] - $halo - [dbu 2]}]
+set root_y   [expr {[$center_box yMax] + $halo + [dbu 1]}]
+set west_x   [expr {[$west_box xMax] + $halo + [dbu 2]}]
+set east_x   [expr {[$east_box xMin] - $halo - [dbu 3]}]
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+set trunk BUFx12f_ASAP7_75t_L
+set port_net [[$block findBTerm clk] getNet]
+set sinks [$port_net getITerms]
+
+set corner_net [clock_buffer $block $trunk htree_corner \
+  [expr {[$port_box xMax] + [dbu 2]}] $margin_y $port_net]
+set south_net [clock_buffer $block $trunk htree_south $middle_x $margin_y $corner_net]
+set lower_net [clock_buffer $block $trunk htree_lower $middle_x $lower_y $south_net]
+set root_net  [clock_buffer $block $trunk htree_root $middle_x $root_y $lower_net]
+
+set branch_y [expr {[$center_box yMax] - [dbu 2]}]
+set west_net [clock_buffer $block $trunk htree_west $west_x $branch_y $root_net]
+set east_net [clock_buffer $block $trunk htree_east $east_x $branch_y $root_net]
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+# Slice taps stand in the vertical channels beside the slices' clock pins,
+# at the horizontal channel, whose rows the halos remove.
+set tap BUFx8_ASAP7_75t_L
+set taps [dict create]
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3 u_center} {
   set pin [[$block findInst $name] findITerm clk]
+  set box [$pin getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  switch $name {
+    u_slice0 - u_slice2 { set input $west_net; set x $west_x; set y $pin_y }
+    u_slice1 - u_slice3 { set input $east_net; set x $east_x; set y $pin_y }
+    u_center            { set input $root_net; set x [expr {$middle_x + [dbu 3]}]; set y $root_y }
+  }
+  set tap_net [clock_buffer $block $tap htree_tap_$name $x $y $input]
   $pin disconnect
   $pin connect $tap_net
+  dict set taps $name htree_tap_$name
 }
 
-# The top's own registers hang on a tap of their own, from which CTS builds
-# a balanced tree
-set top_tap_net [clock_buffer $block $tap_master htree_tap_top \
+# Every other sink of the port moves to the top's own tap
+set top_tap_net [clock_buffer $block $tap htree_tap_top \
   [expr {$middle_x - [dbu 4]}] $root_y $root_net]
-foreach iterm [$port_net getITerms] {
+foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[$inst getName] ne "htree_corner" && ![[$inst getMaster] isBlock]} {
     $iterm disconnect
@@ -96,14 +102,35 @@ foreach iterm [$port_net getITerms] {
   }
 }
 
+# The tree builder makes trees only for the nets it is given, so the nets
+# behind the top's clock gates are listed with the top's tap net.
+set tree_nets [list [$top_tap_net getName]]
+foreach iterm [$top_tap_net getITerms] {
+  set gate [$iterm getInst]
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+}
+# The tree builder splits the net list at spaces, so it gets a plain string
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
+puts "Tree nets: [llength $tree_nets]"
+
 # ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-create_ndr -name htree -spacing {M6:M7 0.064} -width {M6:M7 0.064}
-foreach net [list $corner_net $south_net $root_net] {
+create_ndr -name htree -spacing {M6:M7 0.128} -width {M6:M7 0.064}
+foreach net [list $corner_net $south_net $lower_net $root_net $west_net $east_net] {
   assign_ndr -ndr htree -net [$net getName]
 }
 
+# ----------------------------------------------------------------------------
+# Tap balance
+# ----------------------------------------------------------------------------
+
 detailed_placement
+set_propagated_clock [all_clocks]
+balance_taps $taps 2.0
+detailed_placement
+
 puts "H-tree: root at ([microns $middle_x], [microns $root_y]), top tap net [$top_tap_net getName]"

@@ -1,9 +1,13 @@
 # ============================================================================
-# picture.tcl : PNG of the placed top
+# picture.tcl : PNG of a top stage
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage 6_final
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+load_design $stage.odb $stage.sdc
 
 gui::clear_highlights -1
 gui::clear_selections
@@ -23,11 +27,11 @@ gui::set_display_controls "Misc/Scale bar" visible true
 
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 2000 $::env(REPORTS_DIR)/3_place_top.png
+save_image -area $area -width 2000 $::env(REPORTS_DIR)/${stage}_top.png
 
 # Supply mesh
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible true
-save_image -area $area -width 2000 $::env(REPORTS_DIR)/3_place_top_grid.png
+save_image -area $area -width 2000 $::env(REPORTS_DIR)/${stage}_top_grid.png

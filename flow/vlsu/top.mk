@@ -11,15 +11,14 @@ endif
 TOP_FLOW  := $(PROJECT_ROOT)/flow/vlsu
 BLOCK_DIR := $(BUILD_DIR)/blocks
 
-# Both partitions' views come from one stage. The top is placed with ideal
-# clocks, which matches views from 3_place. Those are estimates from an
-# unrouted partition without a clock tree.
-ABSTRACT_STAGE   ?= 3_place
+# Both partitions' views come from their routed databases, with the
+# extracted parasitics and the built trees.
+ABSTRACT_STAGE   ?= 6_final
 ABSTRACT_CORNERS  = slow typical fast
 PARTITIONS       = vlsu_slice vlsu_center
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-report top-grt \
-  top-picture top-clean
+  top-cts top-route top-final top-taps top-gds top-picture top-clean
 
 # ----------------------------------------------------------------------------
 # Partition abstracts
@@ -63,6 +62,35 @@ top-report:
 top-grt:
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) run \
 	  RUN_SCRIPT=$(TOP_FLOW)/route_probe.tcl RUN_LOG_NAME_STEM=route_probe
+
+# The H-tree and the top's own tree, see htree.tcl and cts_post.tcl
+top-cts:
+	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-cts
+
+top-route:
+	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-route
+
+top-final:
+	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-finish
+	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-gds
+
+# Tap arrivals of the routed top, one session a corner
+TAP_DIR = $(BUILD_DIR)/vlsu/taps
+
+top-taps:
+	mkdir -p $(TAP_DIR)
+	set -e; for corner in slow typical fast; do \
+	  TAP_CORNER=$$corner TAP_DB=$(call results,vlsu)/6_final.odb TAP_REPORT=$(TAP_DIR)/$$corner.rpt \
+	  BLOCK_DIR=$(BLOCK_DIR) PROJECT_ROOT=$(PROJECT_ROOT) FLOW_DIR=$(PROJECT_ROOT)/flow \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -exit -no_init -no_splash -threads 4 $(TOP_FLOW)/tap_report.tcl \
+	      > $(TAP_DIR)/$$corner.log 2>&1 || { tail -20 $(TAP_DIR)/$$corner.log; exit 1; }; \
+	  cat $(TAP_DIR)/$$corner.rpt; \
+	done
+
+# Every top stage after the partitions' views
+top-gds:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-place top-cts top-route top-final top-taps
 
 top-picture:
 	QT_QPA_PLATFORM=offscreen $(call orfs,vlsu,$(DONT_USE_PLACE)) run OR_ARGS=-gui \
