@@ -460,6 +460,13 @@ With its clock gated by ``ce_in``, an SRAM draws its Liberty clock energy of
 That is an upper bound, since at most half of the SRAMs are accessed in any
 cycle.
 
+The chip feeds the top's M9 straps (21.6 um pitch per rail) from bumps at a
+43.2 um pitch per rail, on every second strap of each rail, with the two
+rails' bumps alternating. Each bump is taken as three feed points 8 um apart
+along its strap, for a pad of about 16 um. Chip integration must provide feed
+points at least this dense. ``scripts/power_sources.py`` writes them for the
+sign-off's drop analysis.
+
 The outlines follow from the first synthesis counts and the target
 utilizations (slice 53%, center 50%) and are derived in ``runs/``.
 
@@ -596,3 +603,27 @@ Each counterexample met while writing the models is kept in
 edges 0 and 1 after an idle period respond after edges 17 and 18, or 18 and 19
 when the first replays once, and a conflict-free stream keeps ``req_ready``
 high at replay depths 2 and 8.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit ``40ca8ae``, the last change that the layout runs
+called for (a reset on the switch settings registers, so that no control
+output is unknown after reset). After the freeze, an RTL change needs a reason
+from a report, a review finding or a failing test, and is recorded in
+``runs/`` with that reason.
+
+The center still holds 116 registers whose outputs nothing reads (Table 10).
+Synthesis removes them, so they cost no cell, but they remain in the RTL.
+
+Table 10. Unread center registers at the freeze
+
+======================================  =====
+Register                                Bits
+======================================  =====
+``u_complete/step``                     44
+``u_complete/lane_bank``                16
+``u_complete/bank_lane``                8
+``g_half[*].u_level8/destination_q``    32
+``g_half[*].u_level8/source_q``         16
+======================================  =====

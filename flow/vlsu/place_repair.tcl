@@ -1,6 +1,15 @@
 # ============================================================================
-# place_repair.tcl : setup repair after legalization
+# place_repair.tcl : scan enable buffering and setup repair after legalization
 # ============================================================================
+
+# scan_en is held at 0 by case analysis in the top flow, which keeps repair
+# off the net and left its 3,638 loads on one net (GRT-0228 in global
+# routing). The case is lifted while repair_design builds its buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 
 # Buffers that repair drops over a partition are legalized up to a slice's
 # half width away, which costs the long north-south nets their slack. One
@@ -10,5 +19,6 @@ repair_timing_helper -setup
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
 estimate_parasitics -placement
+puts "scan_en port net loads: [llength [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms]]"
 report_tns
 report_wns

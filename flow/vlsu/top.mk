@@ -18,7 +18,7 @@ ABSTRACT_CORNERS  = slow typical fast
 PARTITIONS       = vlsu_slice vlsu_center
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-report top-grt \
-  top-cts top-route top-final top-taps top-gds top-picture top-clean
+  top-cts top-route top-final top-eco top-taps top-gds top-picture top-clean
 
 # ----------------------------------------------------------------------------
 # Partition abstracts
@@ -72,6 +72,11 @@ top-route:
 
 top-final:
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-finish
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco
+
+top-eco:
+	$(call orfs,vlsu,$(DONT_USE_PLACE)) run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-gds
 
 # Tap arrivals of the routed top, one session a corner

@@ -26,6 +26,11 @@ set sram_height 42.0
 set column_gap  $::env(SRAM_COLUMN_GAP)
 set per_column  2
 
+# The macro's rd_out[0] pin lies 48 nm above its lower edge. Abutted, its
+# access wire broke M4 spacing to the macro below (four markers left after
+# 57 router iterations), so the two macros of a column stand 0.48 um apart.
+set row_gap 0.48
+
 # The macro's M4 pins share one phase on the 48 nm grid. Each macro is
 # raised by less than one pitch so that they lie on the M4 tracks.
 set m4 [[ord::get_db_tech] findLayer M4]
@@ -60,7 +65,7 @@ foreach entry $srams {
   set column [expr {$index / $per_column}]
   set row    [expr {$index % $per_column}]
   set x [expr {$core_lx + $column * ($sram_width + $column_gap)}]
-  set y [on_m4_track [expr {$core_ly + $row * $sram_height}]]
+  set y [on_m4_track [expr {$core_ly + $row * ($sram_height + $row_gap)}]]
   place_macro -macro_name $name -location [list $x $y] -orientation MY
   $inst setPlacementStatus FIRM
   incr index
