@@ -11,7 +11,8 @@ LEVELS       := vlsu_slice vlsu_center vlsu
 
 RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test lint unit bench depth model ci signoff-function scan-flush xcheck clean
+.PHONY: all test lint unit bench depth model ci signoff signoff-build signoff-checks \
+  signoff-function scan-flush xcheck clean
 
 all: test
 
@@ -47,6 +48,17 @@ model:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+
+# Every level from the RTL to GDS, then sign-off at each level and the own
+# checks (scan flush, four-state reset, targets and flat timing)
+signoff:
+	scripts/signoff.sh all
+
+signoff-build:
+	scripts/signoff.sh build
+
+signoff-checks:
+	scripts/signoff.sh checks
 
 signoff-function:
 	for level in $(LEVELS); do \

@@ -36,7 +36,9 @@ Table 1. Findings
        center's own settings delay. The load latency is 17 cycles, 3 below
        the limit.
      - Run C5: the router's worst placed path (``u_complete/step`` to
-       ``u_level16/window``, 723 ps of logic) has +69.3 ps at SS. Bench
+       ``u_level16/window``, 723 ps of logic) has +69.3 ps at SS. Run C7:
+       the routed center meets setup at +9.9 ps after its ECO stage, the
+       worst path being the three-cycle completion. Bench
        ``+test=loops`` with the longest loop and random full permutations,
        and the center's unit bench against a serial loop walk.
    * - DR-2

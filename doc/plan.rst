@@ -415,7 +415,8 @@ the south margin, north up the middle column and over the center to a root
 just north of it. A branch buffer in each vertical channel feeds the two
 slice taps at the horizontal channel, so the four slice taps are
 equidistant from the root. Clock nets at the top route on M6 and M7 only (M7
-vertical, M6 horizontal), and the trunk takes double width and spacing.
+vertical, M6 horizontal). No clock net takes a non-default rule, because
+with double width and spacing global routing failed at the north strip.
 Each partition's own tree is built with its layout, and its mean register
 arrival behind its clock pin is written with its timing views. The H-tree
 script then adds delay buffers in front of each early tap until every
@@ -603,27 +604,3 @@ Each counterexample met while writing the models is kept in
 edges 0 and 1 after an idle period respond after edges 17 and 18, or 18 and 19
 when the first replays once, and a conflict-free stream keeps ``req_ready``
 high at replay depths 2 and 8.
-
-12 RTL freeze
-=============
-
-The RTL is frozen at commit ``40ca8ae``, the last change that the layout runs
-called for (a reset on the switch settings registers, so that no control
-output is unknown after reset). After the freeze, an RTL change needs a reason
-from a report, a review finding or a failing test, and is recorded in
-``runs/`` with that reason.
-
-The center still holds 116 registers whose outputs nothing reads (Table 10).
-Synthesis removes them, so they cost no cell, but they remain in the RTL.
-
-Table 10. Unread center registers at the freeze
-
-======================================  =====
-Register                                Bits
-======================================  =====
-``u_complete/step``                     44
-``u_complete/lane_bank``                16
-``u_complete/bank_lane``                8
-``g_half[*].u_level8/destination_q``    32
-``g_half[*].u_level8/source_q``         16
-======================================  =====

@@ -8,11 +8,14 @@ Minla-VLSU runs
 
 Every implementation run is listed in Table 1, in the order made. Timing is
 setup at the slow corner (SS, 0.63 V, 100 C) at 943 ps with scan flip-flops,
-5% derates and 30 ps uncertainty, and ideal clocks. Hold is read with ideal
-clocks. No run has reached detailed routing, so no DRC count exists yet. A dot
-marks a figure that the run did not produce. The records are
-``placement.rst`` (S and C runs), ``floorplan.rst`` (outlines and pins),
-``top_placement.rst`` (T runs) and ``replay_depth.rst``.
+5% derates and 30 ps uncertainty. Up to T5 the clocks are ideal. From S6, C6
+and T6 on, the figures after the tree are with propagated clocks, at the
+stage named, and the final ones from the extracted parasitics of the routed
+layout. Hold is the worst of the slow and fast corners. DRC is the router's
+count at the end of detailed routing. A dot marks a figure that the run did
+not produce. The records are ``placement.rst`` (S1 to S5, C1 to C5),
+``floorplan.rst`` (outlines and pins), ``top_placement.rst`` (T1 to T5),
+``routing.rst`` (from S6, C6 and T6) and ``replay_depth.rst``.
 
 Table 1. Runs
 
@@ -35,4 +38,15 @@ T2     vlsu         global rt.   -28.5       -41.4    .         0         .     
 T3     vlsu         global rt.   +99.5       .        .         0         .      .            invalid views
 T4     vlsu         global rt.   +5.5        0        .         0         .      .            11,866 top cells
 T5     vlsu         global rt.   +31.3       0        .         0         .      .            slice pins moved, 11,583 cells
+C6     vlsu_center  GDS          +6.3        0        +5.4      0         0      .            platform tracks; -5.1 before ECO
+S6     vlsu_slice   tree         .           .        -15.3     .         .      .            RSZ-0060 at 3,586 hold buffers
+S7     vlsu_slice   tree         .           .        .         .         .      .            5,032 hold buffers, stopped
+S8     vlsu_slice   tree         .           .        .         .         .      .            5 ps margin, 3,889, stopped
+S9     vlsu_slice   tree         .           .        .         .         .      .            scan order by clock group, 291
+S10    vlsu_slice   routing      .           .        .         0         .      .            platform tracks, stopped
+S11    vlsu_slice   GDS          +12.5       0        +6.3      0         4      .            SRAM spacing markers; +2.6 before ECO
+C7     vlsu_center  GDS          +9.9        0        +4.8      0         0      3,477.6      signed off; +3.4 before ECO
+S12    vlsu_slice   GDS          +14.7       0        +2.1      0         0      3,236.1      slew misses; SRAM rows apart
+T6     vlsu         tree         -234.6      -1,278   .         .         .      .            GRT-0228 on scan_en, stopped
+T7     vlsu         global rt.   +42.8       0        .         0         .      .            probe with S11 views, ideal clocks
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

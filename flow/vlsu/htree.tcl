@@ -112,17 +112,12 @@ foreach iterm [$top_tap_net getITerms] {
   }
 }
 # The tree builder splits the net list at spaces, so it gets a plain string
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
+# No net of the tree takes a non-default rule. With the double-width rule
+# on the trunk and the tree's roots, global routing stopped at the north
+# strip (GRT-0228, an edge usage of 65,439 against 3,300).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -clk_nets [join $tree_nets " "]]
 puts "Tree nets: [llength $tree_nets]"
-
-# ----------------------------------------------------------------------------
-# Trunk rule
-# ----------------------------------------------------------------------------
-
-create_ndr -name htree -spacing {M6:M7 0.128} -width {M6:M7 0.064}
-foreach net [list $corner_net $south_net $lower_net $root_net $west_net $east_net] {
-  assign_ndr -ndr htree -net [$net getName]
-}
 
 # ----------------------------------------------------------------------------
 # Tap balance

@@ -1,0 +1,169 @@
+.. ==========================================================================
+.. routing.rst : partitions and top through routing to GDS
+.. ==========================================================================
+
+==============================
+Routing and sign-off runs
+==============================
+
+These runs take the RTL of commit ``40ca8ae`` (the settings-register reset)
+through clock trees, routing, fill and GDS. Every run is at the slow corner
+(SS, 0.63 V, 100 C) for setup and at both the slow and the fast corner for
+hold repair, with 943 ps, 5% derates and 30 ps and 8 ps of uncertainty.
+The slice runs on 8 threads, the center on 6 and the top on 8.
+
+1 Track phase of the mirrored slices
+====================================
+
+In T5 the 616 M4 pins of each south slice lay between the top's M4 tracks.
+A pin at height y of a slice at origin o lies at o + H - y in a mirrored copy.
+With the platform's track offsets (M4 12 nm, M6 16 nm) the M4 and M6 pins
+of a mirrored copy cannot both be on track. ``flow/common/tracks.tcl`` moves
+the M4 tracks to an offset of 24 nm at every level, and the difference of
+8 nm survives the mirroring.
+
+The first runs of this set (C6 and S6 to S10) set ``MAKE_TRACKS`` in
+``flow/common/config.mk``. The platform sets that variable after the design
+settings, so those runs still had the platform's tracks, and a trial top
+floorplan from their views found no aligned origin for the mirrored slice
+(``No aligned y origin for vlsu_slice MX``). ``flow/flow.mk`` now passes
+``MAKE_TRACKS`` on the command line. The top floorplan then reports every
+pin on track:
+
+::
+
+  u_center  R0    at ( 117.504,   69.120)  M4 0/710 off track  M5 0/117 off track  M6 0/534 off track
+  u_slice0  R0    at (   0.000,  111.168)  M4 0/616 off track  M5 0/1 off track  M6 0/463 off track
+  u_slice1  MY    at ( 211.080,  111.168)  M4 0/616 off track  M5 0/1 off track  M6 0/463 off track
+  u_slice2  MX    at (   0.000,    3.120)  M4 0/616 off track  M5 0/1 off track  M6 0/463 off track
+  u_slice3  R180  at ( 211.080,    3.120)  M4 0/616 off track  M5 0/1 off track  M6 0/463 off track
+
+2 Slice hold repair
+===================
+
+The slice's first tree step (S6) stopped with ``[ERROR RSZ-0060] Max buffer
+count reached`` after 3,586 hold buffers, with hold still at -15.3 ps. The
+repair log's first endpoints were input registers (``u_address/request_base``)
+and, in the last rounds, scan inputs of the lane queue
+(``u_lane_queue/g_entry[0].data[6]$_DFF_P_/SI``).
+
+S7 took the partners' 30 ps output hold as the slice's minimum input delay
+and raised the buffer cap. The step finished, but with 5,032 hold buffers
+(+6.1% of the area with the SRAMs). A hold path at the fast corner showed the
+cause. The launching flop sits on the free clock (arrival 217.8 ps), and the
+capturing lane queue flop sits behind its entry's clock gate (257.9 ps). The
+tree builder balances the gated branches against the free ones only to about
+40 ps, and a scan link from ``QN`` to ``SI`` across that skew took three
+buffers:
+
+::
+
+  217.8 ^ u_address/entry_data[80]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+  246.3 v u_address/entry_data[80]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+  260.3 v hold6193/Y (BUFx2_ASAP7_75t_R)
+  271.6 v hold2864/Y (BUFx2_ASAP7_75t_R)
+  283.2 v hold6194/Y (BUFx2_ASAP7_75t_R)
+  257.9 ^ u_lane_queue/g_entry[0].data[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+S8 lowered the hold margin from 10 to 5 ps and still took 3,889 buffers.
+``flow/common/scan_stitch.tcl`` now orders the flops by clock group (the free
+clock first, then each gate's flops), each group in the usual serpentine, so
+that only a few links cross a gate's skew. S9 (5 ps margin) took 291 hold
+buffers, and S10 with the margin back at 10 ps took 549 in the tree step and
+190 more at global route. S12, the final slice, took 513 and 160.
+
+Table 1. Slice hold repair
+
+=====  ==============  ===========  ===========  ========================
+Run    Scan order      Hold margin  Input hold   Hold buffers (tree step)
+=====  ==============  ===========  ===========  ========================
+S6     location        10 ps        0            3,586, stopped (RSZ-0060)
+S7     location        10 ps        30 ps        5,032
+S8     location        5 ps         30 ps        3,889
+S9     clock group     5 ps         30 ps        291
+S10    clock group     10 ps        30 ps        549
+=====  ==============  ===========  ===========  ========================
+
+S7 to S10 were stopped after the tree step or during routing, since a later
+change replaced them.
+
+3 First center pass
+===================
+
+C6 took the center through routing to GDS with the platform's tracks. The
+tree step added 268 hold buffers and global routing 205, with no overflow.
+Detailed routing ended with no violation. The final report, from the
+extracted parasitics, missed setup by 5.1 ps on the three-cycle completion
+path of the routing computer:
+
+::
+
+  185.15 ^ u_complete/half_idle_q[4]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_R)
+  342.13 v u_complete/half_idle_q[4]$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)
+  ...
+  1053.11 v u_complete/step[118]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+  -5.06   slack (VIOLATED)
+
+The launching flop is an RVT cell that drives 17 loads (157 ps). The ECO stage
+``flow/common/eco.tcl`` moves each cell of a path under 5 ps from RVT to the
+LVT cell of the same footprint, which changes no wire. It moved 17 cells in
+two passes, and setup went to +6.3 ps (hold +5.4 ps). ``signoff run`` on C6
+then passed every check but ``record`` (no row in ``runs/signoff.csv`` yet).
+C6 was replaced by C7 for the track phase.
+
+4 Final partitions
+==================
+
+C7 and S11 are the first runs with the shared track phase. C7 routed with no
+marker, missed setup by 3.4 ps in the final report and met it at +9.9 ps after
+the ECO stage (11 cells to LVT).
+
+S11 kept four router markers after 57 iterations of detailed routing, all of
+the same kind at the lower edge of each column's upper SRAM:
+
+::
+
+  violation type: Metal Spacing
+    srcs: inst:g_bank\[1\].u_bank.g_sram\[0\].u_sram/u_ram net:g_bank\[1\].u_bank.sram_data\[0\]
+    bbox = (20.7760, 43.1160) - (20.8000, 43.1640) on Layer M4
+
+The macro's ``rd_out[0]`` pin lies 48 nm above its lower edge, and the macro
+below abutted it with its M4 obstruction. ``flow/vlsu_slice/macros.tcl`` now
+leaves 0.48 um (ten M4 pitches) between the two SRAMs of a column. S12 routed
+with no marker in 33 minutes and met setup at +14.7 ps with no ECO swap.
+
+Table 2. Final partitions (slow corner setup, worst hold of the slow and fast
+corners, from the final report on extracted parasitics)
+
+==========================  ==============  ==============
+Figure                      S12 slice       C7 center
+==========================  ==============  ==============
+placed cells (placement)    15,853          27,179
+setup WNS at placement      +202.7 ps       +69.1 ps
+hold buffers, tree step     513             273
+hold buffers, global route  160             266
+global route overflow       0               0
+router markers              0               0
+detailed route time         33 min          23 min
+setup WNS, final            +14.7 ps        +3.4 ps
+setup WNS after ECO         +14.7 ps        +9.9 ps
+hold WNS after ECO          +2.1 ps         +4.8 ps
+mean register insertion     359.5 ps (SS)   155.1 ps (SS)
+==========================  ==============  ==============
+
+``signoff run`` on C7 (with ``--record``) ends in ``SIGNOFF PASS vlsu_center``.
+Its figures include an IR drop of 0.70% (limit 1%), a clock skew of 14.8 ps
+and 20.2 mW on the workload.
+
+``signoff run`` on S12 fails ``electrical``, with slew over the 0.32 ns limit
+on 61 pins at SS, 53 at TT and 56 at FF:
+
+::
+
+  fail slew/func/SS: 61 pins over; worst g_bank[0].u_bank.g_sram[1].u_sram/u_clock_gate.u_icg/GCLK 0.4597 ns (at most 0.32)
+  fail slew/func/FF: 56 pins over; worst u_bank_net/_1755_/A1 0.3658 ns (at most 0.32)
+
+Each SRAM's clock gate (ICGx1) drives the macro's clock pin with no buffer,
+and the tree builder does not size the gate. The misses at TT and FF lie
+under the limit at SS, since repair met the slew at the slow corner only.
+Both stand in ``signoff/pending``. Every other check of the slice passes.
