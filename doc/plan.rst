@@ -414,9 +414,10 @@ The H-tree runs from the ``clk`` port at the southwest corner east through
 the south margin, north up the middle column and over the center to a root
 just north of it. A branch buffer in each vertical channel feeds the two
 slice taps at the horizontal channel, so the four slice taps are
-equidistant from the root. Clock nets at the top route on M6 and M7 only (M7
-vertical, M6 horizontal). No clock net takes a non-default rule, because
-with double width and spacing global routing failed at the north strip.
+equidistant from the root. Clock nets at the top route on M4 to M7. Confined to M6 and M7, the leaf
+nets of the top's own tree took 120 ps of skew from their via stacks. No
+clock net takes a non-default rule, because with double width and spacing
+global routing failed at the north strip.
 Each partition's own tree is built with its layout, and its mean register
 arrival behind its clock pin is written with its timing views. The H-tree
 script then adds delay buffers in front of each early tap until every

@@ -101,11 +101,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vlsu/scan_stitch.tcl
 
 # The H-tree is built by script ahead of the tree builder, which then makes
 # only the trees of the top's own tap and its clock gates (htree.tcl sets
-# CTS_ARGS). Clock nets route on M6 and M7.
+# CTS_ARGS). Clock nets keep the platform's layers (M4 up): confined to M6
+# and M7, the leaf nets' via stacks gave 120 ps of skew at global route,
+# which hold repair could not mend (run T8).
 export PRE_CTS_TCL           = $(FLOW_DIR)/vlsu/htree.tcl
 export POST_CTS_TCL          = $(FLOW_DIR)/vlsu/cts_post.tcl
-export MIN_CLK_ROUTING_LAYER = M6
 export BLOCK_DIR
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Repair at global route stalled on scan-link hold misses of up to 143 ps
+# that come from the top tree's skew between its far register groups (run
+# T9), so the top routes without it until the tree is rebuilt. Setup met
+# after the tree step.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ----------------------------------------------------------------------------
 # Final report
