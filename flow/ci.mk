@@ -34,6 +34,9 @@ CI_COMMON = $(wildcard $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/constraints/*.sd
 # The constraints are read in each setting that the flow or sign-off uses.
 # The log of each is failed on an unclocked register, an unconstrained
 # endpoint or an STA warning, which is how a name that matches nothing shows.
+# Reading both corners gives two warnings that say nothing of the SDC: the
+# fast cell libraries' arcs that the slow ones lack (STA-1111), and the SRAM
+# library read once per corner (STA-1140).
 $(CI_DIR)/vlsu_slice.placed: $(CI_COMMON) $(wildcard $(PROJECT_ROOT)/flow/vlsu_slice/*)
 	rm -rf $(CI_DIR)/vlsu_slice $@
 	$(call ci_orfs,vlsu_slice,$(DONT_USE_SYNTH)) synth
@@ -47,7 +50,7 @@ $(CI_DIR)/vlsu_slice.placed: $(CI_COMMON) $(wildcard $(PROJECT_ROOT)/flow/vlsu_s
 	    RUN_LOG_NAME_STEM=check_constraints_$$1_$$2 > /dev/null; \
 	  grep -q "check_constraints: $$1 clean" $$log || { grep -A20 "Warning\|unconstrained\|FAILED" $$log; exit 1; }; \
 	done
-	! grep -n "WARNING STA-" $(call ci_logs,vlsu_slice)/*.log
+	! grep -n "WARNING STA-" $(call ci_logs,vlsu_slice)/*.log | grep -v "STA-1111\|STA-1140"
 	touch $@
 
 ci-slice: $(CI_DIR)/vlsu_slice.placed

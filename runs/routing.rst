@@ -167,3 +167,63 @@ Each SRAM's clock gate (ICGx1) drives the macro's clock pin with no buffer,
 and the tree builder does not size the gate. The misses at TT and FF lie
 under the limit at SS, since repair met the slew at the slow corner only.
 Both stand in ``signoff/pending``. Every other check of the slice passes.
+
+5 Top
+=====
+
+The top is placed and routed with the partitions as blocks, from their routed
+views of S12 and C7 (T8 on), each view written in a session with its corner
+alone. The H-tree script runs ahead of the tree builder (``PRE_CTS_TCL``).
+
+T6 ran with the views of S11. Its tree step missed setup by 234.6 ps from
+``rst_n`` to the first synchronizer stage, since the pin's input delay counted
+from the mean register arrival and so took in the 658 ps of insertion under
+a 470 ps bound. ``rst_n`` now counts from the clock source. Hold repair at
+the tree step added 6,169 buffers. Global routing then stopped:
+
+::
+
+  [WARNING GRT-0281] Net scan_en has a large fanout of 3638 terminals.
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (269, 266) usage=65447 limit=3300
+
+The top holds ``scan_en`` at 0 by case analysis, which kept repair off the
+net. ``flow/vlsu/place_repair.tcl`` now lifts the case while
+``repair_design`` buffers it. T7, a probe of placement and global routing
+with the S11 views, then had no overflow and +42.8 ps of setup with ideal
+clocks.
+
+T8 (views of S12 and C7) balanced the five partition arrivals to within
+1.5 ps in the H-tree script (estimated parasitics, SS):
+
+::
+
+  Tap htree_tap_u_slice0     u_slice0   0 delay buffers, arrival   639.3 ps, target   639.4 ps
+  Tap htree_tap_u_slice1     u_slice1   0 delay buffers, arrival   638.8 ps, target   639.4 ps
+  Tap htree_tap_u_slice2     u_slice2   0 delay buffers, arrival   639.4 ps, target   639.4 ps
+  Tap htree_tap_u_slice3     u_slice3   0 delay buffers, arrival   638.8 ps, target   639.4 ps
+  Tap htree_tap_u_center     u_center  10 delay buffers, arrival   640.3 ps, target   639.4 ps
+
+After the top's own tree, ``cts_post.tcl`` put seven delay buffers in front
+of the top's tap to bring its registers to the same arrival. Setup was met
+after the tree, and hold repair added 6,254 buffers. Global routing stopped
+again with ``GRT-0228`` at the north strip. On T8's tree, global routing
+passed with the non-default rules removed (from the trunk and the tree's
+roots), and also with the clock layers widened to M2 to M7, and failed with
+neither. The H-tree now takes no non-default rule.
+
+T9 routed T8's tree globally with no non-default rule, first with clock nets
+on M6 and M7 and then on the platform's layers (M4 up). Both times the
+repair at global route stalled on scan links of the top's own flops, at
+-120 and -142.8 ps of hold:
+
+::
+
+  Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+          0 |       0 |       0 |            0 |    +0.0% | -142.793 | -8550.125 | u_channel/spine_mask[11]$_DFF_P_/SI
+
+The capture flop's leaf buffer had 90 ps of delay at FF with the placement
+estimate, behind a long level-4 branch. The top's own registers lie in the
+north strip, in the middle column above and below the center and in the
+channels, and one tree from a tap at the root spans all of them. That tree
+must be rebuilt, with one tap for each register group. T10 routes T8's tree
+without the repair at global route to complete the first pass.
