@@ -227,3 +227,72 @@ north strip, in the middle column above and below the center and in the
 channels, and one tree from a tap at the root spans all of them. That tree
 must be rebuilt, with one tap for each register group. T10 routes T8's tree
 without the repair at global route to complete the first pass.
+
+T10 routed T8's tree globally with no overflow and no repair. Detailed
+routing did not converge and was stopped after 23 iterations with 129
+markers, between 129 and 176 for the last eight iterations:
+
+::
+
+  [INFO DRT-0195] Start 22nd optimization iteration.
+  [INFO DRT-0199]   Number of violations = 129.
+
+All of them lie in the east vertical channel (x from 200 to 211 um), most on
+M6 and most against VSS (70 metal spacing, 46 shorts, 21 end-of-line). The
+top's M6 VSS straps there end at x = 210.936 um, 0.144 um from the east
+slices' inner edge (211.08 um), while in the west channel they stop 2.4 um
+from the west slices' edge. The wires into the east slices' M6 pins meet
+those strap ends. The top's M5 and M6 straps must stop clear of every
+partition edge before the next routing run. The top therefore has no GDS,
+and its ``signoff run``, flat timing and tap report were not run.
+
+Table 3. Top runs
+
+==========================  ===========  ===========  ==========  ===========
+Figure                      T6           T8           T9          T10
+==========================  ===========  ===========  ==========  ===========
+views                       S11, C7      S12, C7      S12, C7     S12, C7
+top cells after the tree    .            18,719       .           .
+hold buffers, tree step     6,169        6,251        .           .
+setup after the tree        -234.6 ps    met          .           .
+global route                GRT-0228     GRT-0228     no overflow no overflow
+hold at global route        .            .            -142.8 ps   not repaired
+router markers              .            .            .           129
+==========================  ===========  ===========  ==========  ===========
+
+6 Own checks
+============
+
+``scripts/own_checks.sh targets`` on S12 and C7 passes every partition
+target:
+
+::
+
+  PASS vlsu_slice.outline_utilization_pct                 53.2      53.0+-2.0
+  PASS vlsu_slice.hold_buffer_area_pct                    1.48          <10.0
+  PASS vlsu_slice.slvt_cell_pct                           0.25           35.0
+  PASS vlsu_slice.scan_chain_flops                         265            300
+  PASS vlsu_center.outline_utilization_pct                50.4      50.0+-2.0
+  PASS vlsu_center.hold_buffer_area_pct                   1.13          <10.0
+  PASS vlsu_center.slvt_cell_pct                          0.17           35.0
+  PASS vlsu_center.scan_chain_flops                        174            300
+  FAIL vlsu.design                              no database build/flow/vlsu/results/asap7/vlsu/base/6_final.odb
+
+At the top, after its tree (T8), the hold buffers are 16.6% of the top's
+cell area, over the 10% target, and SLVT cells are 0.53%. These two figures
+were counted on ``4_cts.odb`` by a short query, not by the script.
+``make scan-flush`` passes on the placed netlists of S12, C7 and T8 (104
+chains, each shifted at its traced length before and after a capture cycle).
+``make xcheck`` passes the slice and the center alone and fails at the top,
+as listed in ``signoff/pending``.
+
+7 Not run
+=========
+
+The following were not run in this set: the top's detailed routing to the
+end, its GDS, fill and ``signoff run``; flat timing across both levels; the
+tap arrival report on a routed top; ``make signoff`` from a clean checkout
+end to end; IR drop at the top. The layout pictures in ``doc/images`` were
+written by ``make -f flow/flow.mk slice-picture center-picture`` and
+``make -f flow/vlsu/top.mk top-picture`` (``PICTURE_STAGE=4_cts`` for the
+top) and scaled with ``convert -resize``.

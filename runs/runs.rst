@@ -49,4 +49,7 @@ C7     vlsu_center  GDS          +9.9        0        +4.8      0         0     
 S12    vlsu_slice   GDS          +14.7       0        +2.1      0         0      3,236.1      slew misses; SRAM rows apart
 T6     vlsu         tree         -234.6      -1,278   .         .         .      .            GRT-0228 on scan_en, stopped
 T7     vlsu         global rt.   +42.8       0        .         0         .      .            probe with S11 views, ideal clocks
+T8     vlsu         tree         0 (met)     0        0 (met)   .         .      2,739.2      6,251 hold buffers; GRT-0228, stopped
+T9     vlsu         global rt.   .           .        -142.8    0         .      .            repair stalled on scan links, stopped
+T10    vlsu         routing      .           .        .         0         129    .            no repair at global route; stopped
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

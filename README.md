@@ -12,39 +12,47 @@ partition, one center partition and a top level. The specification is
 [doc/interface.rst](doc/interface.rst), and the review findings are in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Placed top level, run T5](doc/images/vlsu_place.png)
+![Top level after its clock tree, run T8](doc/images/vlsu_cts.png)
 
-**The design is not signed off.** Every level is placed at 943 ps, but no
-level has a clock tree or detailed routing yet, and no full `signoff run` has
-been made. The function checks of the sign-off (lock, design, bench, coverage and
-mutants) pass at every level in CI.
+**The design is not signed off.** Both partitions are routed to GDS with no
+router marker. The center passes `signoff run` (`SIGNOFF PASS`, run C7), and
+the slice is open on slew (`SIGNOFF OPEN`, run S12). The top is placed and has
+its H-tree and clock tree (run T8), but its detailed routing did not converge
+(129 markers after 23 iterations in the east channel, run T10), so the top has
+no GDS, no `signoff run` and no flat timing yet. The misses are listed in
+`signoff/pending` and below. The RTL is not frozen, because the four-state
+check at the top still calls for a change.
 
 ## Targets
 
-The measured figures below come from the runs named in the last column.
-The RTL of every run is that of commit `2bf1a41` (unchanged since), and the
-flow is that of commit `51a03fb`. Placement figures rest on ideal clocks and
-estimated wires, and the top's on partition views from unrouted partitions,
-so they are estimates. The run records are in [runs/](runs/runs.rst).
+The measured figures below come from the runs named in the last column, all
+made with the RTL of commit `40ca8ae`. The partitions' layouts come from the
+flow of commit `f136ebd`, the top's tree (T8) from commit `1479b16` and its
+routing (T10) from commit `5a4f4d7`. Partition figures are `signoff run`'s on
+the extracted layouts. Top figures before routing rest on estimated wires and
+are estimates, as are SRAM paths, whose timing view is typical only. The run records
+are in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 943 ps | setup WNS at placement: slice +216.9 ps, center +51.6 ps, top +31.3 ps; at global route: slice +168.0 ps, center +24.6 ps | runs S5, C5, T5 |
-| Uncertainty | 30 ps setup, 8 ps hold | in every SDC; early sign-off passes | `constraints/`, CI `early-*` |
-| Request inputs, `req_ready`, responses | 380, 470, 425 ps | in the top SDC against the mean clock arrival; slack not yet measured after a tree | `constraints/vlsu.sdc` |
+| Clock at SS, 0.63 V, 100 C, setup | 943 ps | slice +23.0 ps, center +9.9 ps; top met after its tree (estimate) | `signoff run` on S12 and C7, run T8 |
+| Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +2.1 ps, center +4.8 ps; top met after the tree step with 6,251 hold buffers, but -142.8 ps on scan links with global-route parasitics | `signoff run` on S12 and C7, runs T8 and T9 |
+| Request inputs, `req_ready`, responses | 380, 470, 425 ps | not measured: no routed top | open |
 | Throughput | at least 67.8 GB/s | 67.869 GB/s over a 2,048-cycle window, `req_ready` never low | bench `+test=workload` |
 | Load latency | at most 20 cycles | 17 cycles | bench `+test=workload` |
 | Stream at replay depth 2 and 8 | no fall of `req_ready` | passes at both | `make depth` |
 | Coverage (sign-off bar) | 90% of lines and branches | top 100% and 98.6%, slice 100% and 100%, center 100% and 96.6% | `signoff run --only coverage` at each level |
-| Utilization | slice 53%, center 50% | 53.1% and 50.1% at floorplan, 53.5% and 53.2% after placement | runs S5, C5, `check_floorplan.tcl` |
-| Channels between partitions | at most 12 um | 11.66 and 11.77 um vertical, 2.34 um horizontal | run T4 (unchanged in T5) |
-| Insertion delay, skew, tap spread | 600 ps, 100 ps, 12 ps | not measured: no clock tree yet | open |
-| Hold buffers | under 10% of cell area | not measured: no clock tree yet (a trial tree on S3 added 2.9% of area) | open |
-| SLVT cells | at most 35% | 0% in slice and center | runs S5, C5 |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | not run | open |
-| Scan chains | at most 300 flip-flops, one partition each | slice 17 of 265 and 1 of 259, center 16 of 173, top 15 of 226 and 1 of 223; every chain shifts at its traced length before and after a capture cycle | runs S5, C5, T5; `make scan-flush` |
-| No control output unknown after reset | four-state simulation | fails: center and slice valid and write outputs unknown for 1 to 6 cycles after reset (`signoff/pending`) | `make xcheck` |
-| Placed cells | about 110,000 | about 102,150 (4 x 15,851 + 27,164 + 11,583) | runs S5, C5, T5 |
+| Utilization | slice 53%, center 50% | 53.2% and 50.4% at floorplan, 56.6% and 55.3% routed | runs S12, C7, `scripts/own_checks.sh` |
+| Channels between partitions | at most 12 um | 11.664 and 11.766 um vertical, 2.208 um horizontal | run T8 floorplan |
+| Insertion delay | at most 600 ps from the corner port to any flop | fails: about 640 ps mean register arrival at SS in the H-tree script's estimate, of which 360 ps inside the slice; not measured flat | runs S12, T8 |
+| Skew | at most 100 ps | slice 31.3 ps, center 14.8 ps alone; the top's own registers about 80 ps at placement estimates and more at global route; not measured flat | `signoff run`, runs T8, T9 |
+| Tap spread | at most 12 ps | 1.5 ps at SS between the five partition arrivals in the H-tree script's estimate; the report on a routed top was not run | run T8 |
+| Hold buffers | under 10% of cell area | slice 1.5%, center 1.1%; top fails at 16.6% after its tree | `scripts/own_checks.sh`, run T8 |
+| SLVT cells | at most 35% | slice 0.25%, center 0.17%, top 0.53% after its tree | `scripts/own_checks.sh`, run T8 |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.54%, center 0.70%; top not run | `signoff run` on S12 and C7 |
+| Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of at most 226; all 104 chains shift at their traced length before and after a capture cycle | `scripts/own_checks.sh`, `make scan-flush` on the placed netlists |
+| No control output unknown after reset | four-state simulation | slice and center pass; at the top, valid outputs of the center and slices are unknown for 2 cycles, 5 to 9 cycles after reset | `make xcheck` |
+| Placed cells | about 110,000 | about 116,100 (4 x 17,331 and 28,034 placed in the partitions, 18,719 at the top after its tree) | `signoff run` on S12 and C7, run T8 |
 
 ## Status
 
@@ -56,36 +64,61 @@ Closed:
   synthesis counts ([runs/replay_depth.rst](runs/replay_depth.rst))
 - the self-checking top-level bench with its reference model, passing every
   run, with coverage and mutants at every level in CI
-- placement of the slice, the center and the top within 5% of the period
-  with no global-route overflow
+- the slice and the center routed to GDS with no router marker, and their
+  hand-off views (LEF abstract, Liberty per corner from a session of its own,
+  netlist, SPEF, SDC) written by `make -f flow/vlsu/top.mk top-abstract`
+- the center signed off (`SIGNOFF PASS`, recorded in `runs/signoff.csv`)
+- a scripted H-tree from the corner port with one tap per partition and its
+  tap balance (`flow/vlsu/htree.tcl`), and the tap arrival report
+  (`make -f flow/vlsu/top.mk top-taps`), which has not run on a routed top
+- the own target checks and the flat timing script (`scripts/own_checks.sh`),
+  each seen to fail on its bad input (`scripts/own_checks.sh bad`); the
+  partitions pass the targets, and flat timing has not run on a routed top
+- every mirrored copy of the slice has its M4 and M6 pins on the top's tracks
+  (shared M4 track phase, `flow/common/tracks.tcl`)
 
 Open:
 
-- the four-state check after reset, which fails as listed in
-  `signoff/pending`
-- clock trees and the H-tree, routing, GDS, hand-off views, flat timing, the
-  own target checks and the full `signoff run` at every level (`make signoff`
-  does not exist yet)
-- mutants that survive within the bars: in the center, the reset of its
-  settings delay lines, which a reset of the specified minimum length flushes
-  anyway, so no test at the ports can see it (worked through by hand, not
-  proved); two changes of the loop colouring (`vlsu_route_level16.sv`,
-  `vlsu_route_level8.sv`) that the top's bench does not catch, which may
-  still route every lane correctly (not shown); and one inverted bit of an
-  8-port destination (`upper_destination[1]`) at the center's level
-- the worst top path, from the south slices' `scan_out` pins, has 31.3 ps at
-  placement; C5 was made on 6 threads and S5 and T5 on 8, so a rerun must
-  use the same counts to repeat them exactly
-- 617 M4 pins of each mirrored south slice lie off the top's M4 tracks:
-  the M4 and M6 track offsets cannot both be met after mirroring, and one
-  layer alone does not hold the inner edge's 1,079 pins, so this must be
-  settled at the top before detailed routing
-- 116 flip-flops of the center are never read and are removed by the flow;
-  they should leave the RTL
+- the top's own clock tree: one tree from a tap at the root spans the north
+  strip, the middle column and the channels, which gave about 80 ps of skew
+  at placement estimates, 6,251 hold buffers (16.6% of the top's cell area,
+  over the 10% target) and scan-link hold misses of up to 142.8 ps with
+  global-route parasitics (run T9); it needs one tap for each register group,
+  and global-route repair is off for the top until then
+- the top's detailed routing (run T10): 129 markers after 23 iterations, all
+  in the east vertical channel, where the top's M6 VSS straps end 0.14 um
+  from the east slices' inner edge (2.4 um in the west channel) and meet the
+  wires to the slices' M6 pins; the top's M5 and M6 straps must stop clear of
+  the partition edges
+- with it, the top's GDS, its `signoff run`, flat timing across both levels,
+  the tap arrival report at SS, TT and FF and `make signoff` end to end
+- insertion delay: about 640 ps at SS against 600 ps (estimate, run T8); the
+  slice's own tree takes 360 ps of it behind the lane queue's clock gates
+- the slice's slew (`signoff/pending`): 61 pins over 0.32 ns at SS, the worst
+  the SRAM clock gates' outputs (0.46 ns), and 56 at FF
+- the four-state check at the top (`signoff/pending`): valid outputs of the
+  center and the slices are unknown for two cycles, 5 to 9 cycles after a
+  reset of the minimum 4 edges, since the routing pipeline is not flushed
+  when its settings registers leave reset; this calls for an RTL change or a
+  longer minimum reset, so the RTL is not frozen
+- the H-tree's layers are the router's choice (M4 to M7): confined to M6 and
+  M7, the clock nets made the top tree's skew worse, and a non-default rule
+  on the trunk stopped global routing (GRT-0228)
+- mutants that survive within the bars: the new resets of the settings
+  registers stuck inactive or inverted (the center's `reset_n[5]` and 8-port
+  level reset, the slices' `lane_set_delay` reset), which only a four-state
+  run can show; the center's delay-line reset `reset_n[1]`, which a reset of
+  the minimum length flushes anyway (a hand analysis, not a proof); one
+  inverted bit of an 8-port destination (`upper_destination[1]`) at the
+  center's level, and one inverted window bit of the 16-port colouring at
+  the top's level (`vlsu_route_level16.sv` line 87), which may still route
+  every lane correctly (not shown)
+- 116 flip-flops of the center are never read (`u_complete/step`,
+  `lane_bank`, `bank_lane`, and the 8-port levels' `destination_q` and
+  `source_q`); synthesis removes them, but they remain in the RTL
 - the locked planned sizes (`cells`) are twice the estimates of the
   requirements (38,000, 46,000 and 22,000 against 19,000, 23,000 and 11,000),
-  which loosens the size check; the synthesized counts (15,068, 24,754 and
-  9,104) meet both
+  which loosens the size check; the synthesized counts meet both
 
 ## Tools
 
@@ -94,10 +127,12 @@ The project needs these tools, installed on the machine:
 | Tool | Use |
 |---|---|
 | `signoff` | the project's sign-off: function, logic, timing, layout, decks |
-| OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform) | floorplan, placement, clock tree, routing |
+| OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform) | floorplan, placement, clock tree, routing, flat timing (`sta`) |
 | Yosys with `read_slang` | synthesis |
+| KLayout | GDS merge |
 | Verilator 5 | testbenches |
 | Icarus Verilog | four-state simulation |
+| ImageMagick `convert` | scaling the layout pictures in `doc/images` |
 | Rumur (Debian package `rumur`) | protocol models, `make model` (outside CI) |
 
 ## Use
@@ -107,11 +142,13 @@ The project needs these tools, installed on the machine:
 | `make ci` | the checks that CI runs (`.ci/run`); this is the test command, and it ends with a line `N passed, N failed` |
 | `make test` | lint, unit testbenches, the top-level bench at replay depth 8, and the stream at depths 2 and 8 |
 | `make model` | the Rumur protocol models |
+| `make signoff` | every level from the RTL to GDS (about two hours on 15 cores), then `signoff run` at each level, the scan flush, the four-state check and the own target checks |
+| `make signoff-checks` | the same checks on the layouts already built |
 | `make scan-flush` | shift simulation through every chain of the placed netlists, and its bad inputs |
 | `make xcheck` | four-state simulation after reset of the placed netlists, and its bad input |
-| `make -f flow/flow.mk slice-flow` | slice through synthesis, floorplan and placement |
-| `make -f flow/flow.mk center-flow` | center through synthesis, floorplan and placement |
-| `make -f flow/vlsu/top.mk top-abstract top-place top-grt` | partition views from the placed partitions, then the top through synthesis, floorplan, placement and a global-route probe |
+| `make -f flow/flow.mk slice-gds` | slice through synthesis, floorplan, placement, tree, routing, ECO and GDS (`center-gds` for the center) |
+| `make -f flow/vlsu/top.mk top-abstract top-gds` | partition views from the routed partitions, then the top to GDS and its tap arrival report |
+| `scripts/own_checks.sh all` | the targets that `signoff` does not measure, and flat timing across both levels at SS and FF in both modes |
 
 CI runs `signoff run --only lock,design,bench,coverage,mutants` at each level, lint,
 the unit benches, the stream at replay depths 2 and 8, the slice through
