@@ -103,7 +103,7 @@ $(1)-check:
 	  2>&1 | tee $$(BUILD_DIR)/vlsu_$(1)/check_floorplan.log; exit $$$${PIPESTATUS[0]}
 
 $(1)-picture:
-	$$(call orfs,vlsu_$(1),$$(DONT_USE_PLACE)) run OR_ARGS=-gui \
+	QT_QPA_PLATFORM=offscreen $$(call orfs,vlsu_$(1),$$(DONT_USE_PLACE)) run OR_ARGS=-gui \
 	  RUN_SCRIPT=$$(PROJECT_ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture
 
 $(1)-clean:
