@@ -118,6 +118,9 @@ export BLOCK_DIR
 # after the tree step.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The top's M6 straps are cut back from the partition edges, see the script
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vlsu/trim_straps.tcl
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
