@@ -242,57 +242,103 @@ M6 and most against VSS (70 metal spacing, 46 shorts, 21 end-of-line). The
 top's M6 VSS straps there end at x = 210.936 um, 0.144 um from the east
 slices' inner edge (211.08 um), while in the west channel they stop 2.4 um
 from the west slices' edge. The wires into the east slices' M6 pins meet
-those strap ends. The top's M5 and M6 straps must stop clear of every
-partition edge before the next routing run. The top therefore has no GDS,
-and its ``signoff run``, flat timing and tap report were not run.
+those strap ends. ``flow/vlsu/trim_straps.tcl`` (``PRE_GLOBAL_ROUTE_TCL``)
+now cuts each M6 strap end, with its M5 vias, back to 1 um from every
+partition, and ``check_power_grid`` still finds both nets connected.
+
+T11 routed T8's tree again with the trimmed straps. Global routing had no
+overflow, and detailed routing ended with no marker after four iterations in
+8 minutes. The final report missed setup by 104.4 ps on the reset
+distribution, which had no repair at global route, and the ECO stage moved
+90 cells to LVT for -75.8 ps (TNS -474.1 ps) and -43.3 ps of hold. The tap
+report on the routed top gives these register arrivals at SS:
+
+::
+
+  tap            pin_ps insertion_ps register_ps
+  u_slice0        355.4      359.5      715.0
+  u_slice1        364.3      359.5      723.8
+  u_slice2        344.8      359.5      704.4
+  u_slice3        359.1      359.5      718.6
+  u_center        556.6      155.1      711.7
+  top                 -          -      675.6
+  spread of the five partition taps 19.5 ps
+
+The spread is 31.5 ps at TT and 43.5 ps at FF. The balance ran on placement
+estimates at SS, where it came to 1.5 ps. The routed trunk put the south
+slices up to 19.5 ps ahead of the north ones, and the center's ten-buffer
+chain scales less than the slices' trees from SS to FF.
 
 Table 3. Top runs
 
-==========================  ===========  ===========  ==========  ===========
-Figure                      T6           T8           T9          T10
-==========================  ===========  ===========  ==========  ===========
-views                       S11, C7      S12, C7      S12, C7     S12, C7
-top cells after the tree    .            18,719       .           .
-hold buffers, tree step     6,169        6,251        .           .
-setup after the tree        -234.6 ps    met          .           .
-global route                GRT-0228     GRT-0228     no overflow no overflow
-hold at global route        .            .            -142.8 ps   not repaired
-router markers              .            .            .           129
-==========================  ===========  ===========  ==========  ===========
+==========================  ===========  ===========  ==========  ===========  ===========
+Figure                      T6           T8           T9          T10          T11
+==========================  ===========  ===========  ==========  ===========  ===========
+views                       S11, C7      S12, C7      S12, C7     S12, C7      S12, C7
+top cells after the tree    .            18,719       .           .            .
+hold buffers, tree step     6,169        6,251        .           .            .
+setup after the tree        -234.6 ps    met          .           .            .
+global route                GRT-0228     GRT-0228     no overflow no overflow  no overflow
+hold at global route        .            .            -142.8 ps   not repaired not repaired
+router markers              .            .            .           129          0
+setup, final after ECO      .            .            .           .            -75.8 ps
+hold, final after ECO       .            .            .           .            -43.3 ps
+==========================  ===========  ===========  ==========  ===========  ===========
+
+T9, T10 and T11 restart from T8's tree.
 
 6 Own checks
 ============
 
-``scripts/own_checks.sh targets`` on S12 and C7 passes every partition
-target:
+``scripts/own_checks.sh all`` on S12, C7 and T11 passes every partition
+target and fails the top's hold-buffer share and, in flat timing, the top's
+timing and clock targets:
 
 ::
 
   PASS vlsu_slice.outline_utilization_pct                 53.2      53.0+-2.0
   PASS vlsu_slice.hold_buffer_area_pct                    1.48          <10.0
-  PASS vlsu_slice.slvt_cell_pct                           0.25           35.0
-  PASS vlsu_slice.scan_chain_flops                         265            300
   PASS vlsu_center.outline_utilization_pct                50.4      50.0+-2.0
   PASS vlsu_center.hold_buffer_area_pct                   1.13          <10.0
-  PASS vlsu_center.slvt_cell_pct                          0.17           35.0
-  PASS vlsu_center.scan_chain_flops                        174            300
-  FAIL vlsu.design                              no database build/flow/vlsu/results/asap7/vlsu/base/6_final.odb
+  PASS vlsu.west_channel_um                              11.66           12.0
+  PASS vlsu.east_channel_um                              11.77           12.0
+  FAIL vlsu.hold_buffer_area_pct                         16.64          <10.0
+  PASS vlsu.scan_chain_flops                               226            300
+  FAIL flat.slow_func.setup_slack_ps                    -192.8              0
+  FAIL flat.slow_func.insertion_delay_ps                 799.9          600.0
+  FAIL flat.slow_func.clock_skew_ps                      161.6          100.0
+  FAIL flat.slow_func.tap_spread_ps                       18.7           12.0
+  FAIL flat.fast_func.hold_slack_ps                      -43.3              0
+  FAIL flat.fast_func.center_to_slice_hold_ps             -1.3              0
+  N/A clock slew: no clock-path slew limit in the SDC
 
-At the top, after its tree (T8), the hold buffers are 16.6% of the top's
-cell area, over the 10% target, and SLVT cells are 0.53%. These two figures
-were counted on ``4_cts.odb`` by a short query, not by the script.
-``make scan-flush`` passes on the placed netlists of S12, C7 and T8 (104
-chains, each shifted at its traced length before and after a capture cycle).
-``make xcheck`` passes the slice and the center alone and fails at the top,
-as listed in ``signoff/pending``.
+The flat setup miss of -192.8 ps runs from the top's ``scan_in`` ports to the
+slices' first scan flops, which the func mode times although the enable is
+held at 0. The worst functional path is the reset distribution (-75.8 ps),
+as in the top's own sign-off timing. Table 4 lists the four flat runs.
+
+Table 4. Flat timing on T11
+
+===========  ==========  ===========  ==========  ==================  ==================
+Run          Setup       TNS          Hold        Slice to center     Center to slice
+===========  ==========  ===========  ==========  ==================  ==================
+SS, func     -192.8 ps   -2,860.4 ps  -9.8 ps     +108.2 ps           +90.8 ps
+SS, shift    +421.1 ps   0            -45.3 ps    +108.2 ps           +90.8 ps
+FF, func     +47.3 ps    0            -43.3 ps    +77.9 ps            -1.3 ps
+FF, shift    +443.8 ps   0            -43.3 ps    +77.9 ps            -1.3 ps
+===========  ==========  ===========  ==========  ==================  ==================
+
+One set of extraction rules serves both corners, so the same SPEF is read at
+SS and FF. ``make scan-flush`` passes on the placed netlists of S12, C7 and
+T8 (104 chains, each shifted at its traced length before and after a capture
+cycle). ``make xcheck`` passes the slice and the center alone and fails at
+the top, as listed in ``signoff/pending``.
 
 7 Not run
 =========
 
-The following were not run in this set: the top's detailed routing to the
-end, its GDS, fill and ``signoff run``; flat timing across both levels; the
-tap arrival report on a routed top; ``make signoff`` from a clean checkout
-end to end; IR drop at the top. The layout pictures in ``doc/images`` were
-written by ``make -f flow/flow.mk slice-picture center-picture`` and
-``make -f flow/vlsu/top.mk top-picture`` (``PICTURE_STAGE=4_cts`` for the
-top) and scaled with ``convert -resize``.
+``make signoff`` was not run end to end from a clean checkout; its steps ran
+one by one as recorded here. The top's sign-off result is in Section 8. The
+layout pictures in ``doc/images`` were written by
+``make -f flow/flow.mk slice-picture center-picture`` and
+``make -f flow/vlsu/top.mk top-picture`` and scaled with ``convert -resize``.

@@ -52,4 +52,5 @@ T7     vlsu         global rt.   +42.8       0        .         0         .     
 T8     vlsu         tree         0 (met)     0        0 (met)   .         .      2,739.2      6,251 hold buffers; GRT-0228, stopped
 T9     vlsu         global rt.   .           .        -142.8    0         .      .            repair stalled on scan links, stopped
 T10    vlsu         routing      .           .        .         0         129    .            no repair at global route; stopped
+T11    vlsu         GDS          -75.8       -474.1   -43.3     0         0      .            M6 straps cut back; -104.4 before ECO
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

@@ -61,3 +61,10 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pin, synchronized by vlsu_sync"
+
+# The same pin in the shift mode, where scan holds no reset bypass
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "asynchronous reset pin, synchronized by vlsu_sync; shift mode times the same path"

@@ -12,44 +12,44 @@ partition, one center partition and a top level. The specification is
 [doc/interface.rst](doc/interface.rst), and the review findings are in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Top level after its clock tree, run T8](doc/images/vlsu_cts.png)
+![Routed top level, run T11](doc/images/vlsu_final.png)
 
-**The design is not signed off.** Both partitions are routed to GDS with no
-router marker. The center passes `signoff run` (`SIGNOFF PASS`, run C7), and
-the slice is open on slew (`SIGNOFF OPEN`, run S12). The top is placed and has
-its H-tree and clock tree (run T8), but its detailed routing did not converge
-(129 markers after 23 iterations in the east channel, run T10), so the top has
-no GDS, no `signoff run` and no flat timing yet. The misses are listed in
-`signoff/pending` and below. The RTL is not frozen, because the four-state
-check at the top still calls for a change.
+**The design is not signed off.** Every level is routed to GDS with no router
+marker. The center passes `signoff run` (`SIGNOFF PASS`, run C7), and the slice
+is open on slew (`SIGNOFF OPEN`, run S12). The top (run T11) misses setup,
+hold, insertion delay, skew, tap spread, its hold-buffer share and IR drop,
+as the table below and `signoff/pending` show, because its own clock tree
+must be rebuilt and it was routed without repair at global route. The RTL is
+not frozen, because the four-state check at the top still calls for a change.
 
 ## Targets
 
 The measured figures below come from the runs named in the last column, all
 made with the RTL of commit `40ca8ae`. The partitions' layouts come from the
-flow of commit `f136ebd`, the top's tree (T8) from commit `1479b16` and its
-routing (T10) from commit `5a4f4d7`. Partition figures are `signoff run`'s on
-the extracted layouts. Top figures before routing rest on estimated wires and
-are estimates, as are SRAM paths, whose timing view is typical only. The run records
+flow of commit `f136ebd`, and the top's tree (T8) from commit `1479b16` and its
+routing (T11) from commit `48d8cac`. Partition figures are `signoff run`'s on
+the extracted layouts, and the top's come from flat timing across both levels
+(`scripts/own_checks.sh`) on the extracted layouts of S12, C7 and T11. SRAM
+paths are estimates, since the macro's timing view is typical only. The run records
 are in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, setup | 943 ps | slice +23.0 ps, center +9.9 ps; top met after its tree (estimate) | `signoff run` on S12 and C7, run T8 |
-| Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +2.1 ps, center +4.8 ps; top met after the tree step with 6,251 hold buffers, but -142.8 ps on scan links with global-route parasitics | `signoff run` on S12 and C7, runs T8 and T9 |
-| Request inputs, `req_ready`, responses | 380, 470, 425 ps | not measured: no routed top | open |
+| Clock at SS, 0.63 V, 100 C, setup | 943 ps | slice +23.0 ps, center +9.9 ps; top -75.8 ps (the reset distribution into the response register); flat -192.8 ps on scan-in paths into the slices, timed in func | `signoff run` on S12, C7 and T11; flat timing on T11 |
+| Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +2.1 ps, center +4.8 ps; flat -45.3 ps at SS (shift) and -43.3 ps at FF; slice-center crossings +77.9 ps and -1.3 ps at FF | `signoff run` on S12 and C7; flat timing on T11 |
+| Request inputs, `req_ready`, responses | 380, 470, 425 ps | not yet judged: the top's `signoff run` had not ended when these figures were taken | open |
 | Throughput | at least 67.8 GB/s | 67.869 GB/s over a 2,048-cycle window, `req_ready` never low | bench `+test=workload` |
 | Load latency | at most 20 cycles | 17 cycles | bench `+test=workload` |
 | Stream at replay depth 2 and 8 | no fall of `req_ready` | passes at both | `make depth` |
 | Coverage (sign-off bar) | 90% of lines and branches | top 100% and 98.6%, slice 100% and 100%, center 100% and 96.6% | `signoff run --only coverage` at each level |
 | Utilization | slice 53%, center 50% | 53.2% and 50.4% at floorplan, 56.6% and 55.3% routed | runs S12, C7, `scripts/own_checks.sh` |
-| Channels between partitions | at most 12 um | 11.664 and 11.766 um vertical, 2.208 um horizontal | run T8 floorplan |
-| Insertion delay | at most 600 ps from the corner port to any flop | fails: about 640 ps mean register arrival at SS in the H-tree script's estimate, of which 360 ps inside the slice; not measured flat | runs S12, T8 |
-| Skew | at most 100 ps | slice 31.3 ps, center 14.8 ps alone; the top's own registers about 80 ps at placement estimates and more at global route; not measured flat | `signoff run`, runs T8, T9 |
-| Tap spread | at most 12 ps | 1.5 ps at SS between the five partition arrivals in the H-tree script's estimate; the report on a routed top was not run | run T8 |
-| Hold buffers | under 10% of cell area | slice 1.5%, center 1.1%; top fails at 16.6% after its tree | `scripts/own_checks.sh`, run T8 |
-| SLVT cells | at most 35% | slice 0.25%, center 0.17%, top 0.53% after its tree | `scripts/own_checks.sh`, run T8 |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.54%, center 0.70%; top not run | `signoff run` on S12 and C7 |
+| Channels between partitions | at most 12 um | 11.66 and 11.77 um vertical, 2.21 um horizontal | `scripts/own_checks.sh` on T11 |
+| Insertion delay | at most 600 ps from the corner port to any flop | fails: 799.9 ps at SS, 555.7 ps at FF; the slice's own tree takes 335 to 372 ps at SS | flat timing on T11 |
+| Skew | at most 100 ps | fails: 161.6 ps at SS and 147.3 ps at FF over every flop; slice 31.3 ps and center 14.8 ps alone | flat timing on T11; `signoff run` on S12 and C7 |
+| Tap spread | at most 12 ps | fails: 19.5 ps at SS, 31.5 ps at TT and 43.5 ps at FF (1.5 ps at SS in the tap balance's placement estimate) | `make -f flow/vlsu/top.mk top-taps` on T11 |
+| Hold buffers | under 10% of cell area | slice 1.5%, center 1.1%; top fails at 16.6% | `scripts/own_checks.sh` on S12, C7, T11 |
+| SLVT cells | at most 35% | slice 0.25%, center 0.17%, top 0.53% | `scripts/own_checks.sh` on S12, C7, T11 |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.54%, center 0.70%; top fails at 2.47% (VDD) and 2.35% (VSS) | `signoff run` on S12, C7 and T11 |
 | Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of at most 226; all 104 chains shift at their traced length before and after a capture cycle | `scripts/own_checks.sh`, `make scan-flush` on the placed netlists |
 | No control output unknown after reset | four-state simulation | slice and center pass; at the top, valid outputs of the center and slices are unknown for 2 cycles, 5 to 9 cycles after reset | `make xcheck` |
 | Placed cells | about 110,000 | about 116,100 (4 x 17,331 and 28,034 placed in the partitions, 18,719 at the top after its tree) | `signoff run` on S12 and C7, run T8 |
@@ -69,31 +69,31 @@ Closed:
   netlist, SPEF, SDC) written by `make -f flow/vlsu/top.mk top-abstract`
 - the center signed off (`SIGNOFF PASS`, recorded in `runs/signoff.csv`)
 - a scripted H-tree from the corner port with one tap per partition and its
-  tap balance (`flow/vlsu/htree.tcl`), and the tap arrival report
-  (`make -f flow/vlsu/top.mk top-taps`), which has not run on a routed top
-- the own target checks and the flat timing script (`scripts/own_checks.sh`),
-  each seen to fail on its bad input (`scripts/own_checks.sh bad`); the
-  partitions pass the targets, and flat timing has not run on a routed top
+  tap balance (`flow/vlsu/htree.tcl`), and the tap arrival report at SS, TT
+  and FF (`make -f flow/vlsu/top.mk top-taps`)
+- the own target checks and flat timing across both levels
+  (`scripts/own_checks.sh`), each seen to fail on its bad input
+  (`scripts/own_checks.sh bad`); the partitions pass every target
 - every mirrored copy of the slice has its M4 and M6 pins on the top's tracks
   (shared M4 track phase, `flow/common/tracks.tcl`)
+- the top routed to GDS with both partitions and no router marker (run T11)
 
 Open:
 
 - the top's own clock tree: one tree from a tap at the root spans the north
-  strip, the middle column and the channels, which gave about 80 ps of skew
-  at placement estimates, 6,251 hold buffers (16.6% of the top's cell area,
-  over the 10% target) and scan-link hold misses of up to 142.8 ps with
-  global-route parasitics (run T9); it needs one tap for each register group,
-  and global-route repair is off for the top until then
-- the top's detailed routing (run T10): 129 markers after 23 iterations, all
-  in the east vertical channel, where the top's M6 VSS straps end 0.14 um
-  from the east slices' inner edge (2.4 um in the west channel) and meet the
-  wires to the slices' M6 pins; the top's M5 and M6 straps must stop clear of
-  the partition edges
-- with it, the top's GDS, its `signoff run`, flat timing across both levels,
-  the tap arrival report at SS, TT and FF and `make signoff` end to end
-- insertion delay: about 640 ps at SS against 600 ps (estimate, run T8); the
-  slice's own tree takes 360 ps of it behind the lane queue's clock gates
+  strip, the middle column and the channels, which gave 6,251 hold buffers
+  (16.6% of the top's cell area, over the 10% target), scan-link hold misses
+  of up to 142.8 ps with global-route parasitics (run T9) and most of the
+  161.6 ps of flat skew; it needs one tap for each register group, and the
+  top routes without repair at global route until then
+- the top's timing in flat timing (T11): setup -192.8 ps at SS, hold -45.3 ps
+  at SS in shift and -43.3 ps at FF, the center-to-slice crossings -1.3 ps at
+  FF; the tap spread of 19.5 to 43.5 ps, since the tap balance ran on
+  placement estimates at SS only; the top's IR drop of 2.47%
+- the top's `signoff run` in full, and `make signoff` end to end from a clean
+  checkout, which have not been completed
+- insertion delay: 799.9 ps at SS against 600 ps (flat, T11); the slice's own
+  tree takes 335 to 372 ps of it behind the lane queue's clock gates
 - the slice's slew (`signoff/pending`): 61 pins over 0.32 ns at SS, the worst
   the SRAM clock gates' outputs (0.46 ns), and 56 at FF
 - the four-state check at the top (`signoff/pending`): valid outputs of the
