@@ -338,7 +338,32 @@ the top, as listed in ``signoff/pending``.
 =========
 
 ``make signoff`` was not run end to end from a clean checkout; its steps ran
-one by one as recorded here. The top's sign-off result is in Section 8. The
+one by one as recorded here. The top's ``signoff run`` ran once, on T11
+(Section 8), and its record row was not written. The
 layout pictures in ``doc/images`` were written by
 ``make -f flow/flow.mk slice-picture center-picture`` and
 ``make -f flow/vlsu/top.mk top-picture`` and scaled with ``convert -resize``.
+
+8 Top sign-off
+==============
+
+``signoff run signoff/vlsu.toml`` on T11 ends in ``SIGNOFF FAIL``. DRC, LVS,
+routing, the grid, equivalence, the function checks and power pass, and
+``levels`` is open because the slice is. The failures:
+
+::
+
+  fail setup/func/SS: -0.075836 ns (at least 0), u_reset.stage_rst_n$_DFF_P_/QN to u_response/rsp_data[292]$_SDFF_PN0_/D; 18 of 10964 endpoints miss
+  fail hold/func/FF: -0.043259 ns (at least 0), u_channel/spine_index[166]$_DFF_P_/QN to u_channel/spine_mask[11]$_DFF_P_/SI; 118 of 10963 endpoints miss
+  fail hold/shift/SS: -0.083992 ns (at least 0), scan_en to u_response/rsp_data[193]$_SDFF_PN0_/SE; 77 of 14600 endpoints miss
+  fail slew/func/SS: 354 pins over; worst place4090/A 0.8514 ns (at most 0.32)
+  fail port_skew/func/SS/clk: 0.11615 ns (at most 0.04715), u_channel/spine_base[100]$_DFF_P_/CLK at 0.7478, mean 0.6317
+  fail drop/VDD: 2.4689 % (at most 2), 17.3 mV at u_center (158.409, 108.897)
+  fail unlisted/shift: 1 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset.u_sync.stage1 (clk)
+
+The reset crossing now has an entry for the shift mode, and
+``signoff run --only crossings`` passes with it (6 of 6 items). The other
+failures stand in ``signoff/pending``. Their causes are the top's single
+clock tree over register groups far apart, the missing repair at global
+route, and a grid that is fed as the specification assumes but drops 2.5%
+where the limit is 2%.

@@ -16,10 +16,12 @@ partition, one center partition and a top level. The specification is
 
 **The design is not signed off.** Every level is routed to GDS with no router
 marker. The center passes `signoff run` (`SIGNOFF PASS`, run C7), and the slice
-is open on slew (`SIGNOFF OPEN`, run S12). The top (run T11) misses setup,
-hold, insertion delay, skew, tap spread, its hold-buffer share and IR drop,
-as the table below and `signoff/pending` show, because its own clock tree
-must be rebuilt and it was routed without repair at global route. The RTL is
+is open on slew (`SIGNOFF OPEN`, run S12). At the top (run T11) `signoff run`
+passes DRC, LVS, routing, equivalence and the function checks and fails on
+slack, slew, port skew, IR drop and the missing record, and flat timing
+misses insertion delay, skew and tap spread, as the table below and
+`signoff/pending` show. The main cause is the top's own clock tree, which
+must be rebuilt, and the top was routed without repair at global route. The RTL is
 not frozen, because the four-state check at the top still calls for a change.
 
 ## Targets
@@ -37,7 +39,7 @@ are in [runs/](runs/runs.rst).
 |---|---|---|---|
 | Clock at SS, 0.63 V, 100 C, setup | 943 ps | slice +23.0 ps, center +9.9 ps; top -75.8 ps (the reset distribution into the response register); flat -192.8 ps on scan-in paths into the slices, timed in func | `signoff run` on S12, C7 and T11; flat timing on T11 |
 | Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +2.1 ps, center +4.8 ps; flat -45.3 ps at SS (shift) and -43.3 ps at FF; slice-center crossings +77.9 ps and -1.3 ps at FF | `signoff run` on S12 and C7; flat timing on T11 |
-| Request inputs, `req_ready`, responses | 380, 470, 425 ps | not yet judged: the top's `signoff run` had not ended when these figures were taken | open |
+| Request inputs, `req_ready`, responses | 380, 470, 425 ps | fails: request-input hold -20.6 ps at SS and port-register skew 116.2 ps against 47.2 ps; the worst output miss is a `scan_out` path (-34.1 ps, 9 outputs miss) | `signoff run` on T11 |
 | Throughput | at least 67.8 GB/s | 67.869 GB/s over a 2,048-cycle window, `req_ready` never low | bench `+test=workload` |
 | Load latency | at most 20 cycles | 17 cycles | bench `+test=workload` |
 | Stream at replay depth 2 and 8 | no fall of `req_ready` | passes at both | `make depth` |
@@ -90,8 +92,11 @@ Open:
   at SS in shift and -43.3 ps at FF, the center-to-slice crossings -1.3 ps at
   FF; the tap spread of 19.5 to 43.5 ps, since the tap balance ran on
   placement estimates at SS only; the top's IR drop of 2.47%
-- the top's `signoff run` in full, and `make signoff` end to end from a clean
-  checkout, which have not been completed
+- the top's sign-off misses (`signoff/pending`): slack, slew on 354 pins
+  (no repair at global route), port skew 116.2 ps, IR drop 2.47%, and no
+  recorded row yet
+- `make signoff` has not been run end to end from a clean checkout; its
+  steps were run one by one
 - insertion delay: 799.9 ps at SS against 600 ps (flat, T11); the slice's own
   tree takes 335 to 372 ps of it behind the lane queue's clock gates
 - the slice's slew (`signoff/pending`): 61 pins over 0.32 ns at SS, the worst
