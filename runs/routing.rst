@@ -271,19 +271,19 @@ chain scales less than the slices' trees from SS to FF.
 
 Table 3. Top runs
 
-==========================  ===========  ===========  ==========  ===========  ===========
-Figure                      T6           T8           T9          T10          T11
-==========================  ===========  ===========  ==========  ===========  ===========
-views                       S11, C7      S12, C7      S12, C7     S12, C7      S12, C7
-top cells after the tree    .            18,719       .           .            .
-hold buffers, tree step     6,169        6,251        .           .            .
-setup after the tree        -234.6 ps    met          .           .            .
-global route                GRT-0228     GRT-0228     no overflow no overflow  no overflow
-hold at global route        .            .            -142.8 ps   not repaired not repaired
-router markers              .            .            .           129          0
-setup, final after ECO      .            .            .           .            -75.8 ps
-hold, final after ECO       .            .            .           .            -43.3 ps
-==========================  ===========  ===========  ==========  ===========  ===========
+==========================  ============  ============  ============  ============  ============
+Figure                      T6            T8            T9            T10           T11
+==========================  ============  ============  ============  ============  ============
+views                       S11, C7       S12, C7       S12, C7       S12, C7       S12, C7
+top cells after the tree    .             18,719        .             .             .
+hold buffers, tree step     6,169         6,251         .             .             .
+setup after the tree        -234.6 ps     met           .             .             .
+global route                GRT-0228      GRT-0228      no overflow   no overflow   no overflow
+hold at global route        .             .             -142.8 ps     no repair     no repair
+router markers              .             .             .             129           0
+setup, final after ECO      .             .             .             .             -75.8 ps
+hold, final after ECO       .             .             .             .             -43.3 ps
+==========================  ============  ============  ============  ============  ============
 
 T9, T10 and T11 restart from T8's tree.
 
