@@ -66,10 +66,12 @@ Table 1. Findings
      - The synchronizer resets ``req_ready`` directly and every other stage
        one register later at equal depth. ``req_ready`` rises one edge after
        the stages leave reset. The specification states what a reset drops
-       and its minimum length of four edges.
+       and its minimum length of six edges, which also fills the routing
+       computer's stages that have no reset.
      - Bench ``+test=reset``: reset in mid-traffic at every cycle of a
        conflicting store, at the minimum length, from a random start, and an
-       access in the first cycle after reset.
+       access in the first cycle after reset; ``make xcheck`` at the minimum
+       length on the placed netlists.
    * - DR-5
      - 64 B per 943 ps is 67.87 GB/s. A figure taken from the first
        acceptance to the last response over 10,000 accesses reads 67.76 GB/s

@@ -34,6 +34,10 @@ An access passes these steps in order:
 The block has one clock (``clk``) and one reset (``rst_n``). It is built in
 ASAP7 with 32 ``fakeram7_256x32`` macros.
 
+The RTL is frozen at commit ``40ca8ae``, the last change to ``rtl/``. After
+the freeze, an RTL change needs a reason from a report, a review finding or a
+failing test, and gets a run record in ``runs/``.
+
 2 Operation
 ===========
 
@@ -369,14 +373,19 @@ A reset drops every accepted access that has not completed, so a load in
 flight may get no response, and a store may be partly written. It keeps the
 SRAM contents otherwise, and returns ``W`` and ``R`` to their reset values.
 
-``rst_n`` must stay low for at least four rising edges of ``clk``: two for the
-synchronizer, one for the distribution register and one for the stages to
-capture their reset values. When ``rst_n`` falls before rising edge 1,
-``req_ready`` is low after edge 3 and every stage takes its reset value at
-edge 4. When ``rst_n`` rises before rising edge 1, the stages take their last
-reset value at edge 3, run from edge 4, and ``req_ready`` is high after edge 4,
-so the first transfer is accepted at edge 5. A release that misses the
-synchronizer's setup moves each of these one edge later.
+``rst_n`` must stay low for at least six rising edges of ``clk``. Two are
+for the synchronizer, one for the distribution register and one for the
+stages to capture their reset values. The other two let the routing
+computer's five stages that have no reset (between the grant register and
+the 4-port settings registers) fill with idle grants while the settings
+registers are still held in reset. After a shorter reset from power-up, the
+forward and return valid bits of the center and the slices' return valid
+bits are unknown for up to two cycles. When ``rst_n`` falls before rising
+edge 1, ``req_ready`` is low after edge 3 and every stage takes its reset
+value at edges 4 to 9. When ``rst_n`` rises before rising edge 1, the stages
+take their last reset value at edge 3, run from edge 4, and ``req_ready`` is
+high after edge 4, so the first transfer is accepted at edge 5. A release
+that misses the synchronizer's setup moves each of these one edge later.
 
 7 Clock, modes and scan
 =======================

@@ -33,6 +33,9 @@ package vlsu_bench_pkg;
   // before a reset counts as cut, so that a late write path is not judged
   localparam int INTERRUPT_GUARD = 8;
 
+  // Shortest rst_n low time that the specification allows, in rising edges
+  localparam int RESET_EDGES_MIN = 6;
+
   // ==========================================================================
   // Expected behaviour edge by edge, and request builders
   // ==========================================================================
@@ -1115,7 +1118,7 @@ module vlsu_tb;
 
       // The stages take reset at edge accept_edge + offset
       accept_edge  = bench.edge_now + 4;
-      low_edges    = offset % 4 == 1 ? 5 + bench.below(3) : 4;
+      low_edges    = offset % 4 == 1 ? RESET_EDGES_MIN + 1 + bench.below(3) : RESET_EDGES_MIN;
       release_edge = accept_edge + offset - 3 + low_edges;
       bench.schedule_reset(accept_edge + offset - 3, low_edges);
       idle(1);
@@ -1162,7 +1165,7 @@ module vlsu_tb;
       store = bench.chance(50);
       kind  = bench.below(100);
       if (round == reset_round[0] || round == reset_round[1]) begin
-        bench.schedule_reset(bench.edge_now + 2 + bench.below(12), 4 + bench.below(4));
+        bench.schedule_reset(bench.edge_now + 2 + bench.below(12), RESET_EDGES_MIN + bench.below(4));
       end
       if (kind < 6) begin
         bit [8:0] rows [4];
@@ -1249,7 +1252,7 @@ module vlsu_tb;
     scan_en = 1'b0;
     scan_in = '0;
     drive_request(bench.junk_request(), 1'b0);
-    bench.schedule_reset(1, 4);
+    bench.schedule_reset(1, RESET_EDGES_MIN);
     fork
       run_channel();
     join_none

@@ -6,7 +6,8 @@
 
 module xcheck_tb;
 
-  localparam int RESET_EDGES = 4;
+  // Shortest rst_n low time that the specification allows
+  localparam int RESET_EDGES = 6;
   localparam int CYCLES      = 50;
   localparam int SIGNALS     = 32;
 

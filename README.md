@@ -22,7 +22,7 @@ slack, slew, port skew, IR drop and the missing record, and flat timing
 misses insertion delay, skew and tap spread, as the table below and
 `signoff/pending` show. The main cause is the top's own clock tree, which
 must be rebuilt, and the top was routed without repair at global route. The RTL is
-not frozen, because the four-state check at the top still calls for a change.
+frozen at commit `40ca8ae`.
 
 ## Targets
 
@@ -53,7 +53,7 @@ are in [runs/](runs/runs.rst).
 | SLVT cells | at most 35% | slice 0.25%, center 0.17%, top 0.53% | `scripts/own_checks.sh` on S12, C7, T11 |
 | Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.54%, center 0.70%; top fails at 2.47% (VDD) and 2.35% (VSS) | `signoff run` on S12, C7 and T11 |
 | Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of at most 226; all 104 chains shift at their traced length before and after a capture cycle | `scripts/own_checks.sh`, `make scan-flush` on the placed netlists |
-| No control output unknown after reset | four-state simulation | slice and center pass; at the top, valid outputs of the center and slices are unknown for 2 cycles, 5 to 9 cycles after reset | `make xcheck` |
+| No control output unknown after reset | four-state simulation | passes at every level with a reset of the minimum 6 edges (a 4-edge reset leaves valid outputs of the center and the slices unknown for 2 cycles) | `make xcheck` on the placed netlists of S12, C7 and T11 |
 | Placed cells | about 110,000 | about 116,100 (4 x 17,331 and 28,034 placed in the partitions, 18,719 at the top after its tree) | `signoff run` on S12 and C7, run T8 |
 
 ## Status
@@ -79,6 +79,9 @@ Closed:
 - every mirrored copy of the slice has its M4 and M6 pins on the top's tracks
   (shared M4 track phase, `flow/common/tracks.tcl`)
 - the top routed to GDS with both partitions and no router marker (run T11)
+- the four-state check at every level, with the minimum reset of 6 edges
+  that the specification now states (Section 6), and the RTL freeze at
+  commit `40ca8ae`
 
 Open:
 
@@ -101,11 +104,6 @@ Open:
   tree takes 335 to 372 ps of it behind the lane queue's clock gates
 - the slice's slew (`signoff/pending`): 61 pins over 0.32 ns at SS, the worst
   the SRAM clock gates' outputs (0.46 ns), and 56 at FF
-- the four-state check at the top (`signoff/pending`): valid outputs of the
-  center and the slices are unknown for two cycles, 5 to 9 cycles after a
-  reset of the minimum 4 edges, since the routing pipeline is not flushed
-  when its settings registers leave reset; this calls for an RTL change or a
-  longer minimum reset, so the RTL is not frozen
 - the H-tree's layers are the router's choice (M4 to M7): confined to M6 and
   M7, the clock nets made the top tree's skew worse, and a non-default rule
   on the trunk stopped global routing (GRT-0228)
