@@ -38,3 +38,18 @@ export MACRO_ROWS_HALO_Y   = 2.0
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL = $(FLOW_DIR)/vlsu_slice/sram_clock.tcl
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Nets that repair left just under the 320 ps slew limit at global route
+# ended up to 0.35 ns at the far loads once routed (run S12), so repair
+# aims 20% below the limit.
+export SLEW_MARGIN = 20
