@@ -423,18 +423,30 @@ The H-tree runs from the ``clk`` port at the southwest corner east through
 the south margin, north up the middle column and over the center to a root
 just north of it. A branch buffer in each vertical channel feeds the two
 slice taps at the horizontal channel, so the four slice taps are
-equidistant from the root. Clock nets at the top route on M4 to M7. Confined to M6 and M7, the leaf
-nets of the top's own tree took 120 ps of skew from their via stacks. No
-clock net takes a non-default rule, because with double width and spacing
-global routing failed at the north strip.
+equidistant from the root. The trunk and every other top clock net that
+drives no register route on M6 and M7, ahead of the signal nets, so the run
+over the center takes M7. Nets that drive registers keep the platform's
+layers (M4 to M7). No clock net takes a non-default rule, because with
+double width and spacing global routing failed at the north strip.
+
+The top's own registers hang on two taps. The upper tap, beside the root,
+serves those north of the center's middle (the north strip and the top
+region), and the lower tap, on the trunk just south of the center, serves
+the south region. Each SRAM of the slice gets a clock buffer behind its
+clock gate, since the gate alone cannot drive the macro's clock pin within
+the slew limit.
+
 Each partition's own tree is built with its layout, and its mean register
-arrival behind its clock pin is written with its timing views. The H-tree
-script then adds delay buffers in front of each early tap until every
-partition's register arrival (tap arrival plus that mean) lies within 2 ps
-of the latest. The center tap, next to the root, takes the longest chain.
-After the top's own tree is built from a sixth tap, that tap is balanced to
-the same arrival. The limit on the spread of the five partition arrivals is
-12 ps at every corner.
+arrival behind its clock pin is written with its timing views at each
+corner. The H-tree script then adds delay buffers in front of the center
+tap until the center's register arrival (tap arrival plus that mean) lies
+within 2 ps of the slices' at both SS and FF, or as close to both as the
+cells allow, since a delay chain and a partition's tree scale differently
+between the corners. Each chain cell is the type (BUFx2 to BUFx24, RVT or
+LVT) that brings the larger of the two corners' errors down most. After
+the top's own trees are built, the two top taps are balanced in the same
+way to the partitions' mean arrival. The limit on the spread of the five
+partition arrivals is 12 ps at every corner.
 
 Top port delays count from the mean clock arrival at the port registers, as
 the sign-off timing does (``at_mean_arrival``), because the vector core is
@@ -471,10 +483,11 @@ With its clock gated by ``ce_in``, an SRAM draws its Liberty clock energy of
 That is an upper bound, since at most half of the SRAMs are accessed in any
 cycle.
 
-The chip feeds the top's M9 straps (21.6 um pitch per rail) from bumps at a
-43.2 um pitch per rail, on every second strap of each rail, with the two
-rails' bumps alternating. Each bump is taken as three feed points 8 um apart
-along its strap, for a pad of about 16 um. Chip integration must provide feed
+The top's M8 and M9 straps are 2.0 um wide at a 10.8 um pitch per rail. The
+chip feeds the M9 straps from bumps at a 43.2 um pitch per rail, on every
+fourth strap of each rail, with the two rails' bumps alternating. Each bump
+is taken as three feed points 8 um apart along its strap, for a pad of
+about 16 um. Chip integration must provide feed
 points at least this dense. ``scripts/power_sources.py`` writes them for the
 sign-off's drop analysis.
 

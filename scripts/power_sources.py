@@ -5,7 +5,7 @@
 """Writes signoff/vlsu_sources.toml, the feed points of the top's M9 straps.
 
 The chip feeds the block through bumps on a 43.2 um pitch per rail, over
-every second M9 strap of that rail (specification, Section 8). A bump pad
+every fourth M9 strap of that rail (specification, Section 8). A bump pad
 covers about 16 um of its strap, so each bump gives three points 8 um apart.
 """
 
@@ -13,23 +13,22 @@ import sys
 
 # Top grid as pdngen lays it out from flow/vlsu/pdn.tcl (strap centres and
 # ends read from the floorplan database)
-STRAP_PITCH = 21.6
 RAILS = {
-    "VDD": {"first_x": 6.8, "low_y": 6.27, "high_y": 223.87, "start": 0},
-    "VSS": {"first_x": 4.0, "low_y": 3.47, "high_y": 221.07, "start": 1},
+    "VDD": {"first_x": 7.2, "low_y": 6.47, "high_y": 224.47, "start": 0},
+    "VSS": {"first_x": 4.0, "low_y": 3.27, "high_y": 232.07, "start": 1},
 }
 DIE_WIDTH = 316.926
 
-BUMP_PITCH = 2 * STRAP_PITCH
+BUMP_PITCH = 43.2
 PAD_POINTS = (-8.0, 0.0, 8.0)
 
 
 def points(rail):
     # Bumps of the two rails alternate along x and along y
     result = []
-    x = rail["first_x"] + rail["start"] * STRAP_PITCH
+    x = rail["first_x"] + rail["start"] * BUMP_PITCH / 2
     while x < DIE_WIDTH:
-        y = rail["low_y"] + 10.0 + rail["start"] * STRAP_PITCH
+        y = rail["low_y"] + 10.0 + rail["start"] * BUMP_PITCH / 2
         while y + max(PAD_POINTS) < rail["high_y"] - 1.0:
             result.extend((round(x, 3), round(y + dy, 3)) for dy in PAD_POINTS)
             y += BUMP_PITCH

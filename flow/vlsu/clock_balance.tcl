@@ -14,11 +14,30 @@ proc partition_insertion {master corner} {
   return $mean
 }
 
-# Register arrival behind one tap (ps). A partition counts its clock pin's
-# arrival plus its own mean insertion, the top its registers' mean.
-proc tap_arrival {group} {
+# Side of a top-level cell: north or south of the center's middle
+proc top_side {inst} {
+  set center [[[ord::get_db_block] findInst u_center] getBBox]
+  set middle_y [expr {([$center yMin] + [$center yMax]) / 2}]
+  lassign [$inst getLocation] x y
+  expr {$y >= $middle_y ? "upper" : "lower"}
+}
+
+# Register arrival behind one tap (ps), at the slow corner or the fast one.
+# A partition counts its clock pin's arrival plus its own mean insertion,
+# the top its registers' mean: all of them (top), or those of one side
+# (upper, lower). With both corners loaded, the fast arrival is the least
+# early one, with the late derate put back, since the partitions' insertion
+# carries it.
+proc pin_arrival {pin corner} {
+  if {$corner eq "fast"} {
+    return [expr {[get_property $pin arrival_min_rise] * 1.05 / 0.95}]
+  }
+  get_property $pin arrival_max_rise
+}
+
+proc tap_arrival {group {corner slow}} {
   set block [ord::get_db_block]
-  if {$group eq "top"} {
+  if {$group in {top upper lower}} {
     set total 0.0
     set count 0
     foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -26,16 +45,19 @@ proc tap_arrival {group} {
       if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
         continue
       }
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      if {$group ne "top" && [top_side [$iterm getInst]] ne $group} {
+        continue
+      }
+      set total [expr {$total + [pin_arrival $pin $corner]}]
       incr count
     }
     if {$count == 0} {
-      error "No top-level register on the clock"
+      error "No top-level register on the clock for $group"
     }
     return [expr {$total / $count}]
   }
   set master [[[$block findInst $group] getMaster] getName]
-  expr {[get_property [get_pins $group/clk] arrival_max_rise] + [partition_insertion $master slow]}
+  expr {[pin_arrival [get_pins $group/clk] $corner] + [partition_insertion $master $corner]}
 }
 
 # Put one buffer in front of the tap's driver, at the driver's place
@@ -74,68 +96,187 @@ proc drop_buffer {tap buffer} {
   $input connect $net
 }
 
-# Delay chains in front of the early taps until every group arrives within
-# TOLERANCE (ps) of the latest. The last buffer of each chain is sized to
-# the smallest remaining error.
-proc balance_taps {taps tolerance} {
-  set slow_buffer BUFx2_ASAP7_75t_R
+# Distance of one group from the targets: the larger of the two corners'
+# errors, then the errors themselves (ps)
+proc balance_error {group target_slow target_fast} {
+  set slow [expr {[tap_arrival $group slow] - $target_slow}]
+  set fast [expr {[tap_arrival $group fast] - $target_fast}]
+  list [expr {max(abs($slow), abs($fast))}] $slow $fast
+}
+
+# Delay chains in front of the taps of TAPS (group and tap cell) that are
+# early against the mean arrival of the REFERENCES groups. A chain of one
+# cell type delays the slow and fast corners in a fixed ratio, which
+# differs from that of the partitions' own trees: a chain of BUFx2 RVT cells
+# balanced at SS left the center 43.5 ps early at FF (run T11). Placed in a
+# chain, FF takes 0.46 of the SS delay for BUFx2 RVT and up to 0.58 for
+# BUFx24 LVT, against 0.64 in the slice's tree. So each new chain cell is
+# the type that brings the larger of the two corners' errors down most, and
+# the chain ends when no cell does better or both are within TOLERANCE
+# (ps). The tap itself is then sized to the smallest remaining error.
+proc balance_taps {taps references tolerance} {
+  set delay_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                     BUFx24_ASAP7_75t_L}
   set tap_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
                    BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
-  set trim_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
-                    BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  set db [ord::get_db]
 
   estimate_parasitics -placement
-  set target 0.0
-  dict for {group tap} $taps {
-    set target [expr {max($target, [tap_arrival $group])}]
+  set target_slow 0.0
+  set target_fast 0.0
+  foreach group $references {
+    set target_slow [expr {$target_slow + [tap_arrival $group slow] / [llength $references]}]
+    set target_fast [expr {$target_fast + [tap_arrival $group fast] / [llength $references]}]
   }
 
   dict for {group tap} $taps {
     set count 0
-    while {$target - [tap_arrival $group] > $tolerance} {
-      set early [expr {$target - [tap_arrival $group]}]
-      set buffer [prepend_buffer $tap $slow_buffer $count]
-      incr count
-      estimate_parasitics -placement
-      if {[tap_arrival $group] > $target + $tolerance} {
-        set best {}
-        foreach name $trim_buffers {
-          $buffer swapMaster [[ord::get_db] findMaster $name]
-          estimate_parasitics -placement
-          set error [expr {abs([tap_arrival $group] - $target)}]
-          if {$best eq {} || $error < [lindex $best 0]} {
-            set best [list $error $name]
-          }
+    set error [balance_error $group $target_slow $target_fast]
+    while {[lindex $error 0] > $tolerance} {
+      set buffer [prepend_buffer $tap [lindex $delay_buffers 0] $count]
+      set choice {}
+      foreach name $delay_buffers {
+        $buffer swapMaster [$db findMaster $name]
+        estimate_parasitics -placement
+        set trial [balance_error $group $target_slow $target_fast]
+        if {$choice eq {} || [lindex $trial 0] < [lindex $choice 0]} {
+          set choice [list [lindex $trial 0] $name $trial]
         }
-        if {[lindex $best 0] < $early} {
-          $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-        } else {
-          drop_buffer $tap $buffer
-          incr count -1
-        }
+      }
+      if {[lindex $choice 0] >= [lindex $error 0]} {
+        drop_buffer $tap $buffer
         estimate_parasitics -placement
         break
       }
-      if {$count > 40} {
-        error "Tap $tap of $group needs more than 40 delay buffers"
+      $buffer swapMaster [$db findMaster [lindex $choice 1]]
+      set error [lindex $choice 2]
+      incr count
+      if {$count > 60} {
+        error "Tap $tap of $group needs more than 60 delay buffers"
       }
     }
-    # A residue below one buffer's delay goes to the tap's own size
-    if {abs([tap_arrival $group] - $target) > $tolerance} {
+
+    # A residue below one cell's delay goes to the tap's own size
+    if {[lindex $error 0] > $tolerance} {
       set driver [[ord::get_db_block] findInst $tap]
-      set best [list [expr {abs([tap_arrival $group] - $target)}] [[$driver getMaster] getName]]
+      set best [list [lindex $error 0] [[$driver getMaster] getName] $error]
       foreach name $tap_buffers {
-        $driver swapMaster [[ord::get_db] findMaster $name]
+        $driver swapMaster [$db findMaster $name]
         estimate_parasitics -placement
-        set error [expr {abs([tap_arrival $group] - $target)}]
-        if {$error < [lindex $best 0]} {
-          set best [list $error $name]
+        set trial [balance_error $group $target_slow $target_fast]
+        if {[lindex $trial 0] < [lindex $best 0]} {
+          set best [list [lindex $trial 0] $name $trial]
         }
       }
-      $driver swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      $driver swapMaster [$db findMaster [lindex $best 1]]
+      set error [lindex $best 2]
       estimate_parasitics -placement
     }
-    puts [format "Tap %-22s %-9s %2d delay buffers, arrival %7.1f ps, target %7.1f ps" \
-      $tap $group $count [tap_arrival $group] $target]
+    puts [format "Tap %-22s %-9s %2d delay buffers, against the references slow %+6.1f ps, fast %+6.1f ps" \
+      $tap $group $count [lindex $error 1] [lindex $error 2]]
+  }
+}
+
+# Nets of the tree behind TAP that drive registers, with their register
+# clock pins
+proc tree_leaves {tap} {
+  set clock_pins [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set clock_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set leaves [dict create]
+  set nets [list [[[[ord::get_db_block] findInst $tap] findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[dict exists $clock_pins $iterm]} {
+        dict lappend leaves [$net getName] [dict get $clock_pins $iterm]
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output NULL
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        set output [[$inst findITerm GCLK] getNet]
+      }
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return $leaves
+}
+
+# Mean arrival of each leaf net's registers (ps)
+proc leaf_means {leaves} {
+  estimate_parasitics -placement
+  set means [dict create]
+  dict for {net pins} $leaves {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    dict set means $net [expr {$total / [llength $pins]}]
+  }
+  return $means
+}
+
+# Leaf balance behind the top's taps. The tree builder left the top's own
+# registers spread over 54 ps at placement (T12), and the scan links between
+# neighbouring registers on early and late leaves took most of the hold
+# buffers. A buffer goes in front of each leaf driver whose registers arrive
+# more than TOLERANCE (ps) before the tree's latest leaf, and comes out again
+# where it makes the leaf later than the latest, one pass at a time.
+proc balance_leaves {taps tolerance} {
+  set block [ord::get_db_block]
+  set delay_buffer BUFx2_ASAP7_75t_L
+  foreach tap $taps {
+    set leaves [tree_leaves $tap]
+    set means [leaf_means $leaves]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set added 0
+    for {set pass 1} {$pass <= 4} {incr pass} {
+      set inserted {}
+      dict for {net mean} $means {
+        if {$latest - $mean <= $tolerance} {
+          continue
+        }
+        set driver {}
+        foreach iterm [[$block findNet $net] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq {} || [$driver findITerm A] eq "NULL"} {
+          continue
+        }
+        lappend inserted $net [prepend_buffer [$driver getName] $delay_buffer 0] [$driver getName]
+      }
+      if {[llength $inserted] == 0} {
+        break
+      }
+      set means [leaf_means $leaves]
+      set kept 0
+      foreach {net buffer driver} $inserted {
+        if {[dict get $means $net] > $latest + $tolerance} {
+          drop_buffer $driver $buffer
+        } else {
+          incr kept
+        }
+      }
+      incr added $kept
+      set means [leaf_means $leaves]
+      if {$kept == 0} {
+        break
+      }
+    }
+    set values [dict values $means]
+    puts [format "Leaf balance %-20s %3d leaves, %3d buffers, leaves from %.1f to %.1f ps" \
+      $tap [dict size $leaves] $added [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
 }

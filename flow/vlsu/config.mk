@@ -100,23 +100,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vlsu/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 
 # The H-tree is built by script ahead of the tree builder, which then makes
-# only the trees of the top's own tap and its clock gates (htree.tcl sets
-# CTS_ARGS). Clock nets keep the platform's layers (M4 up): confined to M6
-# and M7, the leaf nets' via stacks gave 120 ps of skew at global route,
-# which hold repair could not mend (run T8).
+# only the trees of the top's own taps and their clock gates (htree.tcl sets
+# CTS_ARGS).
 export PRE_CTS_TCL           = $(FLOW_DIR)/vlsu/htree.tcl
 export POST_CTS_TCL          = $(FLOW_DIR)/vlsu/cts_post.tcl
 export BLOCK_DIR
 
+# The trunk and every other clock net that drives no register route on M6
+# and M7, ahead of the signals. On the platform's layers (M4 up) the trunk's
+# run over the center went round it through the west channel on M3 and M4
+# and took 95 ps (run T11). Nets that drive registers keep the platform's
+# layers.
+export MIN_CLK_ROUTING_LAYER = M6
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-
-# Repair at global route stalled on scan-link hold misses of up to 143 ps
-# that come from the top tree's skew between its far register groups (run
-# T9), so the top routes without it until the tree is rebuilt. Setup met
-# after the tree step.
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # The top's M6 straps are cut back from the partition edges, see the script
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vlsu/trim_straps.tcl

@@ -7,8 +7,9 @@
 # branch buffer in each vertical channel feeds the two slice taps at the
 # horizontal channel, so the four slice taps are equidistant. The center's
 # clock pin lies beside the root, so its tap gets a delay chain to match
-# the slices. The top's own registers hang on a tap of their own, whose
-# tree the tree builder makes, and which cts_post.tcl balances.
+# the slices. The top's own registers hang on two taps, one for those north
+# of the center's middle and one for those south of it, whose trees the tree
+# builder makes and which cts_post.tcl balances.
 source $::env(FLOW_DIR)/vlsu/clock_balance.tcl
 
 set block [ord::get_db_block]
@@ -91,26 +92,43 @@ foreach name {u_slice0 u_slice1 u_slice2 u_slice3 u_center} {
   dict set taps $name htree_tap_$name
 }
 
-# Every other sink of the port moves to the top's own tap
-set top_tap_net [clock_buffer $block $tap htree_tap_top \
+# Every other sink of the port moves to the top tap of its side. One tree
+# over both sides crossed the center on low layers and gave 161.6 ps of
+# skew (run T11). The lower tap sits on the trunk just south of the center.
+set upper_tap_net [clock_buffer $block $tap htree_tap_upper \
   [expr {$middle_x - [dbu 4]}] $root_y $root_net]
+set lower_tap_net [clock_buffer $block $tap htree_tap_lower \
+  [expr {$middle_x - [dbu 4]}] $lower_y $lower_net]
+set side_count [dict create upper 0 lower 0]
 foreach iterm $sinks {
   set inst [$iterm getInst]
-  if {[$inst getName] ne "htree_corner" && ![[$inst getMaster] isBlock]} {
-    $iterm disconnect
-    $iterm connect $top_tap_net
+  if {[$inst getName] eq "htree_corner" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set side [top_side $inst]
+  $iterm disconnect
+  if {$side eq "upper"} {
+    $iterm connect $upper_tap_net
+  } else {
+    $iterm connect $lower_tap_net
+  }
+  dict incr side_count $side
+}
+puts "Top tap sinks: [dict get $side_count upper] upper, [dict get $side_count lower] lower"
+
+# The tree builder makes trees only for the nets it is given, so the nets
+# behind the top's clock gates are listed with the top's tap nets.
+set tree_nets {}
+foreach tap_net [list $upper_tap_net $lower_tap_net] {
+  lappend tree_nets [$tap_net getName]
+  foreach iterm [$tap_net getITerms] {
+    set gate [$iterm getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+    }
   }
 }
 
-# The tree builder makes trees only for the nets it is given, so the nets
-# behind the top's clock gates are listed with the top's tap net.
-set tree_nets [list [$top_tap_net getName]]
-foreach iterm [$top_tap_net getITerms] {
-  set gate [$iterm getInst]
-  if {[string match ICG* [[$gate getMaster] getName]]} {
-    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
-  }
-}
 # The tree builder splits the net list at spaces, so it gets a plain string
 # No net of the tree takes a non-default rule. With the double-width rule
 # on the trunk and the tree's roots, global routing stopped at the north
@@ -125,7 +143,8 @@ puts "Tree nets: [llength $tree_nets]"
 
 detailed_placement
 set_propagated_clock [all_clocks]
-balance_taps $taps 2.0
+balance_taps [dict create u_center [dict get $taps u_center]] \
+  {u_slice0 u_slice1 u_slice2 u_slice3} 2.0
 detailed_placement
 
-puts "H-tree: root at ([microns $middle_x], [microns $root_y]), top tap net [$top_tap_net getName]"
+puts "H-tree: root at ([microns $middle_x], [microns $root_y]), top tap nets [$upper_tap_net getName] [$lower_tap_net getName]"

@@ -17,7 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # Rails and the M5 M6 straps serve the top's own rows and stop at the
-# partition obstructions. M7, M8 and M9 run over the whole die.
+# partition obstructions. M7, M8 and M9 run over the whole die. With 1.6 um
+# M8 and M9 straps at 21.6 um the top dropped 2.47% (run T11) against its
+# 2%, mostly over the center. They now take 2.0 um, the layers' widest, at
+# half the pitch.
 define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -25,8 +28,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3   -snap_to_grid
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513 -snap_to_grid
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0   -snap_to_grid
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.2   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.2   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.2   -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 1.2   -pitch 10.8 -offset 4.0
 
 # The stock via arrays break the deck above M6. Their V6 cuts stand 34 nm
 # apart where 45 nm is required, and V8 arrays without a cut pitch fail the

@@ -2,6 +2,15 @@
 # place_repair.tcl : scan enable buffering and setup repair after legalization
 # ============================================================================
 
+# The flow's port buffering skips an input under case analysis, and
+# sign-off wants a buffer between every switching port and its logic (run
+# T11), so scan_en gets its own, beside the pin.
+set scan_en_pin [[ord::get_db_block] findBTerm scan_en]
+set pin_box [[lindex [$scan_en_pin getBPins] 0] getBBox]
+insert_buffer -net [get_nets [[$scan_en_pin getNet] getName]] -buffer_cell BUFx4f_ASAP7_75t_L \
+  -buffer_name scan_en_port_buffer \
+  -location [list [ord::dbu_to_microns [$pin_box xMin]] [expr {[ord::dbu_to_microns [$pin_box yMin]] - 2.0}]]
+
 # scan_en is held at 0 by case analysis in the top flow, which keeps repair
 # off the net and left its 3,638 loads on one net (GRT-0228 in global
 # routing). The case is lifted while repair_design builds its buffer tree.

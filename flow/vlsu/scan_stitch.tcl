@@ -23,22 +23,33 @@ if {$chain_count == 0} {
 # Flop order
 # ----------------------------------------------------------------------------
 
-# Serpentine over 5.4 um bands, as in the partitions
+# Flops are ordered by their future top tap (the side of the center's
+# middle, see clock_balance.tcl), then by clock gate with the free flops
+# first, then serpentine over 5.4 um bands, so that a scan link joins two
+# flops on one branch of the tree. Bands across the whole die mixed every
+# branch, and the scan links took 1,805 hold buffers in the scoreboard
+# alone (run T13).
+source $::env(FLOW_DIR)/vlsu/clock_balance.tcl
 set band_height [ord::microns_to_dbu 5.4]
+set port_clock [[$block findBTerm clk] getNet]
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  set clock [[$inst findITerm CLK] getNet]
+  set group [expr {$clock eq $port_clock ? "" : [$clock getName]}]
   lassign [$inst getLocation] x y
   set band [expr {$y / $band_height}]
   set key [expr {$band % 2 ? -$x : $x}]
-  lappend flops [list $band $key $inst]
+  lappend flops [list [top_side $inst] $group $band $key $inst]
 }
-# lsort is stable, so the band sort keeps the serpentine order within a band
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
 
+# lsort is stable, so each sort keeps the order of the sorts before it
+set flops [lsort -integer -index 3 $flops]
+set flops [lsort -integer -index 2 $flops]
+set flops [lsort -index 1 $flops]
+set flops [lsort -decreasing -index 0 $flops]
 set flop_count [llength $flops]
 set chain_length [expr {($flop_count + $chain_count - 1) / $chain_count}]
 if {$chain_length > 300} {
@@ -65,7 +76,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set bit [lindex $own_chains $chain]
   set members {}
   foreach entry [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]] {
-    lappend members [lindex $entry 2]
+    lappend members [lindex $entry 4]
   }
 
   # A chain never ends on a synchronizer's first stage

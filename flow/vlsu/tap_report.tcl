@@ -48,13 +48,18 @@ foreach name {u_slice0 u_slice1 u_slice2 u_slice3 u_center} {
   lappend arrivals $register
   puts $report [format "%-10s %10.1f %10.1f %10.1f" $name $pin $insertion $register]
 }
-set top [tap_arrival top]
-puts $report [format "%-10s %10s %10s %10.1f" top - - $top]
+foreach side {upper lower} {
+  set top($side) [tap_arrival $side]
+  puts $report [format "%-10s %10s %10s %10.1f" top_$side - - $top($side)]
+}
 
 set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / 5.0}]
 puts $report [format "spread of the five partition taps %.1f ps" $spread]
-puts $report [format "top registers against the partition mean %+.1f ps" \
-  [expr {$top - [tcl::mathop::+ {*}$arrivals] / 5.0}]]
+foreach side {upper lower} {
+  puts $report [format "top %s registers against the partition mean %+.1f ps" $side \
+    [expr {$top($side) - $mean}]]
+}
 close $report
 
 set channel [open $::env(TAP_REPORT)]

@@ -74,9 +74,12 @@ top-final:
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-finish
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco
 
+# Setup swaps, then the tap chains' thresholds, see tap_eco.tcl
 top-eco:
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(call orfs,vlsu,$(DONT_USE_PLACE)) run \
+	  RUN_SCRIPT=$(TOP_FLOW)/tap_eco.tcl RUN_LOG_NAME_STEM=7_tap_eco
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-gds
 
 # Tap arrivals of the routed top, one session a corner
