@@ -337,9 +337,10 @@ the top, as listed in ``signoff/pending``.
 7 Not run
 =========
 
-``make signoff`` was not run end to end from a clean checkout; its steps ran
-one by one as recorded here. The top's ``signoff run`` ran once, on T11
-(Section 8), and its record row was not written. The
+``make signoff`` ran end to end once, from a clean clone of commit
+``01c37a0`` (run E1, Section 10). The runs after it (S13 and the top runs
+from T12 on) ran stage by stage, as recorded here. The top's record row was
+not written. The
 layout pictures in ``doc/images`` were written by
 ``make -f flow/flow.mk slice-picture center-picture`` and
 ``make -f flow/vlsu/top.mk top-picture`` and scaled with ``convert -resize``.
@@ -367,3 +368,81 @@ failures stand in ``signoff/pending``. Their causes are the top's single
 clock tree over register groups far apart, the missing repair at global
 route, and a grid that is fed as the specification assumes but drops 2.5%
 where the limit is 2%.
+
+9 Slice clock buffers (S13)
+===========================
+
+S12's slew misses came from the SRAM clock gates. An ICGx1 drove each
+macro's 25 fF clock pin with no buffer, and reached 0.46 ns at SS. The same
+slow gate also set the slice's insertion. The tree builder counts the gate's
+delay as the macro's own insertion and put four delay buffers in front of the
+lane queue's clock gates and seven in front of the free registers, all to
+match it. A placement-stage trial with the tree builder alone showed it:
+
+::
+
+  S12 settings:          entry registers 401 to 425 ps, free 409 to 424 ps, SRAM clocks 400 to 420 ps
+  buffer behind gates:   entry registers 320 to 331 ps, free 310 to 326 ps, SRAM clocks 311 to 331 ps
+
+``flow/vlsu_slice/sram_clock.tcl`` now puts a BUFx4f behind each SRAM gate
+before the tree is built, since the tree builder skips single-sink nets.
+Repair also aims 20% below the slew limit (``SLEW_MARGIN``), because
+S12's bank network nets that repair left just under 0.32 ns at global
+route came out at up to 0.35 ns once routed. S13 is S12 with these two
+changes, from placement on.
+
+Table 3. Slice before and after the SRAM clock buffers
+
+==============================  ==============  ==============
+Figure                          S12             S13
+==============================  ==============  ==============
+hold buffers, tree step         513             354
+hold buffers, global route      160             119
+router markers                  0               0
+setup WNS after ECO (flow)      +14.7 ps        +57.7 ps
+mean register insertion, SS     359.5 ps        268.4 ps
+mean register insertion, FF     228.9 ps        175.0 ps
+sign-off setup, SS              +23.0 ps        +134.1 ps
+sign-off hold, FF               +2.1 ps         +6.5 ps
+worst slew, SS                  0.460 ns        0.282 ns
+IR drop, VDD                    0.54%           0.47%
+==============================  ==============  ==============
+
+``signoff run --record`` on S13 ends in ``SIGNOFF PASS vlsu_slice``, with a
+clock skew of 24.7 ps, a port skew of 13.7 ps and 24.2 mW on the workload.
+The slice's row in ``signoff/pending`` is gone.
+
+10 End-to-end run (E1)
+======================
+
+E1 is ``make signoff`` on a clean clone of commit ``01c37a0`` (the RTL
+freeze, before S13 and the new top tree), with ``build/`` empty. It took
+8,700 s: 3,174 s for both partitions side by side, 143 s for the views,
+2,557 s for the top to GDS, 57 s for the pictures, 380, 509 and 1,296 s
+for the three ``signoff run`` calls, and 211, 51 and 322 s for the scan
+flush, the four-state check and the own checks. Its summary:
+
+::
+
+  == signoff-vlsu_slice
+     SIGNOFF OPEN vlsu_slice (not signed off): 26 passed; open: electrical
+  == signoff-vlsu_center
+     SIGNOFF PASS vlsu_center: 26 passed
+  == signoff-vlsu
+     SIGNOFF OPEN vlsu (not signed off): 23 passed; open: ir, slack, clocks, electrical, levels, record
+  == scan-flush
+     passed in 211 s
+  == xcheck
+     passed in 51 s
+  == own-checks
+     FAILED in 322 s
+  make signoff: 1 failed: own-checks
+
+The partitions came out as S12 and C7. The top is a new layout of the T11
+flow, not a copy of T11, whose stages had run one by one. Its misses are
+those of T11 with other figures: a drop of 2.47% on VDD, port skew of
+164.8 ps, 376 pins over the slew limit at SS, hold -83.3 ps in shift and
+-77.0 ps at FF, and in flat timing an insertion delay of 869.8 ps, skew of
+218.7 ps, a tap spread of 23.3 ps at SS and 50.2 ps at FF, and
+center-to-slice hold of -8.2 ps at FF. In the clone, ``signoff run``
+reported the ``lock`` check as not applicable.

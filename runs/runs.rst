@@ -53,4 +53,6 @@ T8     vlsu         tree         0 (met)     0        0 (met)   .         .     
 T9     vlsu         global rt.   .           .        -142.8    0         .      .            repair stalled on scan links, stopped
 T10    vlsu         routing      .           .        .         0         129    .            no repair at global route; stopped
 T11    vlsu         GDS          -75.8       -474.1   -43.3     0         0      .            M6 straps cut back; -104.4 before ECO
+E1     vlsu         GDS          -38.4       .        -76.5     0         0      2,846.8      make signoff, clean clone of 01c37a0
+S13    vlsu_slice   GDS          +57.7       0        +6.5      0         0      3,220.6      SRAM clock buffers; signed off
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

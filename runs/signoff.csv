@@ -16,18 +16,18 @@ vlsu_center,synth_cells,24958
 vlsu_center,timed_endpoints,16404
 vlsu_center,wire_length_um,270315
 vlsu_slice,bench_load_latency_cycles,17
-vlsu_slice,bench_stream_end_ns,2453.69
+vlsu_slice,bench_stream_end_ns,2455.57
 vlsu_slice,bench_stream_gbps,67.869
-vlsu_slice,bench_stream_start_ns,522.422
-vlsu_slice,cell_area_um2,3236.09
+vlsu_slice,bench_stream_start_ns,524.308
+vlsu_slice,cell_area_um2,3220.65
 vlsu_slice,core_area_um2,10749.5
 vlsu_slice,die_area_um2,11202.1
 vlsu_slice,excepted_endpoints,0
 vlsu_slice,exceptions,1
-vlsu_slice,hold_slack_ns,0.002084
+vlsu_slice,hold_slack_ns,0.006531
 vlsu_slice,period_ns,0.943
-vlsu_slice,power_mw,24.3731
-vlsu_slice,setup_slack_ns,0.022997
+vlsu_slice,power_mw,24.1737
+vlsu_slice,setup_slack_ns,0.134132
 vlsu_slice,synth_cells,15099
 vlsu_slice,timed_endpoints,25526
-vlsu_slice,wire_length_um,165112
+vlsu_slice,wire_length_um,164076
