@@ -391,7 +391,7 @@ S12's bank network nets that repair left just under 0.32 ns at global
 route came out at up to 0.35 ns once routed. S13 is S12 with these two
 changes, from placement on.
 
-Table 3. Slice before and after the SRAM clock buffers
+Table 5. Slice before and after the SRAM clock buffers
 
 ==============================  ==============  ==============
 Figure                          S12             S13
@@ -446,3 +446,65 @@ those of T11 with other figures: a drop of 2.47% on VDD, port skew of
 218.7 ps, a tap spread of 23.3 ps at SS and 50.2 ps at FF, and
 center-to-slice hold of -8.2 ps at FF. In the clone, ``signoff run``
 reported the ``lock`` check as not applicable.
+
+11 Top clock rebuilt (T12 to T14)
+=================================
+
+T11's top had one tree for all of its own registers, from a tap at the
+root, and its trunk crossed the center through the west channel on M3 and
+M4. The routed trunk reached the slice taps at 345 to 364 ps at SS, of which
+95 ps was the run from below the center to the root:
+
+::
+
+  htree_lower   in   90.3 out  113.7    (T11, SS, extracted)
+  htree_root    in  209.0 out  261.3
+
+The top now has these changes, each in the flow of commit ``ca10e86``:
+
+* Two top taps. The upper one, beside the root, serves the registers north
+  of the center's middle, and the lower one, on the trunk south of the
+  center, the rest (1,784 and 309 sinks).
+* Clock nets that drive no register route on M6 and M7, ahead of the
+  signals (``MIN_CLK_ROUTING_LAYER``).
+* A leaf balance behind the top taps. The tree builder left the upper
+  side's registers spread from 538 to 592 ps at placement. A BUFx2 goes in
+  front of each leaf driver that is more than 10 ps early (497 buffers in
+  T14), which left 465 to 484 ps behind the tap.
+* Tap chains that pick each cell's type for the smaller of the SS and FF
+  errors (specification, Section 7). The center's chain
+  came to +9.1 ps at SS and -9.1 ps at FF at placement.
+* The top's scan chains ordered by tap side, then by clock gate, then by
+  location. The old chains ran in bands across the whole die and joined
+  registers of every branch.
+* A hold pass in shift mode after the tree, a port buffer on ``scan_en``,
+  repair at global route, M8 and M9 straps of 2.0 um at a 10.8 um pitch, and
+  the tap ECO on the routed top (``flow/vlsu/tap_eco.tcl``).
+
+T12 (two taps, new chain cells) and T13 (with the leaf balance) kept the old
+scan order, and their tree steps each inserted about 5,000 hold buffers. A
+path report showed why: a scan link from a register behind a scoreboard
+slot's clock gate to a free register, with 116 ps and 145 ps of divergent
+clock path at FF, took two hold buffers. The derates on those paths alone
+cost 14 ps. T12 was stopped in the repair at global route and T13 after the
+tree step. T14 adds the new scan order.
+
+Table 6. Top tree step and global route
+
+==============================  ============  ============  ============
+Figure                          T11           T13           T14
+==============================  ============  ============  ============
+hold buffers, tree step         6,251         5,038         2,397
+hold buffers, shift pass        .             19            3
+hold buffers, global route      .             .             11
+setup WNS, global route         .             .             +1.5 ps
+global route overflow           0             .             0
+router markers                  0             .             0
+setup WNS, final (before ECO)   -104.4 ps     .             -31.4 ps
+==============================  ============  ============  ============
+
+The trunk's crossing is still not straight. In T14 the net from the buffer
+below the center to the root went west along the center's lower edge, up
+M7 at x = 117 um beside the center and back east on M6, and took 60 ps,
+against 95 ps in T11. M7 over the center was not taken, and the cause is
+not known.

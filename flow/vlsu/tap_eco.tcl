@@ -3,10 +3,9 @@
 # ============================================================================
 
 # The taps were balanced on placement estimates. On the routed database,
-# with its extracted parasitics, the center's chain and the top's own taps
-# move cells between RVT and LVT, which keeps every wire and via, as long as
-# that brings the larger of the SS and FF errors down. Only the GDS is then
-# written again.
+# with its extracted parasitics, tap and chain cells move between RVT and
+# LVT, which keeps every wire and via, as long as that brings the larger of
+# the SS and FF errors down. Only the GDS is then written again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -30,33 +29,54 @@ proc other_threshold {inst} {
 }
 
 # ----------------------------------------------------------------------------
-# Swaps
+# Partition taps
 # ----------------------------------------------------------------------------
 
+# The five partition taps are trimmed together: the branch buffers, the
+# slice taps and the center's chain move between thresholds while that
+# narrows the larger of the SS and FF spreads of the five register
+# arrivals. The routed branches left the east slices 13 ps later than the
+# west ones at SS (run T14).
 set partitions {u_slice0 u_slice1 u_slice2 u_slice3 u_center}
-set trims [list \
-  u_center htree_tap_u_center {u_slice0 u_slice1 u_slice2 u_slice3} \
-  upper    htree_tap_upper    $partitions \
-  lower    htree_tap_lower    $partitions]
-
 set block [ord::get_db_block]
-foreach {group tap references} $trims {
-  set target_slow 0.0
-  set target_fast 0.0
-  foreach reference $references {
-    set target_slow [expr {$target_slow + [tap_arrival $reference slow] / [llength $references]}]
-    set target_fast [expr {$target_fast + [tap_arrival $reference fast] / [llength $references]}]
-  }
 
+proc partition_spread {partitions} {
+  set spreads {}
+  foreach corner {slow fast} {
+    set arrivals {}
+    foreach partition $partitions {
+      lappend arrivals [tap_arrival $partition $corner]
+    }
+    lappend spreads [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  }
+  list [tcl::mathfunc::max {*}$spreads] {*}$spreads
+}
+
+# Cells of one tap: the tap and its delay chain
+proc tap_cells {tap} {
+  set block [ord::get_db_block]
   set cells [list [$block findInst $tap]]
   foreach inst [$block getInsts] {
     if {[string match ${tap}_delay* [$inst getName]]} {
       lappend cells $inst
     }
   }
+  return $cells
+}
 
-  set error [balance_error $group $target_slow $target_fast]
-  set before $error
+# Keep each swap that lowers the first figure of COST, or keeps it and
+# lowers the sum of the others, until none does
+proc better {trial best} {
+  if {[lindex $trial 0] < [lindex $best 0] - 0.05} {
+    return 1
+  }
+  set trial_rest [tcl::mathop::+ {*}[lmap value [lrange $trial 1 end] {expr {abs($value)}}]]
+  set best_rest [tcl::mathop::+ {*}[lmap value [lrange $best 1 end] {expr {abs($value)}}]]
+  expr {[lindex $trial 0] < [lindex $best 0] + 0.05 && $trial_rest < $best_rest - 0.05}
+}
+
+proc trim_cells {cells cost} {
+  set best [{*}$cost]
   set swaps 0
   set improved 1
   while {$improved} {
@@ -68,9 +88,9 @@ foreach {group tap references} $trims {
       }
       set own [$inst getMaster]
       $inst swapMaster $other
-      set trial [balance_error $group $target_slow $target_fast]
-      if {[lindex $trial 0] < [lindex $error 0] - 0.05} {
-        set error $trial
+      set trial [{*}$cost]
+      if {[better $trial $best]} {
+        set best $trial
         incr swaps
         set improved 1
       } else {
@@ -78,8 +98,35 @@ foreach {group tap references} $trims {
       }
     }
   }
-  puts [format "Tap ECO %-20s %2d swaps in %2d cells: slow %+6.1f to %+6.1f ps, fast %+6.1f to %+6.1f ps" \
-    $tap $swaps [llength $cells] [lindex $before 1] [lindex $error 1] [lindex $before 2] [lindex $error 2]]
+  list $swaps $best
+}
+
+set cells [list [$block findInst htree_west] [$block findInst htree_east]]
+foreach partition $partitions {
+  lappend cells {*}[tap_cells htree_tap_$partition]
+}
+set before [partition_spread $partitions]
+lassign [trim_cells $cells [list partition_spread $partitions]] swaps after
+puts [format "Tap ECO partitions %2d swaps in %2d cells: spread SS %.1f to %.1f ps, FF %.1f to %.1f ps" \
+  $swaps [llength $cells] [lindex $before 1] [lindex $after 1] [lindex $before 2] [lindex $after 2]]
+
+# ----------------------------------------------------------------------------
+# Top taps
+# ----------------------------------------------------------------------------
+
+# Each top tap against the partitions' mean arrival
+foreach side {upper lower} {
+  set target_slow 0.0
+  set target_fast 0.0
+  foreach partition $partitions {
+    set target_slow [expr {$target_slow + [tap_arrival $partition slow] / 5.0}]
+    set target_fast [expr {$target_fast + [tap_arrival $partition fast] / 5.0}]
+  }
+  set cells [tap_cells htree_tap_$side]
+  set before [balance_error $side $target_slow $target_fast]
+  lassign [trim_cells $cells [list balance_error $side $target_slow $target_fast]] swaps after
+  puts [format "Tap ECO %-9s %2d swaps in %2d cells: slow %+6.1f to %+6.1f ps, fast %+6.1f to %+6.1f ps" \
+    $side $swaps [llength $cells] [lindex $before 1] [lindex $after 1] [lindex $before 2] [lindex $after 2]]
 }
 
 report_worst_slack -max -digits 1
