@@ -508,3 +508,76 @@ below the center to the root went west along the center's lower edge, up
 M7 at x = 117 um beside the center and back east on M6, and took 60 ps,
 against 95 ps in T11. M7 over the center was not taken, and the cause is
 not known.
+
+T14 routed with no overflow and no router marker. The final report missed
+setup by 31.4 ps (TNS -654.8 ps); the ECO stage moved 109 cells to LVT and
+left -4.3 ps and -16.8 ps of hold in the flow's own view. The tap ECO then
+swapped two cells of the partition taps and nine of the lower tap's chain:
+
+::
+
+  Tap ECO partitions  2 swaps in 13 cells: spread SS 13.1 to 9.4 ps, FF 18.2 to 15.6 ps
+  Tap ECO upper       0 swaps in  4 cells: slow  +10.6 to  +10.6 ps, fast  -17.5 to  -17.5 ps
+  Tap ECO lower       9 swaps in 10 cells: slow  -57.0 to  +12.1 ps, fast  -74.8 to  -54.2 ps
+
+The tap arrival report of the routed T14, one corner a session:
+
+::
+
+  corner slow
+  tap            pin_ps insertion_ps register_ps
+  u_slice0        316.8      268.4      585.2
+  u_slice1        319.7      268.4      588.1
+  u_slice2        317.3      268.4      585.7
+  u_slice3        319.6      268.4      588.0
+  u_center        439.6      155.1      594.7
+  top_upper           -          -      598.9
+  top_lower           -          -      600.5
+  spread of the five partition taps 9.4 ps
+  corner fast
+  spread of the five partition taps 14.2 ps
+  top lower registers against the partition mean -48.8 ps
+  corner typical
+  spread of the five partition taps 7.0 ps
+
+The lower tap hangs on the trunk below the center's crossing. That run is
+mostly wire, which takes the same time at every corner, so a chain that
+balances the lower side at SS leaves it early at FF.
+
+``signoff run`` on T14 gives ``SIGNOFF FAIL`` only because the pending rows
+for clocks and IR drop no longer have a miss behind them. Those rows are
+gone now. DRC, LVS, routing, the grid, IR drop (1.71% on VDD, 1.51% on
+VSS), clocks (port skew 17.1, 29.9 and 40.1 ps at SS, TT and FF, clock
+slew 49.7 ps at TT), ``levels`` and the function checks pass. Open:
+
+::
+
+  fail output_setup/func/SS: -0.002909 ns (at least 0), u_slice3/scan_out[10] to scan_out[64]; 1 of 634 endpoints miss
+  fail hold/func/FF: -0.016823 ns (at least 0), u_channel/spine_stride[94]$_DFF_P_/QN to u_slice2/spine_stride[30]; 230 of 10963 endpoints miss
+  fail hold/shift/SS: -0.030312 ns (at least 0), scan_en to u_channel/spine_wdata[215]$_DFF_P_/SE; 30 of 14600 endpoints miss
+  fail slew/func/SS: 255 pins over; worst u_channel/spine_base[75]$_DFF_P_/D 0.6379 ns (at most 0.32)
+
+The worst slew is on a request input that reaches a channel register in the
+south region: one BUFx16f near the north strip drives 51 fF of wire round
+the center to two registers 150 um away.
+
+Table 7. Top before and after the rebuilt tree (flat timing and the own
+checks on T11 and T14)
+
+==============================  ================  ================
+Figure                          T11               T14
+==============================  ================  ================
+insertion delay, SS             799.9 ps          617.9 ps
+insertion delay, FF             555.7 ps          403.7 ps
+skew, SS and FF                 161.6, 147.3 ps   48.3, 74.5 ps
+tap spread, SS and FF (flat)    18.7, 43.0 ps     12.2, 13.0 ps
+hold, FF (func)                 -43.3 ps          -23.9 ps
+hold, SS (shift)                -45.3 ps          -42.4 ps
+center-to-slice hold, FF        -1.3 ps           +23.0 ps
+hold-buffer share, top          16.64%            10.00%
+IR drop, VDD (sign-off)         2.47%             1.71%
+port skew, SS (sign-off)        116.2 ps          17.1 ps
+==============================  ================  ================
+
+``make scan-flush`` passes on the placed netlists of S13, C7 and T14, and
+``make xcheck`` passes at every level.

@@ -55,4 +55,7 @@ T10    vlsu         routing      .           .        .         0         129   
 T11    vlsu         GDS          -75.8       -474.1   -43.3     0         0      .            M6 straps cut back; -104.4 before ECO
 E1     vlsu         GDS          -38.4       .        -76.5     0         0      2,846.8      make signoff, clean clone of 01c37a0
 S13    vlsu_slice   GDS          +57.7       0        +6.5      0         0      3,220.6      SRAM clock buffers; signed off
+T12    vlsu         global rt.   .           .        .         0         .      .            two top taps; stopped in repair
+T13    vlsu         tree         0 (met)     0        +9.8      .         .      .            leaf balance; 5,038 hold buffers
+T14    vlsu         GDS          -4.3        .        -16.8     0         0      2,631.2      scan order by branch; tap ECO
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

@@ -12,49 +12,51 @@ partition, one center partition and a top level. The specification is
 [doc/interface.rst](doc/interface.rst), and the review findings are in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed top level, run T11](doc/images/vlsu_final.png)
+![Routed top level, run T14](doc/images/vlsu_final.png)
 
 **The design is not signed off.** Every level is routed to GDS with no router
-marker. The center passes `signoff run` (`SIGNOFF PASS`, run C7), and the slice
-is open on slew (`SIGNOFF OPEN`, run S12). At the top (run T11) `signoff run`
-passes DRC, LVS, routing, equivalence and the function checks and fails on
-slack, slew, port skew, IR drop and the missing record, and flat timing
-misses insertion delay, skew and tap spread, as the table below and
-`signoff/pending` show. The main cause is the top's own clock tree, which
-must be rebuilt, and the top was routed without repair at global route. The RTL is
-frozen at commit `40ca8ae`.
+marker. Both partitions pass `signoff run` (`SIGNOFF PASS`, slice run S13 and
+center run C7). At the top (run T14) `signoff run` passes DRC, LVS, routing,
+the grid, IR drop, clocks and port skew, equivalence and the function
+checks, and is open on slack (hold at FF and in shift, 2.9 ps of output
+setup), on slew at 255 pins and on the missing record. Flat timing across
+both levels still misses hold, insertion delay (617.9 ps against 600),
+the tap spread (13.0 ps against 12) and the hold-buffer share (10.00%
+against under 10%), as the table below and `signoff/pending` show. The RTL
+is frozen at commit `40ca8ae`.
 
 ## Targets
 
 The measured figures below come from the runs named in the last column, all
-made with the RTL of commit `40ca8ae`. The partitions' layouts come from the
-flow of commit `f136ebd`, and the top's tree (T8) from commit `1479b16` and its
-routing (T11) from commit `48d8cac`. Partition figures are `signoff run`'s on
-the extracted layouts, and the top's come from flat timing across both levels
-(`scripts/own_checks.sh`) on the extracted layouts of S12, C7 and T11. SRAM
-paths are estimates, since the macro's timing view is typical only. The run records
-are in [runs/](runs/runs.rst).
+made with the RTL of commit `40ca8ae`. The slice's layout (S13) comes from the
+flow of commit `df8631f`, the center's (C7) from commit `f136ebd`, and the
+top's (T14) from commit `edf79cd`. Partition figures are `signoff run`'s on
+the extracted layouts, and the top's come from `signoff run` on T14 and from
+flat timing across both levels (`scripts/own_checks.sh`) on the extracted
+layouts of S13, C7 and T14. SRAM paths are estimates, since the macro's
+timing view is typical only. The run records are in
+[runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, setup | 943 ps | slice +23.0 ps, center +9.9 ps; top -75.8 ps (the reset distribution into the response register); flat -192.8 ps on scan-in paths into the slices, timed in func | `signoff run` on S12, C7 and T11; flat timing on T11 |
-| Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +2.1 ps, center +4.8 ps; flat -45.3 ps at SS (shift) and -43.3 ps at FF; slice-center crossings +77.9 ps and -1.3 ps at FF | `signoff run` on S12 and C7; flat timing on T11 |
-| Request inputs, `req_ready`, responses | 380, 470, 425 ps | fails: request-input hold -20.6 ps at SS and port-register skew 116.2 ps against 47.2 ps; the worst output miss is a `scan_out` path (-34.1 ps, 9 outputs miss) | `signoff run` on T11 |
+| Clock at SS, 0.63 V, 100 C, setup | 943 ps | slice +134.1 ps, center +9.9 ps; top: register paths met, one `scan_out` output -2.9 ps; flat -110.9 ps on scan-in paths into a slice, timed in func | `signoff run` on S13, C7 and T14; flat timing on T14 |
+| Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +6.5 ps, center +4.8 ps; top -16.8 ps at FF (func) and -31.0 ps in shift; flat -23.9 ps at FF and -42.4 ps at SS in shift; slice-center crossings +55.3 ps and +23.0 ps at FF | `signoff run` on S13, C7 and T14; flat timing on T14 |
+| Request inputs, `req_ready`, responses | 380, 470, 425 ps | port-register skew 17.1, 29.9 and 40.1 ps at SS, TT and FF against 47.2 ps; outputs met except one `scan_out` (-2.9 ps) | `signoff run` on T14 |
 | Throughput | at least 67.8 GB/s | 67.869 GB/s over a 2,048-cycle window, `req_ready` never low | bench `+test=workload` |
 | Load latency | at most 20 cycles | 17 cycles | bench `+test=workload` |
 | Stream at replay depth 2 and 8 | no fall of `req_ready` | passes at both | `make depth` |
 | Coverage (sign-off bar) | 90% of lines and branches | top 100% and 98.6%, slice 100% and 100%, center 100% and 96.6% | `signoff run --only coverage` at each level |
-| Utilization | slice 53%, center 50% | 53.2% and 50.4% at floorplan, 56.6% and 55.3% routed | runs S12, C7, `scripts/own_checks.sh` |
-| Channels between partitions | at most 12 um | 11.66 and 11.77 um vertical, 2.21 um horizontal | `scripts/own_checks.sh` on T11 |
-| Insertion delay | at most 600 ps from the corner port to any flop | fails: 799.9 ps at SS, 555.7 ps at FF; the slice's own tree takes 335 to 372 ps at SS | flat timing on T11 |
-| Skew | at most 100 ps | fails: 161.6 ps at SS and 147.3 ps at FF over every flop; slice 31.3 ps and center 14.8 ps alone | flat timing on T11; `signoff run` on S12 and C7 |
-| Tap spread | at most 12 ps | fails: 19.5 ps at SS, 31.5 ps at TT and 43.5 ps at FF (1.5 ps at SS in the tap balance's placement estimate) | `make -f flow/vlsu/top.mk top-taps` on T11 |
-| Hold buffers | under 10% of cell area | slice 1.5%, center 1.1%; top fails at 16.6% | `scripts/own_checks.sh` on S12, C7, T11 |
-| SLVT cells | at most 35% | slice 0.25%, center 0.17%, top 0.53% | `scripts/own_checks.sh` on S12, C7, T11 |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.54%, center 0.70%; top fails at 2.47% (VDD) and 2.35% (VSS) | `signoff run` on S12, C7 and T11 |
-| Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of at most 226; all 104 chains shift at their traced length before and after a capture cycle | `scripts/own_checks.sh`, `make scan-flush` on the placed netlists |
-| No control output unknown after reset | four-state simulation | passes at every level with a reset of the minimum 6 edges (a 4-edge reset leaves valid outputs of the center and the slices unknown for 2 cycles) | `make xcheck` on the placed netlists of S12, C7 and T11 |
-| Placed cells | about 110,000 | about 116,100 (4 x 17,331 and 28,034 placed in the partitions, 18,719 at the top after its tree) | `signoff run` on S12 and C7, run T8 |
+| Utilization | slice 53%, center 50% | 53.2% and 50.4% at floorplan, 56.4% and 55.3% routed | runs S13, C7, `scripts/own_checks.sh` |
+| Channels between partitions | at most 12 um | 11.66 and 11.77 um vertical, 2.21 um horizontal | `scripts/own_checks.sh` on T14 |
+| Insertion delay | at most 600 ps from the corner port to any flop | fails: 617.9 ps at SS, 403.7 ps at FF; the slice's own tree takes 248 to 282 ps at SS | flat timing on T14 |
+| Skew | at most 100 ps | 48.3 ps at SS and 74.5 ps at FF over every flop; slice 24.7 ps and center 14.8 ps alone | flat timing on T14; `signoff run` on S13 and C7 |
+| Tap spread | at most 12 ps | fails: 12.2 ps at SS and 13.0 ps at FF in flat timing; the tap report gives 9.4, 7.0 and 14.2 ps at SS, TT and FF | flat timing and `make -f flow/vlsu/top.mk top-taps` on T14 |
+| Hold buffers | under 10% of cell area | slice 1.0%, center 1.1%; top fails at 10.00% | `scripts/own_checks.sh` on S13, C7, T14 |
+| SLVT cells | at most 35% | slice 0.20%, center 0.17%, top 0.89% | `scripts/own_checks.sh` on S13, C7, T14 |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.47%, center 0.70%, top 1.71% (VDD) and 1.51% (VSS) | `signoff run` on S13, C7 and T14 |
+| Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of at most 226; every chain shifts at its traced length before and after a capture cycle | `scripts/own_checks.sh`, `make scan-flush` on the placed netlists |
+| No control output unknown after reset | four-state simulation | passes at every level with a reset of the minimum 6 edges (a 4-edge reset leaves valid outputs of the center and the slices unknown for 2 cycles) | `make xcheck` on the placed netlists |
+| Placed cells | about 110,000 | about 113,400 (4 x 17,148 and 28,034 placed in the partitions, 16,774 at the top) | `signoff run` on S13, C7 and T14 |
 
 ## Status
 
@@ -63,50 +65,52 @@ Closed:
 - the specification, the interface and the review table in `doc/`
 - the Rumur models of the scoreboard and credit rules (`make model`)
 - the full-size RTL of every level, with replay depth 8 chosen from the
-  synthesis counts ([runs/replay_depth.rst](runs/replay_depth.rst))
+  synthesis counts ([runs/replay_depth.rst](runs/replay_depth.rst)), frozen
+  at commit `40ca8ae`
 - the self-checking top-level bench with its reference model, passing every
   run, with coverage and mutants at every level in CI
-- the slice and the center routed to GDS with no router marker, and their
-  hand-off views (LEF abstract, Liberty per corner from a session of its own,
-  netlist, SPEF, SDC) written by `make -f flow/vlsu/top.mk top-abstract`
-- the center signed off (`SIGNOFF PASS`, recorded in `runs/signoff.csv`)
-- a scripted H-tree from the corner port with one tap per partition and its
-  tap balance (`flow/vlsu/htree.tcl`), and the tap arrival report at SS, TT
-  and FF (`make -f flow/vlsu/top.mk top-taps`)
+- both partitions signed off (`SIGNOFF PASS`, S13 and C7, recorded in
+  `runs/signoff.csv`), with their hand-off views (LEF abstract, Liberty per
+  corner from a session of its own, netlist, SPEF, SDC) written by
+  `make -f flow/vlsu/top.mk top-abstract`
+- a clock buffer behind each SRAM clock gate in the slice, which took the
+  slice's slew misses away and its mean insertion from 359.5 to 268.4 ps
+- a scripted H-tree from the corner port with one tap per partition and two
+  top taps (`flow/vlsu/htree.tcl`), leaf balance and two-corner tap balance
+  (`flow/vlsu/clock_balance.tcl`), a tap ECO on the routed top
+  (`flow/vlsu/tap_eco.tcl`), and the tap arrival report at SS, TT and FF
+  (`make -f flow/vlsu/top.mk top-taps`)
+- at the top: port skew, clock slew, IR drop (M8 and M9 at 2.0 um and
+  10.8 um pitch), DRC, LVS and routing pass `signoff run` (T14); flat skew
+  is 48.3 ps and the slice-center crossings meet hold at both corners
 - the own target checks and flat timing across both levels
   (`scripts/own_checks.sh`), each seen to fail on its bad input
   (`scripts/own_checks.sh bad`); the partitions pass every target
 - every mirrored copy of the slice has its M4 and M6 pins on the top's tracks
   (shared M4 track phase, `flow/common/tracks.tcl`)
-- the top routed to GDS with both partitions and no router marker (run T11)
 - the four-state check at every level, with the minimum reset of 6 edges
-  that the specification now states (Section 6), and the RTL freeze at
-  commit `40ca8ae`
+  that the specification states (Section 6)
+- `make signoff` run end to end from a clean clone (run E1, on commit
+  `01c37a0`, 8,700 s); every step ran, and the own checks failed as listed
 
-Open:
+Open (`signoff/pending` holds each with its figure):
 
-- the top's own clock tree: one tree from a tap at the root spans the north
-  strip, the middle column and the channels, which gave 6,251 hold buffers
-  (16.6% of the top's cell area, over the 10% target), scan-link hold misses
-  of up to 142.8 ps with global-route parasitics (run T9) and most of the
-  161.6 ps of flat skew; it needs one tap for each register group, and the
-  top routes without repair at global route until then
-- the top's timing in flat timing (T11): setup -192.8 ps at SS, hold -45.3 ps
-  at SS in shift and -43.3 ps at FF, the center-to-slice crossings -1.3 ps at
-  FF; the tap spread of 19.5 to 43.5 ps, since the tap balance ran on
-  placement estimates at SS only; the top's IR drop of 2.47%
-- the top's sign-off misses (`signoff/pending`): slack, slew on 354 pins
-  (no repair at global route), port skew 116.2 ps, IR drop 2.47%, and no
-  recorded row yet
-- `make signoff` has not been run end to end from a clean checkout; its
-  steps were run one by one
-- insertion delay: 799.9 ps at SS against 600 ps (flat, T11); the slice's own
-  tree takes 335 to 372 ps of it behind the lane queue's clock gates
-- the slice's slew (`signoff/pending`): 61 pins over 0.32 ns at SS, the worst
-  the SRAM clock gates' outputs (0.46 ns), and 56 at FF
-- the H-tree's layers are the router's choice (M4 to M7): confined to M6 and
-  M7, the clock nets made the top tree's skew worse, and a non-default rule
-  on the trunk stopped global routing (GRT-0228)
+- the top's hold: -16.8 ps at FF from the south spine registers into the
+  south-west slice, whose registers arrive 48.8 ps before the partitions at
+  FF, and -31.0 ps in shift from `scan_en`; flat timing gives -23.9 ps at FF
+  and -42.4 ps in shift
+- the top's slew: 255 pins over 0.32 ns at SS, on request inputs that reach
+  channel registers placed in the south region over nets round the center
+- insertion delay 617.9 ps against 600 ps: the trunk's run from below the
+  center to the root still goes round the center's west edge (60 ps), and
+  the cause of M7 over the center being left unused is not known
+- tap spread 12.2 ps at SS and 13.0 ps at FF (flat), against 12 ps
+- the top's hold-buffer share, 10.00% against under 10%
+- one `scan_out` output 2.9 ps late at SS, and flat setup on scan-in paths
+  into a slice, which flat timing times in func although the enable is 0
+- the top's record row, written once the top is signed off
+- `make signoff` has not been run end to end on the current flow; S13 and
+  T14 ran stage by stage
 - mutants that survive within the bars: the new resets of the settings
   registers stuck inactive or inverted (the center's `reset_n[5]` and 8-port
   level reset, the slices' `lane_set_delay` reset), which only a four-state
@@ -118,7 +122,7 @@ Open:
   every lane correctly (not shown)
 - 116 flip-flops of the center are never read (`u_complete/step`,
   `lane_bank`, `bank_lane`, and the 8-port levels' `destination_q` and
-  `source_q`); synthesis removes them, but they remain in the RTL
+  `source_q`); the floorplan step removes them, but they remain in the RTL
 - the locked planned sizes (`cells`) are twice the estimates of the
   requirements (38,000, 46,000 and 22,000 against 19,000, 23,000 and 11,000),
   which loosens the size check; the synthesized counts meet both
