@@ -579,5 +579,23 @@ IR drop, VDD (sign-off)         2.47%             1.71%
 port skew, SS (sign-off)        116.2 ps          17.1 ps
 ==============================  ================  ================
 
+T15 tried to mend the lower side's FF error by feeding the lower tap back
+across the center from a buffer beside the root, with a BUFx16f root, from
+T14's placement. The tree step balanced the lower side to +7.9 ps at SS and
+-9.6 ps at FF (against +13.0 and -16.1 ps in T14), but repair at global
+route met 512 hold misses, led by the request inputs into the south spine
+registers:
+
+::
+
+  Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+          0 |       0 |       0 |            0 |    +0.0% | -109.231 | -6002.304 | u_channel/spine_index[178]$_DFF_P_/D
+         20 |       2 |      50 |            0 |    +0.0% | -64.827 | -5233.529 | u_channel/spine_index[178]$_DFF_P_/D
+
+It was stopped there and the change withdrawn. The return run over the
+center, routed round it like the trunk, came out later than its placement
+estimate, so the south registers clocked well after the mean arrival that
+the request inputs' hold counts from.
+
 ``make scan-flush`` passes on the placed netlists of S13, C7 and T14, and
 ``make xcheck`` passes at every level.

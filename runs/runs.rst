@@ -58,4 +58,5 @@ S13    vlsu_slice   GDS          +57.7       0        +6.5      0         0     
 T12    vlsu         global rt.   .           .        .         0         .      .            two top taps; stopped in repair
 T13    vlsu         tree         0 (met)     0        +9.8      .         .      .            leaf balance; 5,038 hold buffers
 T14    vlsu         GDS          -4.3        .        -16.8     0         0      2,631.2      scan order by branch; tap ECO
+T15    vlsu         global rt.   .           .        -109.2    .         .      .            lower tap fed from the root; stopped
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================
