@@ -592,10 +592,11 @@ registers:
           0 |       0 |       0 |            0 |    +0.0% | -109.231 | -6002.304 | u_channel/spine_index[178]$_DFF_P_/D
          20 |       2 |      50 |            0 |    +0.0% | -64.827 | -5233.529 | u_channel/spine_index[178]$_DFF_P_/D
 
-It was stopped there and the change withdrawn. The return run over the
-center, routed round it like the trunk, came out later than its placement
-estimate, so the south registers clocked well after the mean arrival that
-the request inputs' hold counts from.
+It was stopped there and the change withdrawn. The cause was not traced.
+The likely one is that the return run, routed round the center like the
+trunk, came out later than its placement estimate, so that the south
+registers were clocked well after the mean arrival that the request
+inputs' hold counts from.
 
 ``make scan-flush`` passes on the placed netlists of S13, C7 and T14, and
 ``make xcheck`` passes at every level.
