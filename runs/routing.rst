@@ -546,7 +546,7 @@ balances the lower side at SS leaves it early at FF.
 
 ``signoff run`` on T14 gives ``SIGNOFF FAIL`` only because the pending rows
 for clocks and IR drop no longer have a miss behind them. Those rows are
-gone now. DRC, LVS, routing, the grid, IR drop (1.71% on VDD, 1.51% on
+gone now, and ``signoff run --only clocks,ir`` on T14 passes both. DRC, LVS, routing, the grid, IR drop (1.71% on VDD, 1.51% on
 VSS), clocks (port skew 17.1, 29.9 and 40.1 ps at SS, TT and FF, clock
 slew 49.7 ps at TT), ``levels`` and the function checks pass. Open:
 
