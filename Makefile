@@ -12,7 +12,7 @@ LEVELS       := vlsu_slice vlsu_center vlsu
 RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all test lint unit bench depth model ci signoff signoff-build signoff-checks \
-  signoff-function scan-flush xcheck clean
+  signoff-function scan-flush xcheck clean handoff
 
 all: test
 
@@ -84,3 +84,5 @@ clean:
 
 # CI flow, early sign-off and floorplan check targets
 include flow/ci.mk
+
+include flow/handoff.mk
