@@ -20,13 +20,16 @@ set output [setting FLAT_OUT build/own/flat]
 file mkdir $output
 set report_file $output/$run.rpt
 
-set results build/flow/%s/results/asap7/%s/base
+set tag [string map {slow SS fast FF} $corner]
+
+set results   build/flow/%s/results/asap7/%s/base
+set extracted build/signoff/%s/parasitics/$tag.spef
 set netlist(vlsu)        [setting FLAT_TOP_NETLIST    [format $results/6_final.v vlsu vlsu]]
 set netlist(vlsu_slice)  [setting FLAT_SLICE_NETLIST  [format $results/6_final.v vlsu_slice vlsu_slice]]
 set netlist(vlsu_center) [setting FLAT_CENTER_NETLIST [format $results/6_final.v vlsu_center vlsu_center]]
-set spef(vlsu)           [setting FLAT_TOP_SPEF       [format $results/6_final.spef vlsu vlsu]]
-set spef(vlsu_slice)     [setting FLAT_SLICE_SPEF     [format $results/6_final.spef vlsu_slice vlsu_slice]]
-set spef(vlsu_center)    [setting FLAT_CENTER_SPEF    [format $results/6_final.spef vlsu_center vlsu_center]]
+set spef(vlsu)           [setting FLAT_TOP_SPEF       [format $extracted vlsu]]
+set spef(vlsu_slice)     [setting FLAT_SLICE_SPEF     [format $extracted vlsu_slice]]
+set spef(vlsu_center)    [setting FLAT_CENTER_SPEF    [format $extracted vlsu_center]]
 set sdc_files [concat constraints/vlsu.sdc [setting FLAT_EXTRA_SDC ""]]
 set limits    [setting FLAT_LIMITS signoff/targets.toml]
 
@@ -126,22 +129,21 @@ foreach key {insertion_delay_ps clock_skew_ps tap_spread_ps} {
 # Libraries
 # ----------------------------------------------------------------------------
 
-# The SRAM has only a typical view, which the SDC derates like the cells.
+# The SRAM has only a typical view, derated below as in the slice SDC.
 # Warning 1212 is muted because the ASAP7 files repeat it thousands of times.
 suppress_msg 1212
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [expr {$corner eq "slow" ? "SS" : "FF"}]
 foreach vt {LVT RVT SLVT} {
   foreach group {AO OA SIMPLE} {
-    read_liberty $nldm/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
   }
-  read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
 read_liberty $nldm/fakeram7_256x32.lib
 
 # ----------------------------------------------------------------------------
-# Netlists and constraints
+# Netlists and parasitics
 # ----------------------------------------------------------------------------
 
 foreach level {vlsu_slice vlsu_center vlsu} {
@@ -153,21 +155,16 @@ foreach level {vlsu_slice vlsu_center vlsu} {
 }
 link_design vlsu
 
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $mode
-foreach file $sdc_files {
-  read_sdc $file
-}
-
 section "Flat timing, corner $corner, mode $mode"
 foreach level {vlsu vlsu_slice vlsu_center} {
   puts $report "netlist $level $netlist($level)"
 }
 
-# Parasitics go in after the SDC, because a load set after them is timed
-# wrongly until they are read again. The flow extracts each level once,
-# with the only model of the platform's OpenRCX rules, so the same SPEF
-# serves the slow and the fast corner.
+# Parasitics go in ahead of the SDC, as in sign-off, so that the mean
+# register arrival that the SDC measures for the port budgets includes the
+# wires. The SDC sets its loads before that first measure. They are read
+# once only, because a second read with -path doubled the wire capacitance
+# of some partition nets (u_center/u_level16/_02683_, 10.9 to 21.9 fF).
 set missing {}
 foreach {level path} {vlsu {} vlsu_slice u_slice0 vlsu_slice u_slice1
                       vlsu_slice u_slice2 vlsu_slice u_slice3 vlsu_center u_center} {
@@ -185,7 +182,9 @@ foreach {level path} {vlsu {} vlsu_slice u_slice0 vlsu_slice u_slice1
   }
   puts $report "spef    [expr {$path eq "" ? "vlsu" : $path}] $spef($level)"
 }
-puts $report "parasitics: one OpenRCX extraction per level (model 0), used at both corners"
+if {[llength $missing] > 0} {
+  finish
+}
 
 sta::redirect_string_begin
 report_parasitic_annotation
@@ -193,6 +192,121 @@ set annotation [sta::redirect_string_end]
 puts -nonewline $report $annotation
 if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   figure_only unannotated_drivers $unannotated
+}
+
+# ----------------------------------------------------------------------------
+# Mode constraints
+# ----------------------------------------------------------------------------
+
+# The session takes the variables that sign-off sets for a mode and corner.
+# The flow's switches are cleared, since SCAN_ENABLE_FREE drops the func
+# hold on scan_en and SDC_WITHOUT_DRIVERS the port drivers.
+foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $tag SIGNOFF_ROLE $corner] {
+  set ::$name $value
+  set ::env($name) $value
+}
+unset -nocomplain ::env(SCAN_ENABLE_FREE) ::env(SDC_WITHOUT_DRIVERS)
+set ::clock_tree_built 1
+
+# Top port budgets count from the mean arrival at the top's own registers,
+# because sign-off times the partitions as views. Their clock roots stay
+# disabled while the SDC measures, so that mean leaves them out.
+set roots {}
+foreach partition $partitions {
+  foreach pin [get_pins -of_objects [get_nets $partition/clk] -filter "direction == input"] {
+    lappend roots [get_cells -of_objects $pin]
+  }
+}
+if {[llength $roots] == 0} {
+  unable port_reference_in_partitions "no clock root in the partitions"
+  finish
+}
+set_disable_timing $roots
+foreach file $sdc_files {
+  read_sdc $file
+}
+unset_disable_timing $roots
+
+# Library derates of the partition SDCs (the SRAM's typical-only view),
+# which the partitions' views carry into sign-off at the top
+foreach file {constraints/vlsu_slice.sdc constraints/vlsu_center.sdc} {
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*set_timing_derate\s.*\[get_lib_cells\s} $line]} {
+      eval $line
+      puts $report "derate  [string trim $line]"
+    }
+  }
+  close $handle
+}
+
+# Analysis settings of sign-off
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+set effective_sdc $output/$run.sdc
+write_sdc -no_timestamp -digits 6 $effective_sdc
+puts $report "constraints as read: $effective_sdc"
+
+# Port budget reference
+set references {}
+set handle [open $effective_sdc]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^set_(?:input|output)_delay .*-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]]+))\]} $line -> braced plain]} {
+    dict set references "$braced$plain" 1
+  }
+}
+close $handle
+set inside 0
+foreach pin [dict keys $references] {
+  puts $report "port budget reference $pin"
+  foreach partition $partitions {
+    if {[string match $partition/* $pin]} {
+      incr inside
+    }
+  }
+}
+if {[dict size $references] == 0} {
+  unable port_reference_in_partitions "no port delay with a reference register"
+} else {
+  verdict [expr {$inside == 0}] port_reference_in_partitions $inside 0
+}
+
+# Scan enables: all held at 0 in func, none held in shift
+array set enables {}
+set enable_pins [get_pins -hierarchical */SE -filter "direction == input"]
+foreach pin $enable_pins {
+  set owner vlsu
+  regexp {^(u_slice\d|u_center)/} [get_full_name $pin] -> owner
+  set value [sta::pin_sim_logic_value $pin]
+  if {$value ni {0 1}} {
+    set value free
+  }
+  incr enables($owner,$value)
+}
+set wanted [expr {$mode eq "func" ? "0" : "free"}]
+set astray 0
+puts $report [format "%-10s %8s %8s %8s" scan_enable held_0 held_1 free]
+foreach owner [concat vlsu $partitions] {
+  set counts {}
+  foreach value {0 1 free} {
+    if {![info exists enables($owner,$value)]} {
+      set enables($owner,$value) 0
+    }
+    lappend counts $enables($owner,$value)
+    if {$value ne $wanted} {
+      incr astray $enables($owner,$value)
+    }
+  }
+  puts $report [format "%-10s %8d %8d %8d" $owner {*}$counts]
+}
+if {[llength $enable_pins] == 0} {
+  unable scan_enable_off_mode_pins "no SE pin"
+} else {
+  figure_only scan_enable_pins [llength $enable_pins]
+  verdict [expr {$astray == 0}] scan_enable_off_mode_pins $astray 0
 }
 
 # ----------------------------------------------------------------------------
@@ -376,8 +490,8 @@ if {$slew_limit eq ""} {
 # Summary
 # ----------------------------------------------------------------------------
 
-set summary [format "flat %-11s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps" \
-  $run $setup_slack $setup_tns $hold_slack]
+set summary [format "flat %-11s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps  tns %10.1f ps" \
+  $run $setup_slack $setup_tns $hold_slack $hold_tns]
 foreach name {slice_to_center center_to_slice} {
   if {[info exists crossing_hold($name)]} {
     append summary [format "  %s hold %.1f ps" [string map {_to_ >} $name] $crossing_hold($name)]

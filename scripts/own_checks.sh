@@ -158,12 +158,18 @@ if [ "$what" = bad ]; then
   fi
 
   flat slow func "$build/bad/flat.log" \
-    FLAT_OUT="$build/bad/flat" FLAT_LIMITS=$cases/tight.toml FLAT_EXTRA_SDC=$cases/flat_bad.sdc > /dev/null
+    FLAT_OUT="$build/bad/flat" FLAT_LIMITS=$cases/tight.toml \
+    FLAT_EXTRA_SDC="$cases/flat_bad.sdc tests/cases/flat/func_scan_free.sdc" > /dev/null
   expect_fail "$build/bad/flat.log" \
     flat.slow_func.setup_slack_ps flat.slow_func.hold_slack_ps \
     flat.slow_func.slice_to_center_hold_ps flat.slow_func.center_to_slice_hold_ps \
     flat.slow_func.insertion_delay_ps flat.slow_func.clock_skew_ps \
-    flat.slow_func.tap_spread_ps flat.slow_func.clock_slew_ps
+    flat.slow_func.tap_spread_ps flat.slow_func.clock_slew_ps \
+    flat.slow_func.scan_enable_off_mode_pins flat.slow_func.port_reference_in_partitions
+
+  flat slow shift "$build/bad/flat_shift.log" \
+    FLAT_OUT="$build/bad/flat" FLAT_EXTRA_SDC=tests/cases/flat/shift_scan_held.sdc > /dev/null
+  expect_fail "$build/bad/flat_shift.log" flat.slow_shift.scan_enable_off_mode_pins
 
   # Every bad run fails, so only the expectations decide
   failed=$missed
