@@ -12,7 +12,7 @@ LEVELS       := vlsu_slice vlsu_center vlsu
 RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all test lint unit bench depth model ci signoff signoff-build signoff-checks \
-  signoff-function scan-flush xcheck clean handoff
+  signoff-function scan-flush xcheck equivalence clean handoff
 
 all: test
 
@@ -75,6 +75,12 @@ scan-flush:
 xcheck:
 	! scripts/xcheck.sh bad
 	scripts/xcheck.sh
+
+# The center without its unread registers against the frozen RTL, and
+# once against a copy with one output bit inverted
+equivalence:
+	tests/equivalence/center_unread.sh $(BUILD)/equivalence/center_unread
+	! tests/equivalence/center_unread.sh $(BUILD)/equivalence/center_unread_bad bad
 
 ci:
 	scripts/ci.sh

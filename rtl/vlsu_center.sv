@@ -97,17 +97,23 @@ module vlsu_center (
           assert (!(grant_lanes[i] && grant_lanes[j] && grant_bank[4*i +: 4] == grant_bank[4*j +: 4]));
 
   // Completion and first step, edges 6 and 7
-  logic [15:0][3:0]      lane_bank;
-  logic [15:0][3:0]      bank_lane;
-  logic [4:0][15:0][3:0] step;
+  logic [15:0][3:1]      lane_bank;
+  logic [7:0][3:0]       even_bank_lane;
+  logic [7:0][3:1]       odd_bank_lane;
+  logic [2:0][15:0][3:0] step;
+  logic [7:1][3:0]       step_even;
+  logic [15:2][3:0]      step_head;
 
   vlsu_route_complete u_complete (
-    .clk        (clk),
-    .grant_lanes(grant_lanes),
-    .grant_bank (grant_bank),
-    .lane_bank  (lane_bank),
-    .bank_lane  (bank_lane),
-    .step       (step)
+    .clk           (clk),
+    .grant_lanes   (grant_lanes),
+    .grant_bank    (grant_bank),
+    .lane_bank     (lane_bank),
+    .even_bank_lane(even_bank_lane),
+    .odd_bank_lane (odd_bank_lane),
+    .step          (step),
+    .step_even     (step_even),
+    .step_head     (step_head)
   );
 
   // 16-port level, edges 8 and 9
@@ -120,8 +126,11 @@ module vlsu_center (
     .clk              (clk),
     .rst_n            (reset_n[0]),
     .lane_bank        (lane_bank),
-    .bank_lane        (bank_lane),
+    .even_bank_lane   (even_bank_lane),
+    .odd_bank_lane    (odd_bank_lane),
     .step             (step),
+    .step_even        (step_even),
+    .step_head        (step_head),
     .lane_swap        (lane_swap),
     .bank_swap        (bank_swap),
     .upper_destination(half_destination[0]),
@@ -134,19 +143,21 @@ module vlsu_center (
   // Half h = 0 (U) feeds middle subnetworks 0 and 1, h = 1 (L) feeds 2 and 3.
   logic [1:0][3:0]      half_in_swap;
   logic [1:0][3:0]      half_out_swap;
-  logic [1:0][7:0][2:0] half_destination_q;
-  logic [1:0][7:0][2:0] half_source_q;
+  logic [1:0][3:0]      half_destination_high_q;
+  logic [1:0][7:6][2:1] half_destination_q;
+  logic [1:0][7:0][2:1] half_source_q;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     vlsu_route_level8 u_level8 (
-      .clk          (clk),
-      .rst_n        (reset_n[0]),
-      .destination  (half_destination[h]),
-      .source       (half_source[h]),
-      .in_swap      (half_in_swap[h]),
-      .out_swap     (half_out_swap[h]),
-      .destination_q(half_destination_q[h]),
-      .source_q     (half_source_q[h])
+      .clk               (clk),
+      .rst_n             (reset_n[0]),
+      .destination       (half_destination[h]),
+      .source            (half_source[h]),
+      .in_swap           (half_in_swap[h]),
+      .out_swap          (half_out_swap[h]),
+      .destination_high_q(half_destination_high_q[h]),
+      .destination_q     (half_destination_q[h]),
+      .source_q          (half_source_q[h])
     );
   end
 
@@ -169,15 +180,16 @@ module vlsu_center (
       .LOWER (1'(q % 2)),
       .COPIES(FORWARD_GROUPS)
     ) u_level4 (
-      .clk             (clk),
-      .rst_n           (reset_n[4]),
-      .half_in_swap    (half_in_swap[q / 2]),
-      .half_out_swap   (half_out_swap[q / 2]),
-      .half_destination(half_destination_q[q / 2]),
-      .half_source     (half_source_q[q / 2]),
-      .first_swap      (first_swap[q]),
-      .middle_swap     (middle_swap[q]),
-      .last_swap       (last_swap[q])
+      .clk                  (clk),
+      .rst_n                (reset_n[4]),
+      .half_in_swap         (half_in_swap[q / 2]),
+      .half_out_swap        (half_out_swap[q / 2]),
+      .half_destination_high(half_destination_high_q[q / 2]),
+      .half_destination     (half_destination_q[q / 2]),
+      .half_source          (half_source_q[q / 2]),
+      .first_swap           (first_swap[q]),
+      .middle_swap          (middle_swap[q]),
+      .last_swap            (last_swap[q])
     );
   end
 

@@ -6,9 +6,12 @@ module vlsu_route_complete (
   input  logic                  clk,
   input  logic [15:0]           grant_lanes,
   input  logic [63:0]           grant_bank,
-  output logic [15:0][3:0]      lane_bank,
-  output logic [15:0][3:0]      bank_lane,
-  output logic [4:0][15:0][3:0] step
+  output logic [15:0][3:1]      lane_bank,
+  output logic [7:0][3:0]       even_bank_lane,
+  output logic [7:0][3:1]       odd_bank_lane,
+  output logic [2:0][15:0][3:0] step,
+  output logic [7:1][3:0]       step_even,
+  output logic [15:2][3:0]      step_head
 );
 
   // ==========================================================================
@@ -186,17 +189,34 @@ module vlsu_route_complete (
           step_next[i] = step_next[i] | bank_lane_next[b];
   end
 
+  // The 8-port subnetworks take bank and lane numbers without bit 0, which
+  // only the lane at each even bank keeps for the bank-side settings
   always_ff @(posedge clk) begin
-    lane_bank <= lane_bank_next;
-    bank_lane <= bank_lane_next;
+    for (int i = 0; i < 16; i++)
+      lane_bank[i] <= lane_bank_next[i][3:1];
+    for (int u = 0; u < 8; u++) begin
+      even_bank_lane[u] <= bank_lane_next[2*u];
+      odd_bank_lane[u]  <= bank_lane_next[2*u + 1][3:1];
+    end
   end
 
   // Copies split the load of the next cycle's mux selects and data, and the
-  // keep attribute holds them apart through synthesis
-  for (genvar c = 0; c < 5; c++) begin : g_step
+  // keep attribute holds them apart through synthesis. Switch 0 of the
+  // 16-port level never crosses, so the select copy of the last doubling
+  // holds the even lanes 2 to 14 and the window copy lanes 2 to 15.
+  for (genvar c = 0; c < 3; c++) begin : g_step
     (* keep *)
     always_ff @(posedge clk)
       step[c] <= step_next;
   end
+
+  (* keep *)
+  always_ff @(posedge clk)
+    for (int t = 1; t < 8; t++)
+      step_even[t] <= step_next[2*t];
+
+  (* keep *)
+  always_ff @(posedge clk)
+    step_head <= step_next[15:2];
 
 endmodule

@@ -5,9 +5,12 @@
 module vlsu_route_level16 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic [15:0][3:0]      lane_bank,
-  input  logic [15:0][3:0]      bank_lane,
-  input  logic [4:0][15:0][3:0] step,
+  input  logic [15:0][3:1]      lane_bank,
+  input  logic [7:0][3:0]       even_bank_lane,
+  input  logic [7:0][3:1]       odd_bank_lane,
+  input  logic [2:0][15:0][3:0] step,
+  input  logic [7:1][3:0]       step_even,
+  input  logic [15:2][3:0]      step_head,
   output logic [7:0]            lane_swap,
   output logic [7:0]            bank_swap,
   output logic [7:0][2:0]       upper_destination,
@@ -24,21 +27,22 @@ module vlsu_route_level16 (
   // colour. Stepping back costs nothing, as step^-k(i) = step^k(i ^ 1) ^ 1,
   // so the window from step^-3 to step^4 covers the eight lanes of one
   // colour in the longest loop. The loop minimum is even, so lane 2t takes
-  // the upper half exactly when the lowest lane in its window is even.
+  // the upper half exactly when the lowest lane in its window is even. Lane
+  // 0 is the minimum of its own loop, so switch 0 needs no window.
   //
   // Every mux takes its select from a flip-flop copy of step, and only the
   // data ripple through the doublings.
   logic [15:0][3:0] step2;
   logic [15:0][3:0] step3;
-  logic [7:0][3:0]  step4;
+  logic [7:1][3:0]  step4;
 
   always_comb begin
     for (int i = 0; i < 16; i++)
-      step2[i] = step[3][step[0][i]];
+      step2[i] = step[2][step[0][i]];
     for (int i = 0; i < 16; i++)
       step3[i] = step2[step[1][i]];
-    for (int t = 0; t < 8; t++)
-      step4[t] = step3[step[2][2*t]];
+    for (int t = 1; t < 8; t++)
+      step4[t] = step3[step_even[t]];
   end
 
   // Window from step^-3 to step^4, with lane 2t and its nearest steps
@@ -49,11 +53,11 @@ module vlsu_route_level16 (
     return low < lane ? low : lane;
   endfunction
 
-  logic [7:0][5:0][3:0] window;
+  logic [7:1][5:0][3:0] window;
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 8; t++) begin
-      window[t][0] <= near(4'(2*t), step[4][2*t], step[4][2*t + 1] ^ 4'd1);
+    for (int t = 1; t < 8; t++) begin
+      window[t][0] <= near(4'(2*t), step_head[2*t], step_head[2*t + 1] ^ 4'd1);
       window[t][1] <= step2[2*t];
       window[t][2] <= step2[2*t + 1] ^ 4'd1;
       window[t][3] <= step3[2*t];
@@ -62,12 +66,14 @@ module vlsu_route_level16 (
     end
   end
 
-  logic [15:0][3:0] lane_bank_q;
-  logic [15:0][3:0] bank_lane_q;
+  logic [15:0][3:1] lane_bank_q;
+  logic [7:0][3:0]  even_bank_lane_q;
+  logic [7:0][3:1]  odd_bank_lane_q;
 
   always_ff @(posedge clk) begin
-    lane_bank_q <= lane_bank;
-    bank_lane_q <= bank_lane;
+    lane_bank_q      <= lane_bank;
+    even_bank_lane_q <= even_bank_lane;
+    odd_bank_lane_q  <= odd_bank_lane;
   end
 
   // ==========================================================================
@@ -80,7 +86,8 @@ module vlsu_route_level16 (
 
   always_comb begin
     logic [5:0] lowest;
-    for (int t = 0; t < 8; t++) begin
+    colour[0] = 1'b0;
+    for (int t = 1; t < 8; t++) begin
       for (int k = 0; k < 6; k++) begin
         lowest[k] = 1'b1;
         for (int j = 0; j < 6; j++)
@@ -104,7 +111,7 @@ module vlsu_route_level16 (
   always_comb begin
     logic [3:0] head;
     for (int u = 0; u < 8; u++) begin
-      head        = bank_lane_q[2*u];
+      head        = even_bank_lane_q[u];
       out_swap[u] = colour[head[3:1]] ^ head[0];
     end
   end
@@ -114,8 +121,8 @@ module vlsu_route_level16 (
     for (int t = 0; t < 8; t++) begin
       upper_destination_next[t] = colour[t] ? lane_bank_q[2*t + 1][3:1] : lane_bank_q[2*t][3:1];
       lower_destination_next[t] = colour[t] ? lane_bank_q[2*t][3:1] : lane_bank_q[2*t + 1][3:1];
-      upper_source_next[t]      = out_swap[t] ? bank_lane_q[2*t + 1][3:1] : bank_lane_q[2*t][3:1];
-      lower_source_next[t]      = out_swap[t] ? bank_lane_q[2*t][3:1] : bank_lane_q[2*t + 1][3:1];
+      upper_source_next[t]      = out_swap[t] ? odd_bank_lane_q[t] : even_bank_lane_q[t][3:1];
+      lower_source_next[t]      = out_swap[t] ? even_bank_lane_q[t][3:1] : odd_bank_lane_q[t];
     end
   end
 

@@ -10,39 +10,40 @@ module vlsu_route_level4 #(
   input  logic                        rst_n,
   input  logic [3:0]                  half_in_swap,
   input  logic [3:0]                  half_out_swap,
-  input  logic [7:0][2:0]             half_destination,
-  input  logic [7:0][2:0]             half_source,
+  input  logic [3:0]                  half_destination_high,
+  input  logic [7:6][2:1]             half_destination,
+  input  logic [7:0][2:1]             half_source,
   output logic [COPIES-1:0][1:0]      first_swap,
   output logic [COPIES-1:0][1:0]      middle_swap,
   output logic [COPIES-1:0][1:0]      last_swap
 );
 
   // Permutation of this quarter
-  logic [3:0][1:0] destination;
+  // Switch 0 never crosses, so the middle settings need only bit 1 of the
+  // destinations at ports 0 and 1, and the loop step only the destination
+  // at port 3.
+  logic [1:0]      destination_high;
+  logic [1:0]      destination_last;
   logic [3:0][1:0] source;
 
   always_comb begin
-    logic [2:0] target;
-    logic [2:0] origin;
-    for (int k = 0; k < 4; k++) begin
-      target         = half_in_swap[k] ^ LOWER ? half_destination[2*k + 1] : half_destination[2*k];
-      origin         = half_out_swap[k] ^ LOWER ? half_source[2*k + 1] : half_source[2*k];
-      destination[k] = target[2:1];
-      source[k]      = origin[2:1];
-    end
+    for (int k = 0; k < 2; k++)
+      destination_high[k] = half_in_swap[k] ^ LOWER ? half_destination_high[2*k + 1] : half_destination_high[2*k];
+    destination_last = half_in_swap[3] ^ LOWER ? half_destination[7] : half_destination[6];
+    for (int k = 0; k < 4; k++)
+      source[k] = half_out_swap[k] ^ LOWER ? half_source[2*k + 1] : half_source[2*k];
   end
 
   // 4-port colours
-  // A loop holds at most two ports of one colour, so one step finds its
-  // lowest port.
+  // Port 0 is the lowest of its own loop. A loop holds at most two ports of
+  // one colour, so one step from port 2 finds the lowest port of its loop.
   logic [1:0] colour;
 
   always_comb begin
     logic [1:0] step;
-    for (int k = 0; k < 2; k++) begin
-      step      = source[destination[2*k + 1] ^ 2'd1];
-      colour[k] = step < 2'(2*k) ? step[0] : 1'b0;
-    end
+    step      = source[destination_last ^ 2'd1];
+    colour[0] = 1'b0;
+    colour[1] = step < 2'd2 ? step[0] : 1'b0;
   end
 
   // Settings, 2-port level included
@@ -57,8 +58,8 @@ module vlsu_route_level4 #(
       first_next[k] = colour[k];
       last_next[k]  = colour[head[1]] ^ head[0];
     end
-    middle_next[0] = colour[0] ? destination[1][1] : destination[0][1];
-    middle_next[1] = colour[0] ? destination[0][1] : destination[1][1];
+    middle_next[0] = colour[0] ? destination_high[1] : destination_high[0];
+    middle_next[1] = colour[0] ? destination_high[0] : destination_high[1];
   end
 
   // Each copy drives one group of data bits. The reset holds the switches

@@ -9,8 +9,9 @@ module vlsu_route_level8 (
   input  logic [7:0][2:0] source,
   output logic [3:0]      in_swap,
   output logic [3:0]      out_swap,
-  output logic [7:0][2:0] destination_q,
-  output logic [7:0][2:0] source_q
+  output logic [3:0]      destination_high_q,
+  output logic [7:6][2:1] destination_q,
+  output logic [7:0][2:1] source_q
 );
 
   // Loops hold at most four ports of one colour, and the window from
@@ -56,9 +57,15 @@ module vlsu_route_level8 (
     end
   end
 
+  // The 4-port level reads bit 2 of the destinations at ports 0 to 3, the
+  // destinations at ports 6 and 7, and the sources, all without bit 0
   always_ff @(posedge clk) begin
-    destination_q <= destination;
-    source_q      <= source;
+    for (int p = 0; p < 4; p++)
+      destination_high_q[p] <= destination[p][2];
+    for (int p = 6; p < 8; p++)
+      destination_q[p] <= destination[p][2:1];
+    for (int p = 0; p < 8; p++)
+      source_q[p] <= source[p][2:1];
   end
 
 endmodule
