@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 50% utilization of the frozen RTL (81.81 um square), within 3%
+[[goal]]
+figure = "die_area_um2"
+min = 6490
+max = 6890

@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 53% utilization of the frozen RTL (105.84 um square), within 3%
+[[goal]]
+figure = "die_area_um2"
+min = 10870
+max = 11530
