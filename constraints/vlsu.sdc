@@ -80,12 +80,13 @@ set_output_delay {*}$outside -min 0   [get_ports rsp_*]
 # Reset
 # ----------------------------------------------------------------------------
 
-# rst_n is asynchronous at the pin and only reaches the first stage of the
-# reset synchronizer. The bound keeps that wire within half a period. Its
-# delay counts from the clock's source, because against the mean register
-# arrival the bound would also take in the insertion delay.
+# rst_n is asynchronous and reaches only the first synchronizer stage, so
+# the bound keeps that wire within half a period. It counts from the clock's
+# source, because against the mean register arrival it would also take in
+# the insertion delay.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 470 -ignore_clock_latency -from [get_ports rst_n]
+
 # The synchronizer resolves the release edge, so the first stage has no hold
 # relation to the pin.
 set_false_path -hold -from [get_ports rst_n]

@@ -10,8 +10,8 @@ Minla-VLSU design review
 ==========
 
 The plan was reviewed before design work by working concrete cases through
-it. Each finding below changed the specification as stated and names the test
-or run that covers it. Bench runs are named by their plusargs.
+it. Each finding in Table 1 changed the specification as stated and names the
+test or run that covers it. Bench runs are named by their plusargs.
 
 Table 1. Findings
 
@@ -35,12 +35,12 @@ Table 1. Findings
        for the 8-port level. The 4-port and 2-port levels follow in the
        center's own settings delay. The load latency is 17 cycles, 3 below
        the limit.
-     - Run C5: the router's worst placed path (``u_complete/step`` to
-       ``u_level16/window``, 723 ps of logic) has +69.3 ps at SS. Run C7:
-       the routed center meets setup at +9.9 ps after its ECO stage, the
-       worst path being the three-cycle completion. Bench
-       ``+test=loops`` with the longest loop and random full permutations,
-       and the center's unit bench against a serial loop walk.
+     - In run C5 the router's worst placed path (``u_complete/step`` to
+       ``u_level16/window``, 723 ps of logic) has +69.3 ps at SS. In run C7
+       the routed center meets setup at +9.9 ps after its ECO stage, with
+       the three-cycle completion as its worst path. Bench ``+test=loops``
+       with the longest loop and random full permutations, and the center's
+       unit bench against a serial loop walk.
    * - DR-2
      - With the center south of the middle column, the north slices touch
        it only at a corner, and their 1,246 center nets need more than the
@@ -49,8 +49,9 @@ Table 1. Findings
      - The center stands across the horizontal channel, so that the inner
        vertical edge of every slice faces it. Center pins lie near each
        slice's inner corner, about 1,250 on each of its west and east edges.
-     - Pin density by edge and layer of each partition and global route of
-       the top (``runs/``); the floorplan check in CI (pin sides).
+     - Pin density by edge and layer of each partition (Minla-VLSU
+       partition floorplans, Section 3), global route of the top (Minla-VLSU
+       top placement runs) and the floorplan check in CI (pin sides).
    * - DR-3
      - 23,000 cells at about 0.14 um2 need 6,440 um2 at 50% utilization, an
        80.3 um square, not 78 um.
@@ -68,10 +69,10 @@ Table 1. Findings
        the stages leave reset. The specification states what a reset drops
        and its minimum length of six edges, which also fills the routing
        computer's stages that have no reset.
-     - Bench ``+test=reset``: reset in mid-traffic at every cycle of a
-       conflicting store, at the minimum length, from a random start, and an
-       access in the first cycle after reset; ``make xcheck`` at the minimum
-       length on the placed netlists.
+     - Bench ``+test=reset`` with a reset in mid-traffic at every cycle of a
+       conflicting store, at the minimum length, from a random start, and
+       with an access in the first cycle after reset. ``make xcheck`` at the
+       minimum length on the placed netlists.
    * - DR-5
      - 64 B per 943 ps is 67.87 GB/s. A figure taken from the first
        acceptance to the last response over 10,000 accesses reads 67.76 GB/s
@@ -81,7 +82,7 @@ Table 1. Findings
        inside a conflict-free stream, with fill, drain and configuration
        outside it, and ``req_ready`` must not fall in the window.
      - Bench ``+test=workload`` (``FIGURE stream_gbps`` and an assertion on
-       ``req_ready``); the same stream at replay depth 2 and 8 in
+       ``req_ready``), and the same stream at replay depth 2 and 8 in
        ``make test``.
    * - DR-6
      - A store to element 0x0010 under one skew function, a change of S and
@@ -90,7 +91,7 @@ Table 1. Findings
      - medium
      - Storage is addressed by bank and word, a configuration packet moves
        no data, and the reference model keeps a physical array.
-     - Bench ``+test=config``: store, configuration change (skew and
+     - Bench ``+test=config`` with a store, a configuration change (skew and
        window), and loads of the same and of the newly mapped elements.
    * - DR-7
      - With ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``, its
@@ -100,8 +101,8 @@ Table 1. Findings
      - ``scan_en`` is held at 0 only in ``func``. In ``shift`` it is a
        constrained input timed at 10 ns, and it settles one shift period
        before capture.
-     - Sign-off timing in ``shift``; the scan shift simulation through every
-       chain with a capture cycle.
+     - Sign-off timing in ``shift``, and the scan shift simulation through
+       every chain with a capture cycle.
    * - DR-8
      - The macro's Liberty charges 1.345 pJ on every clock edge whatever
        ``ce_in`` is, so 32 always-clocked macros draw 46 to 91 mW against
@@ -120,7 +121,7 @@ Table 1. Findings
      - The slice has a two-bit input ``slice_id``, tied in the top, and is
        synthesized and timed with it as an ordinary input.
      - Every bench run with strided accesses (all 16 lanes checked against
-       the model); the slice SDC has no case analysis on ``slice_id``.
+       the model). The slice SDC has no case analysis on ``slice_id``.
    * - DR-10
      - Output budgets were feared to lose the whole clock insertion delay,
        leaving ``req_ready`` 7 ps late at 450 ps of insertion, and the
@@ -156,11 +157,11 @@ Table 1. Findings
      - medium
      - An idle head takes ``bank_`` at edge 4, and a busy head takes the
        next access at its last grant. The queue then needs ``Q - 1`` entries.
-     - Rumur message model (``make model``); scoreboard unit bench (queue
-       peak ``Q - 1``); every bench run, which requires each load response
-       on exactly the edge that the pipeline gives when no reset came
-       between (two loads after an idle period respond after edges 17 and
-       18).
+     - The Rumur message model (``make model``), the scoreboard unit bench
+       (queue peak ``Q - 1``) and every bench run, which requires each load
+       response on exactly the edge that the pipeline gives when no reset
+       came between (two loads after an idle period respond after edges 17
+       and 18).
    * - DR-14
      - A reset that catches a response in the response register left
        ``rsp_data`` non-zero with ``rsp_valid`` low, because wide data

@@ -279,12 +279,12 @@ typical-only SRAM model.
 8 Power
 =======
 
-**Source of the power figures.** All power figures in this section come
-from the power report of the sign-off run of each level (T14, S13 and C7),
-at TT in mode ``func`` on the workload test (``+test=workload``, 2,494 ns at
-943 ps). The macro draws 135.7 mW there, split as in Table 11. Figures marked
-as estimates rest on the SRAM's typical-only Liberty model, with 0.074 mW
-added to each SRAM for its access energy beyond the clock.
+All power figures in this section come from the power report of the
+sign-off run of each level (T14, S13 and C7), at TT in mode ``func`` on the
+workload test (``+test=workload``, 2,494 ns at 943 ps). The macro draws
+135.7 mW there, split as in Table 11. Figures marked as estimates rest on the
+SRAM's typical-only Liberty model, with 0.074 mW added to each SRAM for its
+access energy beyond the clock.
 
 Table 11. Power on the workload at TT (mW)
 
@@ -319,14 +319,14 @@ Table 12. Files of each level
 =================================  ===============================================
 File                               Content
 =================================  ===============================================
-``<level>.gds``                    layout; ``vlsu.gds`` holds both partitions
+``<level>.gds``                    layout, with both partitions in ``vlsu.gds``
 ``<level>.lef``                    abstract
 ``<level>_<corner>.lib``           timing view of one corner (SS, TT or FF)
 ``<level>.v``                      final netlist
 ``<level>_<corner>.spef``          parasitics
-``<level>_<mode>.sdc``             constraints of mode ``func`` or ``shift``; the
-                                   partitions' files hold their port budgets
-                                   (the specification, Section 9)
+``<level>_<mode>.sdc``             constraints of mode ``func`` or ``shift``, with
+                                   the port budgets in the partitions' files
+                                   (Minla-VLSU specification, Section 9)
 ``vlsu_taps.rpt``                  tap arrivals at SS, TT and FF
 ``flow/vlsu/htree.tcl``            the H-tree script
 ``flow/vlsu/clock_balance.tcl``    the tap balance that the H-tree script sources

@@ -185,10 +185,10 @@ the same setting.
 ------------
 
 The 16-port network has seven stages of eight switches. Lanes enter at
-stage 0 and banks leave stage 6. Its recursive halves are named as follows:
-the upper and lower 8-port subnetworks (U, L), and inside each the upper and
-lower 4-port subnetworks, giving four middle subnetworks ``q`` = 0 (UU),
-1 (UL), 2 (LU) and 3 (LL).
+stage 0 and banks leave stage 6. Its recursive halves are the upper and lower
+8-port subnetworks (U, L), and inside each the upper and lower 4-port
+subnetworks, which gives four middle subnetworks ``q`` = 0 (UU), 1 (UL),
+2 (LU) and 3 (LL).
 
 Slice ``s`` holds these switches, with ``j`` the local lane and bank number:
 
@@ -222,10 +222,10 @@ Switch         Stage     Inputs (in0, in1)           Outputs (out0, out1)
 4.3 Routing computer
 --------------------
 
-For each grant the routing computer first completes the partial permutation:
-the k-th lane that is not granted (in lane order) is assigned the k-th bank
-that no granted lane uses (in bank order). It then sets the network by the
-looping algorithm, level by level. At the 16-port level the constraint graph
+For each grant the routing computer first completes the partial permutation
+by assigning the k-th lane that is not granted (in lane order) to the k-th
+bank that no granted lane uses (in bank order). It then sets the network by
+the looping algorithm, level by level. At the 16-port level the constraint graph
 joins the two lanes of each stage-0 switch and the two lanes whose banks
 share a stage-6 switch. Every loop is two-coloured, the lowest-numbered lane
 of the loop taking the upper subnetwork. The routing computer finds each
@@ -246,8 +246,8 @@ loop (lane ``i`` to bank ``(i+1) mod 16``) and random full permutations.
 
 Every partition output is driven directly by a flip-flop. From the grant
 onwards no stage ever stalls, so each partition matches switch settings to
-data by fixed delays. Cycles are counted from the accepting edge (edge 0);
-cycle ``n`` ends at edge ``n``. The pipeline of a conflict-free load is
+data by fixed delays. Cycles are counted from the accepting edge (edge 0),
+and cycle ``n`` ends at edge ``n``. The pipeline of a conflict-free load is
 given in Table 4.
 
 Table 4. Conflict-free load pipeline
@@ -258,22 +258,22 @@ Edge   Partition   Registered at this edge
 0      top         channel register, drives ``spine_``
 1      slice       spine input register
 2      slice       lane addresses in carry-save form, bits 5:0 resolved
-3      slice       bits 12:6, window check, bank and word; queue write;
-                   configuration update; ``bank_`` outputs
+3      slice       bits 12:6, window check, bank and word, queue write,
+                   configuration update, ``bank_`` outputs
 4      top         head access of the scoreboard (performed vector, conflict
                    matrix, banks)
 5      top         grant register, drives ``grant_``
 6      center      lane ranks of the grant and counts of the free banks
 7      center      completed permutation, its inverse and the first loop step
 8      center      pointer doubling over the 16-port loops
-9      center      16-port colours; stage 0 and 6 settings; 8-port
+9      center      16-port colours, stage 0 and 6 settings, 8-port
                    subnetwork permutations
-10     center      8-port level; stage 1 and 5 settings; ``route_`` outputs
+10     center      8-port level, stage 1 and 5 settings, ``route_`` outputs
 11     slice       queue read under the launch mask, stages 0 and 1,
-                   ``fwd_lane_`` outputs; head advance on the last grant
+                   ``fwd_lane_`` outputs, head advance on the last grant
 12     center      stages 2 to 4, ``fwd_bank_`` outputs
-13     slice       stages 5 and 6 drive the SRAM pins; the SRAM and its
-                   registered read-valid capture
+13     slice       stages 5 and 6 drive the SRAM pins, and the SRAM and
+                   its registered read-valid capture
 14     slice       SRAM read data, return stages 6 and 5, ``ret_bank_``
 15     center      return stages 4 to 2, ``ret_lane_``
 16     slice       return stages 1 and 0, lane collection, ``lane_``
@@ -340,9 +340,10 @@ accesses that may wait behind a conflicting one. Configuration packets take no
 credit and no queue entry.
 
 ``D`` is the constant ``REPLAY_DEPTH`` of the package ``vlsu_pkg`` (planned
-4, allowed 2 to 8, set to 8), so that the top and the hardened slice always agree on it
-without a parameter override. Conflict-free throughput does not depend on it.
-Its value is set from the first synthesis counts (``runs/``).
+4, allowed 2 to 8, set to 8), so that the top and the hardened slice always
+agree on it without a parameter override. Conflict-free throughput does not
+depend on it. Its value is set from the first synthesis counts (Replay depth
+from the counts).
 
 The lane queues of one slice share their write pointer and head. Every access
 takes one entry in each of the slice's four queues, performed or not. An
@@ -487,12 +488,12 @@ The top's M8 and M9 straps are 2.0 um wide at a 10.8 um pitch per rail. The
 chip feeds the M9 straps from bumps at a 43.2 um pitch per rail, on every
 fourth strap of each rail, with the two rails' bumps alternating. Each bump
 is taken as three feed points 8 um apart along its strap, for a pad of
-about 16 um. Chip integration must provide feed
-points at least this dense. ``scripts/power_sources.py`` writes them for the
-sign-off's drop analysis.
+about 16 um. Chip integration must provide feed points at least this dense.
+``scripts/power_sources.py`` writes them for the sign-off's drop analysis.
 
 The outlines follow from the first synthesis counts and the target
-utilizations (slice 53%, center 50%) and are derived in ``runs/``.
+utilizations (slice 53%, center 50%) and are derived in Minla-VLSU
+partition floorplans, Section 1.
 
 9 Port budgets
 ==============
@@ -605,8 +606,8 @@ The models fixed these rules, which the RTL follows:
   it rises one edge early.
 * A transfer at the last edge with ``req_ready`` high before a reset is
   accepted and then dropped with no response.
-* A store cut by a reset is written in whole grants: exactly the lanes of its
-  first k grants, for some k.
+* A store cut by a reset is written in whole grants, so exactly the lanes of
+  its first k grants are written, for some k.
 * The launched bits serve only to check that each lane leaves once, so they
   are assertion state.
 * A full lane queue and a conflict at the head are handled at ``D = 0``. The
@@ -623,7 +624,7 @@ scoreboard queue is held as an invariant but not reached, because three lanes
 replay too briefly.
 
 Each counterexample met while writing the models is kept in
-``tests/cases/protocol/`` and has a bench case: two conflict-free loads at
+``tests/cases/protocol/`` and has a bench case. Two conflict-free loads at
 edges 0 and 1 after an idle period respond after edges 17 and 18, or 18 and 19
 when the first replays once, and a conflict-free stream keeps ``req_ready``
 high at replay depths 2 and 8.

@@ -31,12 +31,12 @@ CI_COMMON = $(wildcard $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/constraints/*.sd
 # Slice through global placement
 # ----------------------------------------------------------------------------
 
-# The constraints are read in each setting that the flow or sign-off uses.
-# The log of each is failed on an unclocked register, an unconstrained
-# endpoint or an STA warning, which is how a name that matches nothing shows.
-# Reading both corners gives two warnings that say nothing of the SDC: the
-# fast cell libraries' arcs that the slow ones lack (STA-1111), and the SRAM
-# library read once per corner (STA-1140).
+# The constraints are read in each setting of the flow and sign-off, and each
+# log fails on an unclocked register, an unconstrained endpoint or an STA
+# warning, which is how a name that matches nothing shows. Two warnings of
+# reading both corners say nothing of the SDC and pass, STA-1111 for the fast
+# libraries' arcs that the slow ones lack and STA-1140 for the SRAM library
+# read once per corner.
 $(CI_DIR)/vlsu_slice.placed: $(CI_COMMON) $(wildcard $(PROJECT_ROOT)/flow/vlsu_slice/*)
 	rm -rf $(CI_DIR)/vlsu_slice $@
 	$(call ci_orfs,vlsu_slice,$(DONT_USE_SYNTH)) synth

@@ -2,11 +2,12 @@
 # flow.mk : partition flow targets on ORFS
 # ============================================================================
 
-# Runs repeat exactly only at one thread count, so it is pinned here and
-# not taken from the environment.
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SHELL        := /bin/bash
 BUILD_DIR    := $(PROJECT_ROOT)/build/flow
+
+# Runs repeat exactly only at one thread count, so it is pinned here and
+# not taken from the environment.
 CORES_vlsu_slice  := 8
 CORES_vlsu_center := 6
 CORES_vlsu        := 8
@@ -15,19 +16,21 @@ CORES_vlsu        := 8
 # Cell selection
 # ----------------------------------------------------------------------------
 
-# The platform's list bars ICG*, which would also bar the RTL's ICGx1 gates.
-# Only ICGx1_ASAP7_75t_R stays usable, so that repair never resizes a gate.
-# DFFHQx4 has no scan twin. SDF* is barred in synthesis only, so that the
-# swapped scan flops can be sized later. Synthesis maps to LVT and RVT only,
-# because ABC put 42% of the slice's cells on SLVT against the 35% limit.
-# Timing repair may still swap critical cells to SLVT.
+# The platform's list bars ICG*, which would also bar the RTL's ICGx1 gates,
+# so only ICGx1_ASAP7_75t_R is left usable and repair never resizes a gate.
+# DFFHQx4 is barred because it has no scan twin.
 DONT_USE_PLACE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* \
                  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* \
                  ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+
+# SDF* is barred in synthesis only, so that the swapped scan flops can be
+# sized later. ABC put 42% of the slice's cells on SLVT against the 35%
+# limit, so synthesis maps to LVT and RVT, and only timing repair may swap
+# critical cells to SLVT.
 DONT_USE_SYNTH = $(DONT_USE_PLACE) SDF* *_ASAP7_75t_SL
 
-# The platform sets MAKE_TRACKS after the design's settings, so the own
-# tracks are given on the command line.
+# The platform sets MAKE_TRACKS after the design's settings, so the
+# project's tracks are given on the command line.
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
   MAKE_TRACKS=$(PROJECT_ROOT)/flow/common/tracks.tcl \
@@ -90,7 +93,7 @@ $(1)-eco:
 	  RUN_SCRIPT=$$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$$(call orfs,vlsu_$(1),$$(DONT_USE_PLACE)) do-gds
 
-# Every stage from the RTL to the GDS
+# RTL to GDS
 $(1)-gds:
 	$$(MAKE) -f $$(firstword $$(MAKEFILE_LIST)) $(1)-flow $(1)-cts $(1)-route $(1)-final
 

@@ -48,7 +48,7 @@ package vlsu_model_pkg;
     bit [15:0]     known;
     int unsigned   generation [LANES];
 
-    // Word contents that each store lane replaced
+    // Words replaced by store lanes
     bit [31:0]     previous [LANES];
     bit [15:0]     previous_known;
 
@@ -157,11 +157,12 @@ package vlsu_model_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         bit [31:0] address;
         bit        in_window;
-        address              = lane_address(request, lane);
-        in_window               = address[31:13] == window;
-        access.address[lane] = address;
-        access.word[lane]    = address[12:4];
-        access.bank[lane]    = address[3:0] ^ skew(address[12:4]);
+
+        address                = lane_address(request, lane);
+        in_window              = address[31:13] == window;
+        access.address[lane]   = address;
+        access.word[lane]      = address[12:4];
+        access.bank[lane]      = address[3:0] ^ skew(address[12:4]);
         access.performed[lane] = request.mask[lane] && in_window;
         access.faulted[lane]   = request.mask[lane] && !in_window;
         if (access.performed[lane]) begin

@@ -147,7 +147,7 @@ module vlsu
     .rsp_fault (rsp_fault)
   );
 
-  // Own chains are stitched by the flow
+  // Top chains, stitched after placement
   assign scan_out[ALL_CHAINS-1 -: TOP_CHAINS] = '0;
 
   // ==========================================================================

@@ -5,18 +5,26 @@
 module vlsu_center (
   input  logic                               clk,
   input  logic                               rst_n,
+
+  // Scan
   input  logic                               scan_en,
   input  logic [vlsu_pkg::CENTER_CHAINS-1:0] scan_in,
   output logic [vlsu_pkg::CENTER_CHAINS-1:0] scan_out,
+
+  // Grant register
   input  logic [15:0]                        grant_lanes,
   input  logic [63:0]                        grant_bank,
   input  logic                               grant_last,
   input  logic                               grant_load,
+
+  // Routing
   output logic [15:0]                        route_launch,
   output logic [15:0]                        route_lane_set,
   output logic [15:0]                        route_bank_set,
   output logic [3:0]                         route_last,
   output logic [3:0]                         route_load,
+
+  // Forward network
   input  logic [15:0]                        fwd_lane_valid,
   input  logic [15:0]                        fwd_lane_write,
   input  logic [143:0]                       fwd_lane_word,
@@ -25,6 +33,8 @@ module vlsu_center (
   output logic [15:0]                        fwd_bank_write,
   output logic [143:0]                       fwd_bank_word,
   output logic [511:0]                       fwd_bank_data,
+
+  // Return network
   input  logic [15:0]                        ret_bank_valid,
   input  logic [511:0]                       ret_bank_data,
   output logic [15:0]                        ret_lane_valid,
@@ -38,10 +48,9 @@ module vlsu_center (
   // Reset
   // ==========================================================================
 
-  // Each copy of the reset register serves one group of flip-flops, and all
-  // copies take rst_n at the same edge. Copies 4 and 5 serve the switch
-  // settings: every register that steers a valid or write bit is reset, so
-  // that no setting is unknown while the routing pipeline fills after reset.
+  // Every copy takes rst_n at the same edge. Copies 4 and 5 reset each
+  // settings register that steers a valid or write bit, so that no setting is
+  // unknown while the routing pipeline fills after reset.
   localparam int RESET_COPIES = 6;
 
   logic [RESET_COPIES-1:0] reset_n;

@@ -19,12 +19,10 @@ module vlsu_route_complete (
   // ==========================================================================
 
   // A free bank b below 8 pairs with the idle lane that has as many idle
-  // lanes below it as b has free banks below it. A free bank from 8 up pairs
-  // the same way counting from the top. Granted banks are distinct, so the
-  // bank-side count stays under 8 and equals the distance to the end less
-  // the granted banks in between. The granted lanes are counted in three
-  // groups with no bank decode ahead, and the groups are summed in the next
-  // cycle.
+  // lanes below it as b has free banks below it, and a free bank from 8 up
+  // pairs the same way from the top. Granted banks are distinct, so the
+  // bank-side count is the distance to the end less the granted banks in
+  // between, which stays under 8.
   function automatic logic [2:0] count_ones(logic [5:0] bits);
     logic [2:0][1:0] pairs;
     for (int k = 0; k < 3; k++)
@@ -56,7 +54,9 @@ module vlsu_route_complete (
   endfunction
 
   // Lane ranks are counted within each half, and the other half's total is
-  // added in the next cycle where a rank crosses the middle
+  // added in the next cycle where a rank crosses the middle. The granted
+  // banks below each bank are counted in three groups of lanes, summed in
+  // the next cycle as well, so that no bank decode lies ahead of the count.
   logic [15:0]           used_banks;
   logic [15:0]           idle;
   logic [15:0][2:0]      half_below;
@@ -129,7 +129,7 @@ module vlsu_route_complete (
   // Second cycle: lane to bank pairs and the first step
   // ==========================================================================
 
-  // Lane ranks from the bottom and from the top
+  // Lane ranks from both ends
   logic [15:0][3:0] rank_below;
   logic [15:0][3:0] rank_above;
 
@@ -177,8 +177,8 @@ module vlsu_route_complete (
         end
   end
 
-  // step(i) = bank_lane(lane_bank(i ^ 1) ^ 1), with the row of the pair
-  // matrix as a one-hot select
+  // First step, step(i) = bank_lane(lane_bank(i ^ 1) ^ 1), with the row of
+  // the pair matrix as a one-hot select.
   logic [15:0][3:0] step_next;
 
   always_comb begin
@@ -190,7 +190,7 @@ module vlsu_route_complete (
   end
 
   // The 8-port subnetworks take bank and lane numbers without bit 0, which
-  // only the lane at each even bank keeps for the bank-side settings
+  // only the lane at each even bank keeps for the bank-side settings.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++)
       lane_bank[i] <= lane_bank_next[i][3:1];

@@ -24,18 +24,14 @@ module vlsu_route_level16 (
   // ==========================================================================
 
   // step(i) lies two lanes further along the loop of lane i and has its
-  // colour. Stepping back costs nothing, as step^-k(i) = step^k(i ^ 1) ^ 1,
-  // so the window from step^-3 to step^4 covers the eight lanes of one
-  // colour in the longest loop. The loop minimum is even, so lane 2t takes
-  // the upper half exactly when the lowest lane in its window is even. Lane
-  // 0 is the minimum of its own loop, so switch 0 needs no window.
-  //
-  // Every mux takes its select from a flip-flop copy of step, and only the
-  // data ripple through the doublings.
+  // colour. The loop minimum is even, so lane 2t takes the upper half
+  // exactly when the lowest lane in its window is even.
   logic [15:0][3:0] step2;
   logic [15:0][3:0] step3;
   logic [7:1][3:0]  step4;
 
+  // Every mux takes its select from a flip-flop copy of step, and only the
+  // data ripple through the doublings.
   always_comb begin
     for (int i = 0; i < 16; i++)
       step2[i] = step[2][step[0][i]];
@@ -45,8 +41,9 @@ module vlsu_route_level16 (
       step4[t] = step3[step_even[t]];
   end
 
-  // Window from step^-3 to step^4, with lane 2t and its nearest steps
-  // reduced to one entry
+  // Stepping back costs nothing, as step^-k(i) = step^k(i ^ 1) ^ 1, so the
+  // window from step^-3 to step^4 covers the eight lanes of one colour in the
+  // longest loop. Lane 2t and its nearest steps are reduced to one entry.
   function automatic logic [3:0] near(logic [3:0] lane, logic [3:0] ahead, logic [3:0] behind);
     logic [3:0] low;
     low = ahead < behind ? ahead : behind;
@@ -80,8 +77,9 @@ module vlsu_route_level16 (
   // Second cycle: colours, bank-side settings and 8-port permutations
   // ==========================================================================
 
-  // Colour is bit 0 of the window minimum, taken from all pairwise compares
-  // at once rather than through a tree of minima
+  // Colour is bit 0 of the window minimum, found by all pairwise compares at
+  // once rather than by a tree of minima. Lane 0 is the minimum of its own
+  // loop, so switch 0 needs no window.
   logic [7:0] colour;
 
   always_comb begin
@@ -126,7 +124,7 @@ module vlsu_route_level16 (
     end
   end
 
-  // The outer settings are held straight in reset, see vlsu_center
+  // Held straight in reset, so that no unknown setting steers a valid bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_swap <= '0;

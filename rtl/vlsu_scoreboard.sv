@@ -34,7 +34,7 @@ module vlsu_scoreboard
   localparam int GROUPS  = 4;
   localparam int EIGHTHS = 8;
 
-  // Lower triangle of the lane pairs, row by row
+  // Lower-triangle pair index
   function automatic int pair(int lane, int lower);
     return lane * (lane - 1) / 2 + lower;
   endfunction
@@ -158,10 +158,10 @@ module vlsu_scoreboard
     end
   end
 
-  // The head banks and pairs load without an enable. The new registers take
-  // the next access every cycle, the grant register and old_same keep what
-  // the head used last, and head_new or head_old picks one after the edge.
-  // This keeps the late take off some 200 load enables.
+  // The head banks and pairs load without an enable, which keeps the late
+  // take off some 200 load enables. The new registers take the next access
+  // every cycle, the grant register and old_same keep what the head used
+  // last, and head_new or head_old picks one after the edge.
   for (genvar eighth = 0; eighth < EIGHTHS; eighth++) begin : g_head
     (* keep *)
     always_ff @(posedge clk) begin

@@ -36,7 +36,7 @@ for tool in verilator yosys openroad sta signoff python3; do
   fi
 done
 
-# Sign-off of function, one level at a time
+# Function sign-off per level
 for level in vlsu_slice vlsu_center vlsu; do
   step "function-$level" signoff run "signoff/$level.toml" \
     --only lock,design,bench,coverage,mutants --out "$log_dir/signoff-$level"
@@ -47,7 +47,7 @@ step lint make lint
 step unit make unit
 step depth make depth
 
-# Flow through global placement, early sign-off and the floorplan check
+# Flow, early sign-off, floorplan check
 step flow-slice make ci-flow
 for level in vlsu_slice vlsu_center vlsu; do
   step "early-$level" make "early-$level"

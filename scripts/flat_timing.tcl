@@ -82,7 +82,7 @@ proc finish {} {
   exit [expr {$failures ? 1 : 0}]
 }
 
-# Reports of the timer are appended to the same file
+# Timer reports appended
 proc report_into {args} {
   global report report_file
   close $report
@@ -162,9 +162,9 @@ foreach level {vlsu vlsu_slice vlsu_center} {
 
 # Parasitics go in ahead of the SDC, as in sign-off, so that the mean
 # register arrival that the SDC measures for the port budgets includes the
-# wires. The SDC sets its loads before that first measure. They are read
-# once only, because a second read with -path doubled the wire capacitance
-# of some partition nets (u_center/u_level16/_02683_, 10.9 to 21.9 fF).
+# wires, and the SDC sets its loads before that measure. Each SPEF is read
+# once only, because a second read with -path doubled the wire capacitance of
+# some partition nets (u_center/u_level16/_02683_, 10.9 to 21.9 fF).
 set missing {}
 foreach {level path} {vlsu {} vlsu_slice u_slice0 vlsu_slice u_slice1
                       vlsu_slice u_slice2 vlsu_slice u_slice3 vlsu_center u_center} {
@@ -274,7 +274,7 @@ if {[dict size $references] == 0} {
   verdict [expr {$inside == 0}] port_reference_in_partitions $inside 0
 }
 
-# Scan enables: all held at 0 in func, none held in shift
+# Scan enables, held at 0 in func and free in shift
 array set enables {}
 set enable_pins [get_pins -hierarchical */SE -filter "direction == input"]
 foreach pin $enable_pins {
@@ -407,10 +407,10 @@ if {$mode eq "func"} {
     [format %.1f [expr {$latest - $earliest}]] [format %.1f $limit(clock_skew_ps)]
 
   # The tap is taken at the cells that the partition's clock port drives,
-  # because a port inside the hierarchy is no timing node. The center tap
-  # is delayed on purpose to match the slices' deeper trees, so the limit
-  # applies to tap plus own insertion (the partition's mean flop arrival)
-  # and the bare tap spread is reported only.
+  # because a port inside the hierarchy is no timing node. The center tap is
+  # delayed on purpose to match the slices' deeper trees, so the limit
+  # applies to the partition's mean flop arrival and the bare tap spread is
+  # only reported.
   section "Partition taps"
   puts $report [format "%-10s %8s %10s %10s %10s" partition flops tap_ps insert_ps balanced_ps]
   set taps {}

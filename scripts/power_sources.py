@@ -5,8 +5,9 @@
 """Writes signoff/vlsu_sources.toml, the feed points of the top's M9 straps.
 
 The chip feeds the block through bumps on a 43.2 um pitch per rail, over
-every fourth M9 strap of that rail (specification, Section 8). A bump pad
-covers about 16 um of its strap, so each bump gives three points 8 um apart.
+every fourth M9 strap of that rail (Minla-VLSU specification, Section 8).
+A bump pad covers about 16 um of its strap, so each bump gives three points
+8 um apart.
 """
 
 import sys

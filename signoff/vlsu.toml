@@ -22,9 +22,9 @@ sdc  = ["constraints/vlsu.sdc"]
 [[macro]]
 name = "fakeram7_256x32"
 
-# Hardened partitions; their views come from their own runs
-# Hardened partitions: abstract and views from flow/vlsu/abstract.tcl, one
-# session a corner, from each partition's routed database
+# Hardened partitions, with abstract and views written by
+# flow/vlsu/abstract.tcl from each partition's routed database, one session
+# a corner
 [[macro]]
 name = "vlsu_slice"
 lef  = "build/flow/blocks/vlsu_slice.lef"
@@ -37,7 +37,7 @@ lef  = "build/flow/blocks/vlsu_center.lef"
 gds  = "build/flow/vlsu_center/results/asap7/vlsu_center/base/6_final.gds"
 lib  = { slow = "build/flow/blocks/vlsu_center_slow.lib", typical = "build/flow/blocks/vlsu_center_typical.lib", fast = "build/flow/blocks/vlsu_center_fast.lib" }
 
-# Drivers and loads at the north edge
+# North edge drivers and loads
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.380]

@@ -21,7 +21,7 @@ sdc  = ["constraints/vlsu_slice.sdc"]
 [[macro]]
 name = "fakeram7_256x32"
 
-# Port budgets of the specification, Section 9
+# Port budgets of the Minla-VLSU specification, Section 9
 [[timing.port]]
 name      = "*"
 input_ns  = [0.03, 0.25]
@@ -44,6 +44,6 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after placement"
 
 # Remainder of 1.5 mW per accessed SRAM beyond its Liberty clock energy,
-# derived in the specification, Section 8
+# derived in the Minla-VLSU specification, Section 8
 [power]
 macro_mw.fakeram7_256x32 = 0.074

@@ -17,9 +17,9 @@ export ADDITIONAL_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
 export GDS_ALLOW_EMPTY       = fakeram.*
 
-# Synthesis maps at the slow corner (CORNER). Placement, the tree and
-# routing repair setup at the slow corner and hold at both, since sign-off
-# times hold at the fast corner too. The SRAM has one view, used in both.
+# Placement, the tree and routing repair setup at the slow corner and hold
+# at both, because sign-off times hold at the fast corner too. The SRAM has
+# one view, used at both corners.
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -35,7 +35,7 @@ export SHARED_RTL = $(RTL_DIR)/vlsu_pkg.sv \
 # ----------------------------------------------------------------------------
 
 # The flow times scan_en at the functional period so that the shift paths
-# get hold repair, see the SDC.
+# get hold repair.
 export SCAN_ENABLE_FREE       = 1
 export ABC_CLOCK_PERIOD_IN_PS = 943
 

@@ -2,9 +2,6 @@
 # eco.tcl : threshold swaps on the routed database
 # ============================================================================
 
-# Cells on the failing setup paths move from RVT to the LVT cell of the
-# same footprint. The layout keeps every wire and via, so the extracted
-# parasitics still hold and only the GDS is written again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -21,6 +18,9 @@ report_worst_slack -max -digits 1
 # Swaps
 # ----------------------------------------------------------------------------
 
+# Cells on the failing setup paths move from RVT to the LVT cell of the
+# same footprint. The layout keeps every wire and via, so the extracted
+# parasitics still hold and only the GDS is written again.
 set swapped 0
 for {set pass 1} {$pass <= 5} {incr pass} {
   set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \

@@ -2,10 +2,10 @@
 # pins.tcl : pin placement along partition edges
 # ============================================================================
 
-# Pins sit on every second track. Vertical edges take M4 and M6, horizontal
-# edges M5, so no signal pin lies above M6. The M4 offset follows
-# flow/common/tracks.tcl. ORFS sources this inside a
-# proc, hence the global names.
+# Pins sit on every second track, with M4 and M6 on vertical edges and M5 on
+# horizontal ones, so no signal pin lies above M6. The M4 offset must match
+# tracks.tcl, and the names are global because ORFS sources this file inside
+# a proc.
 array set ::pin_layers {
   west  {{M4 0.096 0.024 0.024} {M6 0.128 0.016 0.032}}
   east  {{M4 0.096 0.024 0.024} {M6 0.128 0.016 0.032}}
@@ -14,7 +14,7 @@ array set ::pin_layers {
 }
 set ::pin_depth 0.192
 
-# Bits of a bus port, lowest first
+# Bus port bits, lowest first
 proc bus_bits {name first count} {
   set bits {}
   for {set bit $first} {$bit < $first + $count} {incr bit} {
@@ -23,9 +23,9 @@ proc bus_bits {name first count} {
   return $bits
 }
 
-# Place NAMES in order along SIDE, from the coordinate START (um) in
-# DIRECTION (+1 up or right, -1 down or left). The slots of all layers of
-# the side are merged by distance from START. Returns the far end.
+# Places NAMES in order along SIDE from START (um) in DIRECTION (+1 up or
+# right, -1 down or left) and returns the far end. The slots of all layers
+# of the side are merged by distance from START.
 proc place_pin_group {side start direction names} {
   global pin_layers pin_depth
 

@@ -164,5 +164,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "Scan chain $chain: [llength $members] flops"
 }
 
-# Supplies of the port and scan buffers
+# Port and scan buffer supplies
 global_connect

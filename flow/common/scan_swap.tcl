@@ -2,9 +2,7 @@
 # scan_swap.tcl : swap flip-flops for SDFH scan flip-flops
 # ============================================================================
 
-# scan_replace crashes on ASAP7, so the swap is made on the database. Each
-# DFFHQNx<n> becomes the SDFHx<n> of the same Vt. SE goes to scan_en and SI
-# to the flop's own QN until scan_stitch.tcl builds the chains.
+# scan_replace crashes on ASAP7, so the swap is made on the database.
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -15,6 +13,7 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
+# DFFHQNx<n> to SDFHx<n>, same Vt
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
@@ -32,6 +31,7 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block $scan_master $name]
 
+  # SI takes the flop's own QN until scan_stitch.tcl builds the chains
   [$flop findITerm D]   connect $data
   [$flop findITerm CLK] connect $clock
   [$flop findITerm QN]  connect $out
@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Check for flops without a scan twin
+# Flops without a scan twin
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {

@@ -74,10 +74,10 @@ done
 # Clock tree scripts and tap arrivals
 # ----------------------------------------------------------------------------
 
-# The clock scripts and the tap report script come from the commit, so
-# that edits in the working tree that built no database stay out.
-# htree.tcl finds clock_balance.tcl under FLOW_DIR/vlsu, so both keep that
-# path.
+# The clock scripts and the tap report script come from the commit, so that
+# edits in the working tree that built no database stay out. Both clock
+# scripts keep their path under FLOW_DIR/vlsu, where htree.tcl finds
+# clock_balance.tcl.
 tree=$out/vlsu/flow/vlsu
 mkdir -p "$tree" "$logs/taps"
 for script in htree.tcl clock_balance.tcl; do

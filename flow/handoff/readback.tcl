@@ -2,8 +2,7 @@
 # readback.tcl : timing of the top from the hand-off files
 # ============================================================================
 
-# One session per READBACK_KIND (views, flat or sdc), each ending with a
-# READBACK line that check.sh reads.
+# Session kind (views, flat or sdc) and corner
 set kind   $::env(READBACK_KIND)
 set corner $::env(READBACK_CORNER)
 set dir    $::env(HANDOFF_DIR)
@@ -22,7 +21,7 @@ proc worst_slack {delay} {
 # Libraries
 # ----------------------------------------------------------------------------
 
-# Warning 1212 is muted because the ASAP7 files repeat it thousands of times
+# Warning 1212 is muted because the ASAP7 files repeat it thousands of times.
 suppress_msg 1212
 set nldm $::env(PLATFORM_DIR)/lib/NLDM
 foreach vt {LVT RVT SLVT} {

@@ -2,9 +2,9 @@
 # views.tcl : hand-off views of one level at one corner
 # ============================================================================
 
-# One session writes one corner's Liberty, or one mode's SDC. With several
-# corners loaded, write_timing_model gives every view the slow corner's
-# clock-to-output, which hides hold misses at the top.
+# Each session writes one corner's Liberty or one mode's SDC, because with
+# several corners loaded write_timing_model gives every view the slow
+# corner's clock-to-output, which hides hold misses at the top.
 set level   $::env(HANDOFF_LEVEL)
 set step    $::env(HANDOFF_STEP)
 set corner  $::env(HANDOFF_CORNER)
@@ -54,9 +54,9 @@ if {[$block getName] ne $level} {
 }
 
 # The tree builder escapes the slashes in the names it makes under a kept
-# module (u_lane_queue\/clkbuf_0). The sign-off extraction names them with
-# plain slashes, so the database takes the same names before its SPEF is
-# read. Verilog writes both forms alike.
+# module (u_lane_queue\/clkbuf_0), while the sign-off extraction writes plain
+# slashes. The database takes the plain names before its SPEF is read, and
+# Verilog writes both forms alike.
 foreach object [concat [$block getInsts] [$block getNets]] {
   if {[regsub -all {\\/} [$object getName] / plain]} {
     $object rename $plain
@@ -119,9 +119,10 @@ report_parasitic_annotation
 # ----------------------------------------------------------------------------
 
 # Mean, least and greatest arrival at the level's own registers (ps), with
-# the macros (partitions and SRAMs) left out. Timing must be up to date before the
-# model is written. From a cold start write_timing_model dropped the output
-# nets' parasitics and gave the slice's lane_valid 14 ps less at SS.
+# the macros (partitions and SRAMs) left out. This also brings the timing up
+# to date before the model is written, because from a cold start
+# write_timing_model dropped the output nets' parasitics and gave the slice's
+# lane_valid 14 ps less at SS.
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]

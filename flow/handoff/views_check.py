@@ -9,7 +9,7 @@ from pathlib import Path
 
 LEVELS = ("vlsu_slice", "vlsu_center", "vlsu")
 
-# Supply and temperature of the ASAP7 corners
+# ASAP7 corner supply and temperature
 CORNERS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
 
 # One registered output per level, whose clock-to-output must shrink from

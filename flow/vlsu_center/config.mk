@@ -22,7 +22,7 @@ CENTER_RTL ?= $(RTL_DIR)/vlsu_route_complete.sv \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline derived in runs/floorplan.rst
+# Outline derived in Minla-VLSU partition floorplans, Section 1
 export DIE_AREA  = 0 0 81.81 81.81
 export CORE_AREA = 1.08 1.08 80.73 80.73
 

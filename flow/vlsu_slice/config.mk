@@ -23,7 +23,7 @@ SLICE_RTL ?= $(RTL_DIR)/vlsu_address.sv \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline derived in runs/floorplan.rst
+# Outline derived in Minla-VLSU partition floorplans, Section 1
 export DIE_AREA  = 0 0 105.84 105.84
 export CORE_AREA = 1.08 1.08 104.76 104.76
 

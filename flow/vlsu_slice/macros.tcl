@@ -2,12 +2,6 @@
 # macros.tcl : slice SRAM columns at the outer (west) edge
 # ============================================================================
 
-# Columns of two SRAMs stand flush with the core's west and south edges. The
-# macros are mirrored (MY) so that their M4 pins, on the left edge of the
-# cell, face east into the bank logic. Each column is followed by a routing
-# gap, and the rows within MACRO_ROWS_HALO_X of a macro are cut, which keeps
-# the gaps and the channel in front of the last column free of cells.
-
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set core_lx [ord::dbu_to_microns [$core xMin]]
@@ -21,6 +15,9 @@ foreach inst [$block getInsts] {
 }
 set srams [lsort -dictionary -index 0 $srams]
 
+# Columns of two SRAMs from the core's southwest corner, each followed by a
+# routing gap. The rows within MACRO_ROWS_HALO_X of a macro are cut, which
+# keeps the gaps and the channel in front of the last column free of cells.
 set sram_width  8.36
 set sram_height 42.0
 set column_gap  $::env(SRAM_COLUMN_GAP)
@@ -59,6 +56,8 @@ proc on_m4_track {y} {
   ord::dbu_to_microns [expr {$y_dbu + $shift}]
 }
 
+# The macros are mirrored (MY), so that the M4 pins on the cell's left edge
+# face east into the bank logic.
 set index 0
 foreach entry $srams {
   lassign $entry name inst

@@ -43,10 +43,9 @@ place_pin_group east [expr {$die_ly + 2.0}] 1 $center_pins
 
 # The south slices are mirrored (MX, R180) and reach the north strip through
 # the vertical channel beside the center, so these pins stay on the inner
-# edge as well. The group starts at mid-height and runs up, so that it lies
-# near the middle of the edge in every orientation. It is not centred on
-# mid-height because the floorplan check wants these ports on the upper half,
-# and it starts 50 nm above it so that the first pin is not on the middle.
+# edge as well. The group runs up from 50 nm above mid-height, which keeps it
+# near the middle of the edge in every orientation and wholly on the upper
+# half that the floorplan check requires.
 set chains 0
 while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
   incr chains

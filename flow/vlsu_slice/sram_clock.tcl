@@ -3,10 +3,9 @@
 # ============================================================================
 
 # An ICGx1 driving the macro's 25 fF clock pin reached 0.46 ns of slew at SS
-# (run S12). The tree builder also counts that slow gate as the macro's
-# insertion delay and delayed every other branch to match it, which added
-# about 95 ps to the slice's insertion. The tree builder skips single-sink
-# nets, so the buffer goes in before it runs.
+# (run S12), and the tree builder delayed every other branch to match that
+# slow gate, which added about 95 ps to the slice's insertion. The tree
+# builder skips single-sink nets, so the buffer goes in before it runs.
 set sram_clock_buffer BUFx4f_ASAP7_75t_L
 
 set count 0

@@ -280,7 +280,7 @@ end;
 procedure load_head(message : bank_msg_t);
 begin
   undefine head;
-  head.tag := message.tag;
+  head.tag  := message.tag;
   head.load := message.load;
   for i : lane_t do
     head.pending[i] := message.perf[i];
@@ -314,11 +314,11 @@ end;
 
 procedure drop_all();
 begin
-  credits := 0;
+  credits  := 0;
   next_tag := 0;
   undefine score_queue;
   score_count := 0;
-  head_valid := false;
+  head_valid  := false;
   undefine head;
   undefine spine;
   spine_count := 0;
@@ -326,7 +326,7 @@ begin
   undefine entries;
   entry_count := 0;
   for l : lane_t do
-    launched[l] := false;
+    launched[l]      := false;
     collect_valid[l] := false;
   end;
   undefine collect;
@@ -343,10 +343,10 @@ startstate "power on"
 begin
   drop_all();
   for c : cell_t do
-    memory[c] := 0;
+    memory[c]     := 0;
     ref_memory[c] := 0;
   end;
-  reset_left := true;
+  reset_left    := true;
   requests_left := REQUESTS;
 end;
 
@@ -375,11 +375,11 @@ ruleset skew : boolean do
     request : request_t;
   begin
     undefine request;
-    request.opcode := CONFIG;
-    request.skew := skew;
+    request.opcode     := CONFIG;
+    request.skew       := skew;
     spine[spine_count] := request;
-    spine_count := spine_count + 1;
-    requests_left := requests_left - 1;
+    spine_count        := spine_count + 1;
+    requests_left      := requests_left - 1;
 
     ref_skew := skew;
   end;
@@ -396,21 +396,21 @@ ruleset store : boolean; address0 : address_t; address1 : address_t do
     cell     : cell_t;
   begin
     undefine request;
-    request.opcode := store ? STORE : LOAD;
-    request.tag := next_tag;
+    request.opcode     := store ? STORE : LOAD;
+    request.tag        := next_tag;
     request.address[0] := address0;
     request.address[1] := address1;
     spine[spine_count] := request;
-    spine_count := spine_count + 1;
-    requests_left := requests_left - 1;
-    credits := credits + 1;
-    next_tag := tag_after(next_tag, 1);
+    spine_count        := spine_count + 1;
+    requests_left      := requests_left - 1;
+    credits            := credits + 1;
+    next_tag           := tag_after(next_tag, 1);
 
     -- Reference in acceptance order
     undefine response;
     response.tag := request.tag;
     for l : lane_t do
-      response.data[l] := 0;
+      response.data[l]  := 0;
       response.fault[l] := request.address[l] = OUTSIDE;
       if performed(request.address[l]) then
         cell := cell_of(bank_of(request.address[l], ref_skew), word_of(request.address[l]));
@@ -423,7 +423,7 @@ ruleset store : boolean; address0 : address_t; address1 : address_t do
     end;
     if !store then
       expected[expected_count] := response;
-      expected_count := expected_count + 1;
+      expected_count           := expected_count + 1;
     end;
   end;
 end;
@@ -458,17 +458,17 @@ begin
   -- Queue write and bank numbers
   undefine entry;
   undefine message;
-  entry.tag := request.tag;
-  entry.store := request.opcode = STORE;
-  message.tag := request.tag;
+  entry.tag    := request.tag;
+  entry.store  := request.opcode = STORE;
+  message.tag  := request.tag;
   message.load := request.opcode = LOAD;
   for l : lane_t do
-    entry.perf[l] := performed(request.address[l]);
-    entry.fault[l] := request.address[l] = OUTSIDE;
+    entry.perf[l]   := performed(request.address[l]);
+    entry.fault[l]  := request.address[l] = OUTSIDE;
     message.perf[l] := entry.perf[l];
     if entry.perf[l] then
-      entry.word[l] := word_of(request.address[l]);
-      entry.bank[l] := bank_of(request.address[l], config_skew);
+      entry.word[l]   := word_of(request.address[l]);
+      entry.bank[l]   := bank_of(request.address[l], config_skew);
       message.bank[l] := entry.bank[l];
       if entry.store then
         entry.data[l] := store_data(request.tag, l);
@@ -478,7 +478,7 @@ begin
 
   assert entry_count < Q "lane queue overflow";
   entries[entry_count] := entry;
-  entry_count := entry_count + 1;
+  entry_count          := entry_count + 1;
 
   -- Bank numbers go straight to an idle head
   if !head_valid then
@@ -486,7 +486,7 @@ begin
   else
     assert score_count < Q "scoreboard queue overflow";
     score_queue[score_count] := message;
-    score_count := score_count + 1;
+    score_count              := score_count + 1;
   end;
 end;
 
@@ -505,7 +505,7 @@ begin
     !head.load & head.pending[0] & head.pending[1] & head.conflict[1][0];
 
   undefine grant;
-  grant.tag := head.tag;
+  grant.tag  := head.tag;
   grant.load := head.load;
   for i : lane_t do
     blocked := false;
@@ -531,7 +531,7 @@ begin
       empty := false;
     end;
   end;
-  grant.last := empty;
+  grant.last  := empty;
   grant_valid := true;
 
   -- Next access loads with the last grant
@@ -560,16 +560,16 @@ begin
   assert entry.tag = grant.tag "launch does not match the lane queue head";
 
   undefine forward;
-  forward.tag := grant.tag;
-  forward.load := grant.load;
-  forward.last := grant.last;
+  forward.tag   := grant.tag;
+  forward.load  := grant.load;
+  forward.last  := grant.last;
   forward.write := entry.store;
   for l : lane_t do
     forward.valid[l] := grant.lanes[l];
     if grant.lanes[l] then
       assert entry.perf[l] "launch of a lane that is not performed";
       assert !launched[l] "lane launched twice";
-      launched[l] := true;
+      launched[l]     := true;
       forward.bank[l] := grant.bank[l];
       forward.word[l] := entry.word[l];
       if entry.store then
@@ -582,9 +582,9 @@ begin
   if grant.last then
     for l : lane_t do
       assert launched[l] = entry.perf[l] "performed lane not launched";
-      forward.perf[l] := entry.perf[l];
+      forward.perf[l]  := entry.perf[l];
       forward.fault[l] := entry.fault[l];
-      launched[l] := false;
+      launched[l]      := false;
     end;
     for i : slot_t do
       if i + 1 < entry_count then
@@ -598,7 +598,7 @@ begin
   end;
 
   forward_valid := true;
-  grant_valid := false;
+  grant_valid   := false;
   undefine grant;
 end;
 
@@ -628,7 +628,7 @@ begin
         memory[cell] := forward.data[l];
       else
         assert !collect_valid[l] "lane collected twice";
-        collect[l] := memory[cell];
+        collect[l]       := memory[cell];
         collect_valid[l] := true;
       end;
     end;
@@ -639,7 +639,7 @@ begin
     response.tag := forward.tag;
     for l : lane_t do
       assert collect_valid[l] = forward.perf[l] "collected lanes differ from performed lanes";
-      response.data[l] := forward.perf[l] ? collect[l] : 0;
+      response.data[l]  := forward.perf[l] ? collect[l] : 0;
       response.fault[l] := forward.fault[l];
     end;
 
@@ -706,12 +706,12 @@ invariant "array matches the reference"
     memory[c] = ref_memory[c] | store_pending(c)
   end;
 
--- Deadlock and drain. A drained state accepts the next request, so drain
--- also gives progress while requests are offered.
+-- Deadlock and drain
+-- A drained state accepts the next request, so drain also gives progress
+-- while requests are offered.
 liveness "drained"
   credits = 0 & spine_count = 0 & !head_valid & !grant_valid
   & !forward_valid & expected_count = 0;
-
 
 -- Coverage
 cover "full queue with a conflict at the head"

@@ -170,8 +170,8 @@ begin
   end;
 
   g.valid := true;
-  g.tag := h.tag;
-  empty := true;
+  g.tag   := h.tag;
+  empty   := true;
   for i : lane_t do
     blocked := false;
     for j : lane_t do
@@ -208,9 +208,9 @@ var
 begin
   undefine h;
   h.valid := true;
-  h.tag := tag;
+  h.tag   := tag;
   for i : lane_t do
-    h.perf[i] := lane_class(kind, i) != 0;
+    h.perf[i]    := lane_class(kind, i) != 0;
     h.pending[i] := h.perf[i];
     if h.perf[i] then
       h.bank[i] := lane_class(kind, i) - 1;
@@ -249,8 +249,8 @@ begin
   for s : slice_t do
     undefine queues[s];
     queues[s].write_ptr := 0;
-    queues[s].head_ptr := 0;
-    queues[s].count := 0;
+    queues[s].head_ptr  := 0;
+    queues[s].count     := 0;
     for j : local_t do
       queues[s].launched[j] := false;
     end;
@@ -266,13 +266,13 @@ ruleset mode : boolean do
   begin
     assert KINDS = kind_count() "KINDS must be (BANKS + 1) ^ LANES";
     reset_stages();
-    sync_first := true;
-    sync_out := true;
-    stage_run := true;
-    req_ready := true;
+    sync_first    := true;
+    sync_out      := true;
+    stage_run     := true;
+    req_ready     := true;
     conflict_free := mode | STREAM_ONLY;
-    head_free := false;
-    idle_edges := 0;
+    head_free     := false;
+    idle_edges    := 0;
   end;
 end;
 
@@ -312,22 +312,22 @@ ruleset offer : offer_t; reset_pin : boolean; kind : kind_t do
     if !stage_run then
       assert !accept "transfer accepted while the stages are in reset";
       reset_stages();
-      req_ready := false;
-      stage_run := sync_out;
-      sync_out := sync_first;
+      req_ready  := false;
+      stage_run  := sync_out;
+      sync_out   := sync_first;
       sync_first := reset_pin;
-      head_free := false;
+      head_free  := false;
       return;
     end;
 
     accept_entry := accept & offer = ACCESS;
-    loads := head_free;
-    issued := grant_of(head);
-    launch := route[ROUTE_STAGES - 1];
-    advance := launch.valid & launch.last;
-    freed := release[RELEASE_STAGES - 1];
-    write_entry := address[ADDRESS_STAGES - 1].valid & !address[ADDRESS_STAGES - 1].config;
-    written := queues[0].write_ptr;
+    loads        := head_free;
+    issued       := grant_of(head);
+    launch       := route[ROUTE_STAGES - 1];
+    advance      := launch.valid & launch.last;
+    freed        := release[RELEASE_STAGES - 1];
+    write_entry  := address[ADDRESS_STAGES - 1].valid & !address[ADDRESS_STAGES - 1].config;
+    written      := queues[0].write_ptr;
 
     -- Grant rules
     if issued.valid then
@@ -399,7 +399,7 @@ ruleset offer : offer_t; reset_pin : boolean; kind : kind_t do
         undefine score_tags[score_count];
         if bank_valid then
           score_tags[score_count] := bank_tag;
-          score_count := score_count + 1;
+          score_count             := score_count + 1;
         end;
       else
         tag := bank_tag;
@@ -423,7 +423,7 @@ ruleset offer : offer_t; reset_pin : boolean; kind : kind_t do
       if bank_valid then
         assert score_count < Q "scoreboard queue overflow";
         score_tags[score_count] := bank_tag;
-        score_count := score_count + 1;
+        score_count             := score_count + 1;
       end;
     end;
 
@@ -447,7 +447,7 @@ ruleset offer : offer_t; reset_pin : boolean; kind : kind_t do
       end;
     end;
     release[0] := grant.valid & grant.last;
-    grant := issued;
+    grant      := issued;
 
     -- Address pipeline
     for k : address_i do
@@ -471,10 +471,10 @@ ruleset offer : offer_t; reset_pin : boolean; kind : kind_t do
     end;
     req_ready := sync_out & credits < Q;
 
-    stage_run := sync_out;
-    sync_out := sync_first;
+    stage_run  := sync_out;
+    sync_out   := sync_first;
     sync_first := reset_pin;
-    head_free := head_loads();
+    head_free  := head_loads();
   end;
 end;
 

@@ -11,8 +11,8 @@ module scan_flush_tb;
   localparam int LIMIT  = 300;
   localparam int SHIFTS = LIMIT + 100;
 
-  logic                   clk = 1'b0;
-  logic                   rst_n = 1'b1;
+  logic                   clk     = 1'b0;
+  logic                   rst_n   = 1'b1;
   logic                   scan_en = 1'b0;
   logic [`SCAN_WIDTH-1:0] scan_in = '0;
   logic [`SCAN_WIDTH-1:0] scan_out;
@@ -71,14 +71,14 @@ module scan_flush_tb;
     bit invert;
     for (int chain = 0; chain < CHAINS; chain++) begin
       measured = -1;
-      invert = 1'b0;
+      invert   = 1'b0;
       for (int delay = 1; delay < SHIFTS - 64 && measured < 0; delay++) begin
         if (aligned(chain, delay, EXPECTED_INVERT[chain])) begin
           measured = delay;
-          invert = EXPECTED_INVERT[chain];
+          invert   = EXPECTED_INVERT[chain];
         end else if (aligned(chain, delay, !EXPECTED_INVERT[chain])) begin
           measured = delay;
-          invert = !EXPECTED_INVERT[chain];
+          invert   = !EXPECTED_INVERT[chain];
         end
       end
 

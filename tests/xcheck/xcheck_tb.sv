@@ -6,20 +6,20 @@
 
 module xcheck_tb;
 
-  // Shortest rst_n low time that the specification allows
+  // Shortest rst_n low time, in rising edges
   localparam int RESET_EDGES = 6;
   localparam int CYCLES      = 50;
   localparam int SIGNALS     = 32;
 
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic  clk      = 1'b0;
+  logic  rst_n    = 1'b0;
 
-  string names [SIGNALS];
-  int    first_unknown [SIGNALS];
-  int    last_unknown [SIGNALS];
+  string names          [SIGNALS];
+  int    first_unknown  [SIGNALS];
+  int    last_unknown   [SIGNALS];
   int    unknown_cycles [SIGNALS];
-  int    used = 0;
-  int    cycle = 0;
+  int    used     = 0;
+  int    cycle    = 0;
   int    failures = 0;
 
   always #5 clk = ~clk;
@@ -231,8 +231,8 @@ module xcheck_tb;
 
   initial begin
     for (int id = 0; id < SIGNALS; id++) begin
-      first_unknown[id] = -1;
-      last_unknown[id] = -1;
+      first_unknown[id]  = -1;
+      last_unknown[id]   = -1;
       unknown_cycles[id] = 0;
     end
 

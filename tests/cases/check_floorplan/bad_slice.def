@@ -1,3 +1,6 @@
+# ============================================================================
+# bad_slice.def : slice floorplan with planted rule faults
+# ============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,5 +1,5 @@
 # ============================================================================
-# mix.def : hold buffer, SLVT share and chain end on a synchronizer
+# mix.def : hold buffer, SLVT share, chain end on a synchronizer
 # ============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
