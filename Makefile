@@ -76,11 +76,13 @@ xcheck:
 	! scripts/xcheck.sh bad
 	scripts/xcheck.sh
 
-# The center without its unread registers against the frozen RTL, and
-# once against a copy with one output bit inverted
+# The center without its unread registers against the frozen RTL, once
+# against a copy with one output bit inverted, then the proofs that the
+# surviving reset mutants change no port under the reset rules
 equivalence:
 	tests/equivalence/center_unread.sh $(BUILD)/equivalence/center_unread
 	! tests/equivalence/center_unread.sh $(BUILD)/equivalence/center_unread_bad bad
+	tests/equivalence/mutant_proofs.sh
 
 ci:
 	scripts/ci.sh

@@ -60,7 +60,8 @@
       "+test=replay +queue_entries=20",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=mixed +seed=3",
-      "+test=mixed +seed=4 +verilator+rand+reset+2 +verilator+seed+9"
+      "+test=mixed +seed=4 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=start +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -111,6 +111,7 @@ lanes of one store on one word             the highest-numbered lane's data rema
 lanes of one load on one word              every such lane returns the word
 store, then load of the same element       the load returns the stored data
 load, then store of the same element       the load returns the data from before the store
+store, then store of the same element      the second store's data remains
 configuration between two accesses         the first uses the old ``W`` and ``S``, the
                                            second the new
 store, configuration, load of the          the load reads the bank and word that the new
@@ -121,13 +122,18 @@ enabled lane outside the window            not performed; ``rsp_fault`` set for 
 access with no performed lane              one scoreboard cycle; a load gets a response
                                            with zero data
 reset in mid-traffic                       accepted accesses that have not completed are
-                                           dropped; a store may be partly written; SRAM
-                                           contents are kept otherwise; ``W`` and ``R``
-                                           return to their reset values
-access in the first cycle after reset      accepted and served normally
+                                           dropped, and a dropped load gets no response
+reset in mid-store                         the store leaves exactly the lanes of its first
+                                           ``k`` grants written, for some ``k`` from 0 to
+                                           its number of grants
+transfer at the last edge before           accepted, then dropped by the reset
+``req_ready`` falls for a reset
+access in the first cycle after reset      accepted at edge ``H + 4`` of Table 8 and
+                                           served normally
 =========================================  ================================================
 
-The order is never free: every outcome above is exact.
+The order is never free. Every outcome above is exact, except that the
+number ``k`` of grants that a reset lets a store complete is not fixed.
 
 6 Partition ports
 =================
@@ -222,3 +228,30 @@ Port                   Dir  Width  Function
 An idle cycle has ``grant_lanes`` and ``grant_last`` low. An access with no
 performed lane has one cycle with ``grant_lanes`` zero and ``grant_last``
 high.
+
+7 Clock and reset
+=================
+
+``clk`` is the only clock, so no transfer crosses between clocks and none
+needs a reset test of its own.
+
+``rst_n`` must be low for at least six rising edges of ``clk``. It is
+synchronized by two flip-flops in the top, and every stage behind the
+channel takes it through one more register. A reset drops the accesses in
+flight as given in Table 5, and keeps the SRAM contents otherwise. It clears
+``req_ready``, ``rsp_valid``, ``rsp_data`` and ``rsp_fault``, and returns
+``W`` and ``R`` to the values of Table 4. Table 8 gives the timing for
+``rst_n`` sampled low at edges ``L`` to ``H - 1`` and high at edge ``H``.
+
+Table 8. Reset timing
+
+==========  ==================================================================
+Edge        Registered at this edge
+==========  ==================================================================
+``L + 2``   ``req_ready`` low
+``L + 3``   first reset value of every stage behind the channel, with
+            ``rsp_valid``, ``rsp_data`` and ``rsp_fault`` zero
+``H + 2``   last reset value
+``H + 3``   every stage runs, ``req_ready`` high
+``H + 4``   earliest transfer
+==========  ==================================================================

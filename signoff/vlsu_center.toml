@@ -18,8 +18,7 @@ sdc  = ["constraints/vlsu_center.sdc"]
 name = "shift"
 sdc  = ["constraints/vlsu_center.sdc"]
 
-
-# Port budgets of the specification, Section 9
+# Port budgets of the Minla-VLSU specification, Section 9
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.30]
@@ -41,8 +40,10 @@ reason = "scan flip-flops are swapped in and stitched by the flow after placemen
 [[macro]]
 name = "fakeram7_256x32"
 
-# The center's own bench checks every route_ output, also through a reset
+# The center's own bench checks every route_ output, and the data outputs
+# in reset, from a random start and through resets in traffic
 [[extra_bench]]
 top      = "vlsu_center_tb"
 files    = ["tests/unit/vlsu_center_tb.sv"]
-plusargs = ["+seed=1"]
+plusargs = ["+seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+            "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]

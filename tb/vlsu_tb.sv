@@ -86,6 +86,8 @@ package vlsu_bench_pkg;
     real           window_start_ns;
     real           window_end_ns;
 
+    bit [511:0]    response_data [int];
+
     int            accepted_accesses;
     int            accepted_configs;
     int            accepted_loads;
@@ -249,6 +251,7 @@ package vlsu_bench_pkg;
       end
 
       record  = pending.pop_front();
+      response_data[record.accept_edge] = seen_data;
       if (trace) begin
         $display("edge %0d: response to the load accepted at edge %0d", edge_index, record.accept_edge);
       end
@@ -617,6 +620,7 @@ module vlsu_tb;
   // the per-call code small.
   event          observed;
   vlsu_request_t offered [$];
+  int            start_edges;
 
   function automatic void drive_request(vlsu_request_t request, bit valid);
     req_valid  = valid;
@@ -644,7 +648,9 @@ module vlsu_tb;
       #(low_ns / 8.0);
       rst_n   = bench.reset_level(bench.edge_now + 1);
       scan_in = {$urandom, $urandom, $urandom, $urandom};
-      if (offered.size() > 0) begin
+      if (bench.edge_now < start_edges) begin
+        drive_request(bench.junk_request(), bench.chance(50));
+      end else if (offered.size() > 0) begin
         drive_request(offered[0], 1'b1);
         if (req_ready) begin
           bench.commit(offered.pop_front(), bench.edge_now + 1);
@@ -1199,6 +1205,137 @@ module vlsu_tb;
     drain();
   endtask
 
+  // Resets of exactly the minimum length after a random start: alone, with
+  // a configuration to undo, and with a load and a conflicting store in
+  // flight. The first access after each reset is offered while rst_n is
+  // still low, so it must be accepted at the first edge that allows it.
+  task automatic test_start();
+    int stores_cut;
+    bench.edge_limit = 6000;
+    stores_cut       = 0;
+
+    // The power-on reset follows the random requests of the start
+    while (bench.edge_now < bench.reset_low_from + 2) begin
+      idle(1);
+    end
+    send(bench.permuted_request(1'b0, 9 + bench.below(8), 0, 64, 16'hffff));
+    if (bench.edge_now != bench.reset_low_until + 4) begin
+      bench.fail($sformatf("first access after power-on accepted at edge %0d, expected %0d", bench.edge_now,
+                           bench.reset_low_until + 4));
+    end
+    fill_words(0, 64);
+
+    for (int round = 0; round < 16; round++) begin
+      bit [3:0]      bank;
+      bit [3:0]      banks [16];
+      bit [8:0]      words [16];
+      bit [3:0]      read_banks [16];
+      bit [8:0]      read_words [16];
+      int            order [16];
+      int            store_edge;
+      int            release_edge;
+      int            read_edge;
+      vlsu_request_t store;
+      vlsu_request_t previous;
+
+      // Conflicting store: one bank, a distinct word for each lane, written
+      // once before so that every word's old value is known
+      bank = 4'($urandom);
+      for (int lane = 0; lane < 16; lane++) begin
+        order[lane] = lane;
+      end
+      bench.shuffle(order);
+      for (int lane = 0; lane < 16; lane++) begin
+        banks[lane] = bank;
+        words[lane] = 9'(4 * order[lane] + bench.below(4));
+      end
+      store    = bench.placed_request(1'b1, banks, words, 16'hffff);
+      previous = bench.placed_request(1'b1, banks, words, 16'hffff);
+      send(previous);
+      wait_quiet();
+      idle(bench.below(6));
+
+      if (round % 2 == 0) begin
+        bit [8:0]      rows [4];
+        vlsu_request_t first;
+
+        // Reset alone, after a configuration that it must undo
+        first = bench.chance(50) ? store : bench.permuted_request(1'b0, 9 + bench.below(8), 0, 64, 16'hffff);
+        if (round % 4 == 0) begin
+          bench.random_rows(rows);
+          send(bench.config_request(19'($urandom), rows));
+          wait_quiet();
+        end
+        release_edge = bench.edge_now + 2 + bench.below(4) + RESET_EDGES_MIN;
+        bench.schedule_reset(release_edge - RESET_EDGES_MIN, RESET_EDGES_MIN);
+        while (bench.edge_now < release_edge - RESET_EDGES_MIN + 2) begin
+          idle(1);
+        end
+        send(first);
+      end else begin
+
+        // Load, conflicting store and a load of its words, the stages reset
+        // somewhere from the store's acceptance to the second load's response
+        store_edge   = bench.edge_now + 3;
+        release_edge = store_edge + 1 + bench.below(48) - 3 + RESET_EDGES_MIN;
+        bench.schedule_reset(release_edge - RESET_EDGES_MIN, RESET_EDGES_MIN);
+        idle(1);
+        send(bench.permuted_request(1'b0, 9 + bench.below(8), 0, 64, 16'hffff));
+        send(store);
+        if (bench.edge_now != store_edge) begin
+          bench.fail($sformatf("conflicting store accepted at edge %0d, planned %0d", bench.edge_now, store_edge));
+        end
+        bench.shuffle(order);
+        for (int lane = 0; lane < 16; lane++) begin
+          read_banks[lane] = banks[order[lane]];
+          read_words[lane] = words[order[lane]];
+        end
+        send(bench.placed_request(1'b0, read_banks, read_words, 16'hffff));
+        while (bench.edge_now < release_edge + 4) begin
+          send(bench.permuted_request(1'b0, 9 + bench.below(8), 0, 64, 16'($urandom)));
+        end
+      end
+      if (bench.edge_now != release_edge + 4) begin
+        bench.fail($sformatf("first access after reset accepted at edge %0d, expected %0d", bench.edge_now,
+                             release_edge + 4));
+      end
+
+      // Words of the store and of the fill, then the whole bank
+      send(bench.placed_request(1'b0, banks, words, 16'hffff));
+      read_edge = bench.edge_now;
+      send(bench.permuted_request(1'b0, 9 + bench.below(8), 0, 64, 16'hffff));
+      send(bench.one_bank_request(1'b0, bank, 0, 64, 16'hffff));
+      wait_quiet();
+
+      // A store cut by the reset keeps whole grants, which on one bank are
+      // its lanes in order, so the written lanes must be 0 to k - 1
+      if (!bench.response_data.exists(read_edge)) begin
+        bench.fail($sformatf("no response to the read of the store's words, accepted at edge %0d", read_edge));
+      end else begin
+        bit [511:0] seen;
+        int         written;
+        seen    = bench.response_data[read_edge];
+        written = 0;
+        for (int lane = 0; lane < 16; lane++) begin
+          bit [31:0] value;
+          value = seen[32*lane +: 32];
+          if (value == store.wdata[32*lane +: 32] && value != previous.wdata[32*lane +: 32]) begin
+            if (written != lane) begin
+              bench.fail($sformatf("store cut by reset wrote lane %0d but not lane %0d", lane, written));
+            end
+            written++;
+          end else if (value != previous.wdata[32*lane +: 32]) begin
+            bench.fail($sformatf("lane %0d of the cut store holds %08h, neither its old nor its new data", lane,
+                                 value));
+          end
+        end
+        stores_cut += written > 0 && written < 16;
+      end
+    end
+    drain();
+    $display("stores cut by reset in mid-grant: %0d", stores_cut);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1237,22 +1374,27 @@ module vlsu_tb;
       bench.queue_high = queue_entries;
     end
 
+    // Power-on reset of the minimum length, nothing offered before edge 3.
+    // The start and reset tests first send random requests into the design
+    // before its reset, and none of them is judged.
+    start_edges = test_name == "start" || test_name == "reset" ? 40 + bench.below(160) : 0;
+    bench.schedule_reset(1 + start_edges, RESET_EDGES_MIN);
+    rst_n   = bench.reset_level(1);
+    scan_en = 1'b0;
+    scan_in = '0;
+    drive_request(bench.junk_request(), start_edges > 0);
+
     // The design's own assertions watch state that stays random until the
-    // first reset has acted, so they are held off for its first twelve edges.
+    // first reset has acted, so they are held off until twelve edges after
+    // rst_n falls.
     $assertoff;
     fork
       begin
-        repeat (12) @(posedge clk);
+        repeat (start_edges + 12) @(posedge clk);
         $asserton;
       end
     join_none
 
-    // Power-on reset of the minimum length, nothing offered before edge 3
-    rst_n   = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    drive_request(bench.junk_request(), 1'b0);
-    bench.schedule_reset(1, RESET_EDGES_MIN);
     fork
       run_channel();
     join_none
@@ -1268,6 +1410,7 @@ module vlsu_tb;
       "replay":   test_replay();
       "reset":    test_reset();
       "mixed":    test_mixed();
+      "start":    test_start();
       default:    bench.fail({"unknown test ", test_name});
     endcase
 

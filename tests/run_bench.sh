@@ -67,6 +67,7 @@ else
     "+test=reset +verilator+rand+reset+2 +verilator+seed+5"
     "+test=mixed +seed=3"
     "+test=mixed +seed=4 +verilator+rand+reset+2 +verilator+seed+9"
+    "+test=start +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
   )
 fi
 

@@ -12,7 +12,7 @@ build=build/slice/unit/$(basename "$package" .sv)
 mkdir -p "$build"
 
 verilator --binary --timing --assert -j 3 \
-  --timescale 1ns/1ps \
+  --timescale 1ns/1ps --x-initial unique \
   --top-module vlsu_slice_tb \
   --Mdir "$build" -o vlsu_slice_tb \
   "$package" \
@@ -31,5 +31,6 @@ verilator --binary --timing --assert -j 3 \
   tests/unit/vlsu_slice_tb.sv \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
-"$build/vlsu_slice_tb" | tee "$build/run.log"
+# Registers and memories start from random values
+"$build/vlsu_slice_tb" +verilator+rand+reset+2 +verilator+seed+1 | tee "$build/run.log"
 grep -q "^PASS" "$build/run.log"

@@ -570,8 +570,42 @@ module vlsu_center_tb;
   end
 
   // ==========================================================================
+  // Data paths in reset
+  // ==========================================================================
+
+  // Every settings register is held straight in reset. route_lane_set and
+  // route_bank_set are zero from the second reset edge to the first edge
+  // after the reset. From the third reset edge to the second edge after it,
+  // every data output is its input of one cycle before on the same port.
+  // Valid bits are checked separately.
+  logic [2:0]   reset_history = '0;
+  logic [143:0] fwd_word_before;
+  logic [511:0] fwd_data_before;
+  logic [511:0] ret_data_before;
+  int           straight_checks = 0;
+
+  always @(posedge clk) begin
+    if (reset_history[1] && (route_lane_set !== '0 || route_bank_set !== '0))
+      fail($sformatf("reset: route sets %h %h", route_lane_set, route_bank_set));
+    if (reset_history[2]) begin
+      straight_checks++;
+      if (fwd_bank_word !== fwd_word_before || fwd_bank_data !== fwd_data_before)
+        fail("reset: forward data not passed straight");
+      if (ret_lane_data !== ret_data_before)
+        fail("reset: return data not passed straight");
+    end
+    reset_history   = {reset_history[1:0], !rst_n};
+    fwd_word_before = fwd_lane_word;
+    fwd_data_before = fwd_lane_data;
+    ret_data_before = ret_bank_data;
+  end
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
+
+  // Shortest low time of rst_n at the partitions, in rising edges
+  localparam int RESET_EDGES = 6;
 
   task automatic check_cleared(string when);
     if (route_launch !== '0 || route_last !== '0 || route_load !== '0)
@@ -591,40 +625,51 @@ module vlsu_center_tb;
     running = 1'b0;
   endtask
 
+  // Reset of the minimum length while the last grants are in flight. With
+  // flood set, every valid input is raised from the second reset edge to
+  // the fifth. The next grant enters in the first cycle after reset.
+  task automatic reset_in_traffic(bit with_flood);
+    checking = 1'b0;
+    rst_n    = 1'b0;
+    for (int n = 0; n < RESET_EDGES; n++) begin
+      @(negedge clk);
+      flood = with_flood && n < RESET_EDGES - 2;
+    end
+    check_cleared(with_flood ? "reset with valid inputs" : "reset in traffic");
+    rst_n    = 1'b1;
+    checking = 1'b1;
+  endtask
+
   initial begin
+    int seed;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
     build_plan();
 
-    // Reset from power-up
+    // Reset from power-up, from whatever state the run starts in
     rst_n = 1'b0;
-    repeat (4)
+    repeat (RESET_EDGES)
       @(negedge clk);
     check_cleared("power-up reset");
     rst_n    = 1'b1;
     checking = 1'b1;
 
-    // First half, with the reset arriving while grants are in flight
-    run_grants(plan_count / 2);
-
-    // Reset with every valid input raised
-    checking = 1'b0;
-    rst_n    = 1'b0;
-    @(negedge clk);
-    flood = 1'b1;
-    repeat (4)
-      @(negedge clk);
-    check_cleared("reset with valid inputs");
-    flood = 1'b0;
-    @(negedge clk);
-
-    // Second half, the first grant in the first cycle after reset
-    rst_n    = 1'b1;
-    checking = 1'b1;
-    run_grants(plan_count);
+    // Grants in four parts, with a reset after each of the first three
+    for (int part = 1; part <= 4; part++) begin
+      run_grants(plan_count * part / 4);
+      if (part < 4)
+        reset_in_traffic(part == 2);
+    end
     repeat (DEPTH + 2)
       @(negedge clk);
 
-    $display("center: %0d grants (%0d full, %0d partial, %0d empty), %0d lanes at banks, %0d lanes returned",
-             plan_count, full_grants, partial_grants, empty_grants, lanes_sent, lanes_returned);
+    $display("center: seed %0d, %0d grants (%0d full, %0d partial, %0d empty), %0d lanes at banks, %0d lanes returned",
+             seed, plan_count, full_grants, partial_grants, empty_grants, lanes_sent, lanes_returned);
+    $display("center: data checked straight in %0d reset cycles", straight_checks);
+    if (straight_checks != 4 * RESET_EDGES)
+      fail($sformatf("%0d reset cycles checked, expected %0d", straight_checks, 4 * RESET_EDGES));
     if (errors != 0) begin
       $display("FAIL vlsu_center_tb: %0d errors", errors);
       $display("BENCH FAIL");

@@ -692,7 +692,7 @@ module vlsu_slice_tb;
 
     // Power-up reset
     @(posedge clk);
-    apply_reset(5);
+    apply_reset(6);
 
     // Fill every bank and word under the reset mapping
     for (int row = 0; row < 512; row++) begin
@@ -743,7 +743,7 @@ module vlsu_slice_tb;
       send(random_request(1'b0));
     end
     repeat (25) @(posedge clk);
-    apply_reset(4);
+    apply_reset(6);
     next_window = '0;
     send(access_request(3'b000, 32'h0000_0040, 32'd16, 16'h0000));
     send(access_request(3'b000, 32'h0000_0040, 32'd16, 16'hffff));
