@@ -33,3 +33,8 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/vlsu_center/pins.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.62
+
+# The scan enable tree left 21 SE pins at up to 0.345 ns against the
+# 0.32 ns limit once routed (run C8), so repair aims 20% below it, as in
+# the slice.
+export SLEW_MARGIN = 20
