@@ -57,6 +57,13 @@ foreach file [split [string trim [expr {[info exists ::env(CHECK_CONFIG)] ? $::e
   close $handle
 }
 
+# One level of make references, as in MACRO_ROWS_HALO_X = $(PARTITION_HALO_X)
+foreach name [array names setting] {
+  if {[regexp {^\$\(([A-Z_0-9]+)\)$} $setting($name) -> reference] && [info exists setting($reference)]} {
+    set setting($name) $setting($reference)
+  }
+}
+
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![info exists setting($name)]} {
     fail "$name is not set in the flow configuration"
@@ -89,14 +96,21 @@ proc layer_number {name} {
   return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
 }
 
+# At the top, the partitions are taken out of the core and not counted
 proc utilization {block} {
   set core [$block getCoreArea]
+  set area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {$::level eq "vlsu" && [$master isBlock]} {
+      set area [expr {$area - $size}]
+    } else {
+      set used [expr {$used + $size}]
+    }
   }
-  return [expr {100.0 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
+  return [expr {100.0 * $used / $area}]
 }
 
 read_design $::env(CHECK_DESIGN)
@@ -169,7 +183,7 @@ proc pin_rule {level name} {
     }
     default {
       if {$base eq "clk"} {
-        return {south low}
+        return {west low}
       }
       return {north any}
     }
@@ -244,8 +258,11 @@ foreach key [lsort [array names density]] {
 # ----------------------------------------------------------------------------
 
 set macros {}
+set partitions {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] in {vlsu_slice vlsu_center}} {
+    lappend partitions $inst
+  } elseif {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
@@ -253,8 +270,31 @@ if {[llength $macros] != $sram_count($level)} {
   fail "[llength $macros] macros, $level holds $sram_count($level)"
 }
 
+# Partitions at the top, in the orientations of the floorplan
+array set partition_orient {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180 u_center R0}
+if {$level eq "vlsu"} {
+  set wrong 0
+  foreach name [array names partition_orient] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "no partition $name"
+      incr wrong
+    } elseif {[$inst getOrient] ne $partition_orient($name)} {
+      fail "$name in [$inst getOrient], the floorplan has $partition_orient($name)"
+      incr wrong
+    } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fail "$name is [$inst getPlacementStatus], not fixed"
+      incr wrong
+    }
+  }
+  if {$wrong == 0} {
+    pass "[llength $partitions] partitions fixed in their orientations"
+  }
+  set macros $partitions
+}
+
 set outer_column 0
-foreach macro $macros {
+foreach macro [expr {$level eq "vlsu" ? {} : $macros}] {
   set name [$macro getName]
   set box  [$macro getBBox]
   if {[$macro getOrient] ne "MY"} {
@@ -286,7 +326,7 @@ foreach macro $macros {
     }
   }
 }
-if {[llength $macros] > 0} {
+if {[llength $macros] > 0 && $level ne "vlsu"} {
   if {$outer_column == 0} {
     fail "no SRAM column is flush with the core's west edge"
   } else {
@@ -298,9 +338,9 @@ if {[llength $macros] > 0} {
 # Keep-outs
 # ----------------------------------------------------------------------------
 
-# No standard cell within the row halo of a macro: the gaps between columns
-# and the routing channel in front of the SRAM pins stay free. Global
-# placement ignores rows, so only a legalized design is judged.
+# No standard cell may lie within the row halo of a macro, which keeps the
+# gaps between columns and the channel in front of the SRAM pins free.
+# Global placement ignores rows, so only a legalized design is judged.
 if {[llength $macros] > 0 && $legalized} {
   set halo_x [ord::microns_to_dbu [expr {[info exists setting(MACRO_ROWS_HALO_X)] ? $setting(MACRO_ROWS_HALO_X) : 2.0}]]
   set halo_y [ord::microns_to_dbu [expr {[info exists setting(MACRO_ROWS_HALO_Y)] ? $setting(MACRO_ROWS_HALO_Y) : 2.0}]]
@@ -386,6 +426,9 @@ proc chain_next {net port_name} {
     if {[[$iterm getMTerm] getName] eq "SI"} {
       return [$iterm getInst]
     }
+    if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+      return $iterm
+    }
   }
   foreach iterm [$net getITerms] {
     set cell [$iterm getInst]
@@ -411,6 +454,14 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     if {$next eq "PORT" || $next eq "NULL"} {
       break
     }
+
+    # At the top, a chain passes through a partition, whose own check
+    # counts its flops.
+    if {[string match *dbITerm* $next]} {
+      set bit [string map {scan_in scan_out} [[$next getMTerm] getName]]
+      set net [[[$next getInst] findITerm $bit] getNet]
+      continue
+    }
     incr length
     set net [[$next findITerm QN] getNet]
   }
@@ -428,6 +479,63 @@ if {$chained != [llength $flops]} {
   fail "$chained of [llength $flops] scan flops are on a chain"
 } elseif {$broken == 0} {
   pass "$chain scan chains hold all [llength $flops] flops"
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# At the top, every register that a req_ input feeds, or that drives rsp_
+# or req_ready, must lie within port_distance (um, Manhattan) of the
+# nearest pin that it meets. A lane's pins span 11 um and the north strip
+# is 14 um deep, so a register under its lane is within about 25 um.
+if {$level eq "vlsu"} {
+  source [file join [file dirname [info script]] .. flow vlsu port_cone.tcl]
+  set port_distance 30.0
+  set nearest [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match req_* $name] && [$bterm getIoType] eq "INPUT"} {
+      set forward 1
+    } elseif {[string match rsp_* $name] || $name eq "req_ready"} {
+      set forward 0
+    } else {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach inst [port_cone [$bterm getNet] $forward] {
+      set cell [$inst getBBox]
+      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      if {![dict exists $nearest $inst] || $distance < [lindex [dict get $nearest $inst] 0]} {
+        dict set nearest $inst [list $distance $name]
+      }
+    }
+  }
+  set far 0
+  set worst 0.0
+  dict for {inst entry} $nearest {
+    lassign $entry distance name
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $port_distance} {
+      if {$far < 10} {
+        fail [format "port register %s is %.1f um from its pin %s, limit %.0f um" \
+          [$inst getName] $distance $name $port_distance]
+      }
+      incr far
+    }
+  }
+  if {[dict size $nearest] == 0} {
+    fail "no port register found"
+  } elseif {$far > 0} {
+    fail "$far of [dict size $nearest] port registers lie beyond $port_distance um of their pins"
+  } else {
+    pass [format "%d port registers within %.1f um of their pins, limit %.0f um" \
+      [dict size $nearest] $worst $port_distance]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -127,6 +127,30 @@ if {$stage < 4} {
   puts "Removed $removed clock tree path arcs"
 }
 
+# Input slew limit
+# The model gives the inputs no slew limit, while the first cell behind
+# each pin has the library's 320 ps. Without one the top left a scan_in
+# net into u_slice3 at 904 ps, seen only in flat timing (run T14). Every
+# input but the clock takes the library's limit.
+set channel [open $lib_file]
+set lines [split [read $channel] \n]
+close $channel
+set limited {}
+set pin ""
+set count 0
+foreach line $lines {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  lappend limited $line
+  if {[string trim $line] eq "direction : input;" && $pin ne "clk"} {
+    lappend limited "      max_transition : 320;"
+    incr count
+  }
+}
+set channel [open $lib_file w]
+puts -nonewline $channel [join $limited \n]
+close $channel
+puts "Slew limit of 320 ps on $count inputs"
+
 puts "Wrote $lib_file from [file tail $source_db]"
 
 if {$corner ne "slow"} {

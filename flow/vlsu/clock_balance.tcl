@@ -14,18 +14,34 @@ proc partition_insertion {master corner} {
   return $mean
 }
 
-# Side of a top-level cell: north or south of the center's middle
+# Side of a top-level cell: a port register of the north strip, else
+# north or south of the center's middle
 proc top_side {inst} {
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [string match port_* [$group getName]]} {
+    return port
+  }
   set center [[[ord::get_db_block] findInst u_center] getBBox]
   set middle_y [expr {([$center yMin] + [$center yMax]) / 2}]
   lassign [$inst getLocation] x y
   expr {$y >= $middle_y ? "upper" : "lower"}
 }
 
+# The top's own taps that htree.tcl made, by side
+proc top_taps {} {
+  set taps [dict create]
+  foreach side {upper lower port} {
+    if {[[ord::get_db_block] findInst htree_tap_$side] ne "NULL"} {
+      dict set taps $side htree_tap_$side
+    }
+  }
+  return $taps
+}
+
 # Register arrival behind one tap (ps), at the slow corner or the fast one.
 # A partition counts its clock pin's arrival plus its own mean insertion,
 # the top its registers' mean: all of them (top), or those of one side
-# (upper, lower). With both corners loaded, the fast arrival is the least
+# (upper, lower, port). With both corners loaded, the fast arrival is the least
 # early one, with the late derate put back, since the partitions' insertion
 # carries it.
 proc pin_arrival {pin corner} {
@@ -37,7 +53,7 @@ proc pin_arrival {pin corner} {
 
 proc tap_arrival {group {corner slow}} {
   set block [ord::get_db_block]
-  if {$group in {top upper lower}} {
+  if {$group in {top upper lower port}} {
     set total 0.0
     set count 0
     foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -105,18 +121,20 @@ proc balance_error {group target_slow target_fast} {
 }
 
 # Delay chains in front of the taps of TAPS (group and tap cell) that are
-# early against the mean arrival of the REFERENCES groups. A chain of one
-# cell type delays the slow and fast corners in a fixed ratio, which
-# differs from that of the partitions' own trees: a chain of BUFx2 RVT cells
-# balanced at SS left the center 43.5 ps early at FF (run T11). Placed in a
-# chain, FF takes 0.46 of the SS delay for BUFx2 RVT and up to 0.58 for
-# BUFx24 LVT, against 0.64 in the slice's tree. So each new chain cell is
-# the type that brings the larger of the two corners' errors down most, and
-# the chain ends when no cell does better or both are within TOLERANCE
-# (ps). The tap itself is then sized to the smallest remaining error.
+# early against the mean arrival of the REFERENCES groups. A chain cell
+# delays the slow and fast corners in a fixed ratio: FF takes 0.52 of the
+# SS delay for BUFx2 RVT, and a chain of small cells balanced at one corner
+# left the center 43.5 ps early at FF (run T11) and 15.6 ps early with both
+# corners balanced (run T16). The partitions' trees are built of BUFx24 LVT
+# stages, each driving wire to the next, at 0.65. So the chain repeats
+# that stage: each new cell is the one of a few LVT buffers, mostly BUFx24,
+# and the wire to the cell after it, that bring the larger of the two
+# corners' errors down most. The chain grows into the top region, away
+# from the north strip. It ends when no choice does better or both errors
+# are within TOLERANCE (ps), and the tap itself is then sized to the
+# smallest error.
 proc balance_taps {taps references tolerance} {
-  set delay_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
-                     BUFx24_ASAP7_75t_L}
+  set delay_buffers {BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
   set tap_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
                    BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
   set db [ord::get_db]
@@ -129,18 +147,26 @@ proc balance_taps {taps references tolerance} {
     set target_fast [expr {$target_fast + [tap_arrival $group fast] / [llength $references]}]
   }
 
+  set block [ord::get_db_block]
+  set strip_y [[[$block findInst u_slice0] getBBox] yMax]
+  set wires [lmap length {0 10 20 30} {ord::microns_to_dbu $length}]
   dict for {group tap} $taps {
     set count 0
     set error [balance_error $group $target_slow $target_fast]
+    lassign [[$block findInst $tap] getLocation] next_x next_y
+    set direction [expr {$next_y < $strip_y ? 1 : -1}]
     while {[lindex $error 0] > $tolerance} {
       set buffer [prepend_buffer $tap [lindex $delay_buffers 0] $count]
       set choice {}
-      foreach name $delay_buffers {
-        $buffer swapMaster [$db findMaster $name]
-        estimate_parasitics -placement
-        set trial [balance_error $group $target_slow $target_fast]
-        if {$choice eq {} || [lindex $trial 0] < [lindex $choice 0]} {
-          set choice [list [lindex $trial 0] $name $trial]
+      foreach wire $wires {
+        $buffer setLocation $next_x [expr {$next_y + $direction * $wire}]
+        foreach name $delay_buffers {
+          $buffer swapMaster [$db findMaster $name]
+          estimate_parasitics -placement
+          set trial [balance_error $group $target_slow $target_fast]
+          if {$choice eq {} || [lindex $trial 0] < [lindex $choice 0]} {
+            set choice [list [lindex $trial 0] $name $trial $wire]
+          }
         }
       }
       if {[lindex $choice 0] >= [lindex $error 0]} {
@@ -149,6 +175,8 @@ proc balance_taps {taps references tolerance} {
         break
       }
       $buffer swapMaster [$db findMaster [lindex $choice 1]]
+      set next_y [expr {$next_y + $direction * [lindex $choice 3]}]
+      $buffer setLocation $next_x $next_y
       set error [lindex $choice 2]
       incr count
       if {$count > 60} {

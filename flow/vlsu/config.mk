@@ -93,6 +93,7 @@ export PLACE_DENSITY         = 0.60
 # be half a slice away (52 um), beyond the default 27 um (values in um).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/vlsu/place_repair.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/vlsu/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vlsu/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
@@ -117,8 +118,17 @@ export MIN_CLK_ROUTING_LAYER = M6
 # Global route
 # ----------------------------------------------------------------------------
 
-# The top's M6 straps are cut back from the partition edges, see the script
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vlsu/trim_straps.tcl
+# The top's M6 straps are cut back from the partition edges, and M7 over
+# the partitions is opened to the global router, see the scripts
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/vlsu/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vlsu/global_route_post.tcl
+
+# With the port registers in the north strip, the south slices' spine
+# repeaters stand in the vertical channels, and the router needed 21 extra
+# iterations to clear the channels' M6 (run T16b stopped at the stock 30
+# with 1,786 overflows left from the first pass, a trial went to zero at 21
+# of 50).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -6,10 +6,18 @@ source $::env(FLOW_DIR)/vlsu/clock_balance.tcl
 
 # Top registers against the partitions
 set_propagated_clock [all_clocks]
-balance_leaves {htree_tap_upper htree_tap_lower} 10.0
-balance_taps [dict create upper htree_tap_upper lower htree_tap_lower] \
-  {u_slice0 u_slice1 u_slice2 u_slice3 u_center} 3.0
+balance_leaves [dict values [top_taps]] 10.0
+balance_taps [top_taps] {u_slice0 u_slice1 u_slice2 u_slice3 u_center} 3.0
 detailed_placement
+
+# Hold delay cells
+# The request inputs reach their registers beside the pins in about 15 ps,
+# and their hold check against the mean register arrival carries the 5%
+# derates of two clock paths that share no pin past the root. The tree
+# step put 5,210 BUFx2 on them (run T17). The kit's hold cells give more
+# delay per area (HB4xp67 38 ps at FF in 0.102 um2, BUFx2 17 ps in
+# 0.073), so hold repair at the top may use them, and nothing else does.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 source $::env(FLOW_DIR)/common/cts_post.tcl
 

@@ -95,31 +95,40 @@ foreach name {u_slice0 u_slice1 u_slice2 u_slice3 u_center} {
 # Every other sink of the port moves to the top tap of its side. One tree
 # over both sides crossed the center on low layers and gave 161.6 ps of
 # skew (run T11). The lower tap sits on the trunk just south of the center.
-set upper_tap_net [clock_buffer $block $tap htree_tap_upper \
-  [expr {$middle_x - [dbu 4]}] $root_y $root_net]
-set lower_tap_net [clock_buffer $block $tap htree_tap_lower \
-  [expr {$middle_x - [dbu 4]}] $lower_y $lower_net]
-set side_count [dict create upper 0 lower 0]
+# The port registers of the north strip get a tap of their own in the
+# strip's middle, so that their spread, and with it the request inputs'
+# hold need, stays that of one small tree.
+set strip_y [expr {[$west_box yMax] + $halo + [dbu 7]}]
+set tap_places [dict create \
+  upper [list [expr {$middle_x - [dbu 4]}] $root_y $root_net] \
+  lower [list [expr {$middle_x - [dbu 4]}] $lower_y $lower_net] \
+  port  [list $middle_x $strip_y $root_net]]
+set side_sinks [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[$inst getName] eq "htree_corner" || [[$inst getMaster] isBlock]} {
     continue
   }
-  set side [top_side $inst]
-  $iterm disconnect
-  if {$side eq "upper"} {
-    $iterm connect $upper_tap_net
-  } else {
-    $iterm connect $lower_tap_net
-  }
-  dict incr side_count $side
+  dict lappend side_sinks [top_side $inst] $iterm
 }
-puts "Top tap sinks: [dict get $side_count upper] upper, [dict get $side_count lower] lower"
+
+# A side with no register gets no tap
+set tap_nets [dict create]
+dict for {side iterms} $side_sinks {
+  lassign [dict get $tap_places $side] x y input
+  set tap_net [clock_buffer $block $tap htree_tap_$side $x $y $input]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  dict set tap_nets $side $tap_net
+  puts "Top tap $side: [llength $iterms] sinks"
+}
 
 # The tree builder makes trees only for the nets it is given, so the nets
 # behind the top's clock gates are listed with the top's tap nets.
 set tree_nets {}
-foreach tap_net [list $upper_tap_net $lower_tap_net] {
+foreach tap_net [dict values $tap_nets] {
   lappend tree_nets [$tap_net getName]
   foreach iterm [$tap_net getITerms] {
     set gate [$iterm getInst]
@@ -147,4 +156,4 @@ balance_taps [dict create u_center [dict get $taps u_center]] \
   {u_slice0 u_slice1 u_slice2 u_slice3} 2.0
 detailed_placement
 
-puts "H-tree: root at ([microns $middle_x], [microns $root_y]), top tap nets [$upper_tap_net getName] [$lower_tap_net getName]"
+puts "H-tree: root at ([microns $middle_x], [microns $root_y]), top tap nets [join [lmap net [dict values $tap_nets] {$net getName}]]"

@@ -5,6 +5,16 @@
 # The top's own chains are the bits whose scan_out is still tied low. The
 # others run straight to the partitions.
 set block [ord::get_db_block]
+
+# Port registers, fixed for global placement by port_registers.tcl
+foreach group [$block getGroups] {
+  if {[string match port_* [$group getName]]} {
+    foreach inst [$group getInsts] {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 set own_chains {}
 for {set bit 0} {[$block findBTerm "scan_out\[$bit\]"] ne "NULL"} {incr bit} {
   set net [[$block findBTerm "scan_out\[$bit\]"] getNet]

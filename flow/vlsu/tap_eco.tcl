@@ -115,7 +115,7 @@ puts [format "Tap ECO partitions %2d swaps in %2d cells: spread SS %.1f to %.1f 
 # ----------------------------------------------------------------------------
 
 # Each top tap against the partitions' mean arrival
-foreach side {upper lower} {
+foreach side [dict keys [top_taps]] {
   set target_slow 0.0
   set target_fast 0.0
   foreach partition $partitions {

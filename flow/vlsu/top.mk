@@ -17,7 +17,7 @@ ABSTRACT_STAGE   ?= 6_final
 ABSTRACT_CORNERS  = slow typical fast
 PARTITIONS       = vlsu_slice vlsu_center
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-report top-grt \
+.PHONY: top-abstract top-synth top-floorplan top-place top-report top-check top-grt \
   top-cts top-route top-final top-eco top-taps top-gds top-picture top-clean
 
 # ----------------------------------------------------------------------------
@@ -53,7 +53,17 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) place
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-report
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-report top-check
+
+# Floorplan, pin, partition, scan and port register rules on the placed top,
+# and once on a copy with a stray port register
+top-check:
+	CHECK_LEVEL=vlsu CHECK_DESIGN=$(call results,vlsu)/3_place.odb \
+	CHECK_CONFIG="$(PROJECT_ROOT)/flow/common/config.mk $(PROJECT_ROOT)/flow/vlsu/config.mk" \
+	  openroad -exit -no_init -no_splash $(PROJECT_ROOT)/scripts/check_floorplan.tcl \
+	  2>&1 | tee $(BUILD_DIR)/vlsu/check_floorplan.log; exit $${PIPESTATUS[0]}
+	$(PROJECT_ROOT)/tests/cases/check_floorplan/run_top.sh $(call results,vlsu)/3_place.odb \
+	  $(BUILD_DIR)/vlsu/check_floorplan_bad.log
 
 top-report:
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) run \
