@@ -49,16 +49,19 @@ Table 1. Findings
      - The center stands across the horizontal channel, so that the inner
        vertical edge of every slice faces it. Center pins lie near each
        slice's inner corner, about 1,250 on each of its west and east edges.
-     - Pin density by edge and layer of each partition (Minla-VLSU
-       partition floorplans, Section 3), global route of the top (Minla-VLSU
-       top placement runs) and the floorplan check in CI (pin sides).
+     - Pin density by edge and layer on the placed partitions of runs S5
+       and C5 (Minla-VLSU partition floorplans, Section 3), global routing
+       of the top with no overflow in run T14, and the floorplan check in
+       CI (pin sides).
    * - DR-3
      - 23,000 cells at about 0.14 um2 need 6,440 um2 at 50% utilization, an
        80.3 um square, not 78 um.
      - medium
      - The center is about 81 um square. All outlines are replaced by
        figures from the first synthesis.
-     - Utilization in the floorplan check on the placed partitions.
+     - The floorplan check's utilization on the floorplan databases of
+       runs S13 and C7, and the locked die-area goals of the partitions'
+       sign-off (run C9).
    * - DR-4
      - ``req_ready`` and the channel register were reset on the same edge,
        so a transfer at that edge was lost. The partitions reset one cycle
@@ -101,8 +104,9 @@ Table 1. Findings
      - ``scan_en`` is held at 0 only in ``func``. In ``shift`` it is a
        constrained input timed at 10 ns, and it settles one shift period
        before capture.
-     - Sign-off timing in ``shift``, and the scan shift simulation through
-       every chain with a capture cycle.
+     - Sign-off timing in ``shift`` on runs S13, C7 and T14, and
+       ``make scan-flush`` on their placed netlists (every chain shifted
+       with a capture cycle).
    * - DR-8
      - The macro's Liberty charges 1.345 pJ on every clock edge whatever
        ``ce_in`` is, so 32 always-clocked macros draw 46 to 91 mW against
@@ -110,8 +114,9 @@ Table 1. Findings
      - medium
      - Each SRAM's clock is gated by its chip enable. The remainder up to
        1.5 mW per accessed SRAM is added in the power settings.
-     - Power and IR runs at each level on the workload, with the SRAM power
-       per macro.
+     - The power and IR checks of ``signoff run`` on runs S13, C7 and T14,
+       with the activity of bench ``+test=workload`` and the SRAM power of
+       each slice (Minla-VLSU integration datasheet, Sections 7 and 8).
    * - DR-9
      - ``vlsu_slice`` is hardened once and placed four times, and no port
        carried a slice number. A strided load with base 0 and stride 1 made
@@ -127,12 +132,14 @@ Table 1. Findings
        leaving ``req_ready`` 7 ps late at 450 ps of insertion, and the
        request inputs to need hold delay of the full insertion.
      - low
-     - No change of structure. The port budgets count from the mean clock
-       arrival at the port registers, as the sign-off timing measures them,
-       and the specification says so. The insertion then does not count
-       against the outputs, and input hold needs only the registers' skew.
-     - Sign-off timing at the top (port budgets against the mean arrival,
-       port register skew in the clocks check).
+     - No change of structure. The port budgets count from the clock
+       arrival at the top's register nearest the mean arrival of its own
+       registers, as the sign-off timing measures them, and the
+       specification says so. The insertion then does not count against
+       the outputs.
+     - Sign-off timing at the top on run T14 (port budgets from that
+       register, port-register skew of 17.1, 29.9 and 40.1 ps at SS, TT and
+       FF in the clocks check).
    * - DR-11
      - A skew matrix carried in the index field of a configuration packet
        would reach slice 0 only, because each slice receives the indices of
@@ -171,3 +178,152 @@ Table 1. Findings
        specification now states.
      - Bench ``+test=reset`` and ``+test=mixed`` (zero outputs whenever
        ``rsp_valid`` is low).
+
+2 Later architecture changes
+============================
+
+The architecture changes made after design work began were reviewed in the
+same way. Each change is listed in Table 2 with the case worked through it.
+A change whose case did not fail has the severity none and the reason. The
+figures of run T17 come from its tree step, on placement parasitics, since
+it was stopped in detailed routing.
+
+Table 2. Findings on the later changes
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-15
+     - Port registers under the north pins. A request input reaches its
+       register in about 15 ps. Its hold is checked from the reference
+       register's early clock arrival to the port register's late arrival,
+       over two clock paths that share nothing past the root, so the 5%
+       derates of both paths count against it. In run T17 the reference
+       (``u_scoreboard/g_slot[15].bank[16]``) arrives at 293.8 ps early and
+       a request register at 343.8 ps late, so with 8 ps of uncertainty and
+       6.2 ps of hold time the check asks for about 50 ps beyond the
+       input's own 15 ps. The tree step found 1,426 hold misses and put in
+       5,210 hold buffers, 4,354 of them on the request inputs, against
+       2,397 in T14's tree step, whose top ended with a hold-buffer share
+       of 10.00% against under 10%.
+     - high
+     - The top's hold repair may use the kit's hold cells (``HB1xp67`` to
+       ``HB4xp67``), which give more delay per area (``HB4xp67`` 38 ps at
+       FF in 0.102 um2, ``BUFx2`` 17 ps in 0.073 um2). The minimum input
+       delay stays 0, since the locked limits allow none above it, and the
+       derates stay at 5%. The specification now states the derate term
+       (Section 9.1).
+     - Run T18 (hold-buffer share in ``scripts/own_checks.sh``, the top's
+       hold at FF in ``signoff run``).
+   * - DR-16
+     - Area of the north strip. The 1,593 port registers (``SDFHx1``,
+       1.35 x 0.27 um) on every other row at a 1.566 um pitch take
+       1,347 um2 of the strip's 316.926 x 13.842 um (4,387 um2). A
+       lane's 82 registers get 7 columns of 25 places under its 11.1 um of
+       pins, and the middle group's 281 get 24 columns under 37.9 um. The
+       farthest register then lies about 11 um along and 15 um below its
+       pin, within the 30 um limit (21.0 um at most in runs T16 to T18).
+     - none
+     - The strip holds the registers with room left for their port
+       buffers and hold cells (T17's 5,210 ``BUFx2`` take 380 um2).
+     - Run T17 (1,593 port registers in 17 groups), and the floorplan
+       check on the placed top (``make -f flow/vlsu/top.mk top-check``),
+       which must fail on a copy with one register moved 100 um south.
+   * - DR-17
+     - Two top taps. In run T17 the top's 2,093 registers split into 1,593
+       on the port tap and 500 on the upper tap, none south of the center's
+       middle, so no lower tap was built. T14's lower side, 48.8 ps before
+       the partitions' mean at FF and the cause of its -16.8 ps hold into
+       ``u_slice2``, is gone. After the tree the upper tap stood at +5.9 ps
+       (SS) and -13.9 ps (FF) against the partitions' mean, and the port
+       tap at -0.0 and -9.9 ps, outside the 3 ps tolerance at FF. The
+       grant register on the upper side is then clocked 7.7 ps before the
+       center's registers (center tap at -6.2 ps). The center's hold
+       budget takes its inputs as changing at its own clock arrival, and an
+       ``SDFHx1`` alone takes 28.5 ps from clock to ``QN`` at FF.
+     - none
+     - No path was shown to fail. A register left south of the center's
+       middle would bring the lower tap and its FF error back, and the tap
+       report then lists it.
+     - Run T17 (tap sinks and balance), the tap report
+       (``make -f flow/vlsu/top.mk top-taps``) and the top's hold at FF in
+       ``signoff run`` on run T18.
+   * - DR-18
+     - The trunk over the center on M7. The router's gcells are 0.57 um
+       wide (run T17), which hold 8 or 9 M7 tracks at the 64 nm pitch, and
+       the column's adjustment of 0.85 leaves one, which the trunk takes
+       as a clock net routed first. The column, x = 157.89 to 158.46 um over
+       the center's middle (158.409 um), lies clear of the top's M7 straps,
+       whose nearest pairs span 153.20 to 154.38 um and 164.00 to
+       165.18 um. With M7 open over whole partitions, nets dropped to M6
+       inside the slices' inner edges and left 1,771 overflows (run T16),
+       and a 10 um band over the center drew about 350 spine nets.
+     - none
+     - The trunk has its track, and the closed M7 over the partitions
+       keeps other nets out of it. T14's detour round the center took
+       60 ps.
+     - Global routing of the trunk alone on T14's tree database, straight
+       up M7 (91 um, against 178 um round the center without M8 in the
+       range), and on run T18 the tap report's routed length per layer of
+       each H-tree segment and the flat insertion delay.
+   * - DR-19
+     - Clock buffer behind each SRAM gate. An ``ICGx1`` driving the
+       macro's 25 fF clock pin reached 0.46 ns of slew at SS (run S12),
+       and the tree builder delayed the other branches to match it. The
+       ``BUFx4f`` sits after the gate, so it switches only on accessed
+       cycles and the SRAM clock power of the specification (Section 8.3)
+       still holds. The later SRAM clock counts against hold at the SRAM
+       inputs, which the center's ``fwd_bank_`` registers drive through
+       stages 5 and 6.
+     - none
+     - In run S13 the worst slew is 0.282 ns, the mean insertion fell from
+       359.5 to 268.4 ps at SS, the slice's hold is +6.5 ps at FF, and flat
+       center-to-slice hold is +23.0 ps at FF (run T14).
+     - ``signoff run`` on run S13 (``SIGNOFF PASS``), and flat timing on
+       run T14.
+   * - DR-20
+     - Minimum reset. The specification split the six edges into two for
+       the synchronizer, one for the distribution register, one for the
+       capture and two for the fill. The synchronizer and the distribution
+       register delay the reset without shortening it, so every stage is
+       in reset for ``H - L`` edges, and the split would grow with a deeper
+       synchronizer. The count that holds is the grant register's first
+       reset at ``L + 3``, its idle grant through the five routing stages
+       without reset by ``L + 8``, and the settings registers' first capture
+       at ``H + 3``, not before ``L + 9``. The "up to two" unknown cycles
+       stated for a shorter reset hold only for four or five edges. A
+       three-edge reset leaves the 4-port settings unknown at ``H + 3`` to
+       ``H + 5``.
+     - low
+     - The specification derives the six edges from the fill and gives
+       the unknown cycles as the edges by which a reset falls short of six
+       (Section 6). The RTL is unchanged.
+     - ``make xcheck`` at 6 edges on the placed netlists of every level,
+       and its bad input of 4 edges (two unknown cycles).
+       ``make equivalence``, which proves that the reset mutants surviving
+       the bench (run C9) change no port after a reset of 6 edges, and
+       finds the difference of the delay-line mutant after 2 edges. Bench
+       ``+test=start`` (a reset of 6 edges from a random start).
+   * - DR-21
+     - Removal of the center's 116 unread flip-flops. They had no reader,
+       and the floorplan step had already removed them from every layout,
+       so the outline (2,768 flip-flops at the floorplan, Minla-VLSU
+       partition floorplans, Section 1), the chains and the timing stay as
+       they were. Run C8, the first layout of the new RTL, missed the
+       0.32 ns slew limit at scan-enable pins (21 at SS, up to 0.345 ns at
+       FF). The specification still named ``40ca8ae`` as the last change to
+       the RTL.
+     - low
+     - Repair aims 20% below the slew limit in the center as in the slice,
+       and run C9 signs off with +10.2 ps of setup, +4.7 ps of hold and
+       3,473.5 um2 of cells (C7: +9.9 ps, +4.8 ps and 3,477.6 um2). The
+       specification names the change and its proof (Section 1).
+     - ``make equivalence`` (the new center against the frozen RTL at every
+       port, and a copy with one inverted output bit that must fail), and
+       ``signoff run`` on run C9 (``SIGNOFF PASS``).

@@ -90,9 +90,10 @@ east lanes   lanes 8 to 15                                       177.408 to 266.
 in mode ``shift``, with 30 ps setup and 8 ps hold uncertainty and a 5% OCV
 derate on cells and nets. The pin enters at the south-west corner on M6.
 Inside, an H-tree runs east through the south margin, north up the middle
-column and over the center to a root just north of it. One tap feeds each
-partition, and two top taps feed the top's registers north and south of
-the center's middle.
+column and over the center on M7 to a root just north of it. One tap feeds
+each partition. The top's port registers, beside their pins in the north
+strip, hang on a port tap of their own, and its other registers on a tap
+beside the root.
 
 The chip's tree must deliver ``clk`` to the pin early by the macro's
 insertion delay, which Table 4 gives at each corner as late arrivals with the

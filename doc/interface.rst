@@ -54,8 +54,8 @@ access ahead of it adds one cycle. When ``rsp_valid`` is low, ``rsp_data``
 and ``rsp_fault`` are zero.
 
 The port budgets are 380 ps on every request input, 470 ps on ``req_ready``
-and 425 ps on the response outputs, counted from the mean clock arrival at the
-port registers.
+and 425 ps on the response outputs, counted from the clock arrival at the
+top-level register nearest the mean arrival of the top's own registers.
 
 3 Operations
 ============

@@ -34,9 +34,13 @@ An access passes these steps in order:
 The block has one clock (``clk``) and one reset (``rst_n``). It is built in
 ASAP7 with 32 ``fakeram7_256x32`` macros.
 
-The RTL is frozen at commit ``40ca8ae``, the last change to ``rtl/``. After
-the freeze, an RTL change needs a reason from a report, a review finding or a
-failing test, and gets a run record in ``runs/``.
+The RTL was frozen at commit ``40ca8ae``. After the freeze, an RTL change
+needs a reason from a report, a review finding or a failing test, and gets a
+run record in ``runs/``. One such change has been made since (commit
+``e842cea``). The center's 116 flip-flops that nothing reads are removed
+from the RTL, as the floorplan step already removed them from every layout,
+and ``make equivalence`` proves the new center equal to the frozen one at
+every port.
 
 2 Operation
 ===========
@@ -88,8 +92,18 @@ bits. Bit ``k`` of ``S(m)`` is the XOR of the bits of ``m`` selected by the
 
 The reset rows are ``R[0] = 9'h111``, ``R[1] = 9'h022``, ``R[2] = 9'h044``
 and ``R[3] = 9'h088``, which give ``S(m) = m[3:0] ^ m[7:4] ^ {3'b000, m[8]}``.
-With these rows every power-of-two stride from 1 to 512 maps the 16 lanes of
-an access in the window to 16 different banks.
+The bank is then the XOR of the offset's nibbles,
+``b = a[3:0] ^ a[7:4] ^ a[11:8] ^ {3'b000, a[12]}``, in which offset bit
+``p`` (0 to 11) reaches bank bit ``p mod 4`` and bit 12 reaches bank bit 0.
+
+A strided access with stride ``2^k`` (``k`` = 0 to 9) whose base is a
+multiple of ``16 * 2^k`` maps its 16 lanes to 16 different banks. Its lane
+number ``i`` occupies offset bits ``a[k+3:k]`` with no carry into the other
+bits, and those four bits reach four different bank bits. All 16 lanes then
+lie in the window when lane 0 does. With any other base two lanes can meet
+in a bank (stride 1 from base 1 puts elements 1 and 16 in bank 1), and the
+scoreboard serves them in lane order on successive grant cycles
+(Section 5.3).
 
 2.3 Configuration packet
 ------------------------
@@ -152,16 +166,22 @@ Table 3. Partitions
 =================  ======  ===============================================  ==========
 Partition          Copies  Contents                                         Planned
 =================  ======  ===============================================  ==========
-``vlsu_slice``     4       lanes 4s to 4s+3 (address, replay queues,        19,000
-                           collection), banks 4s to 4s+3 (two SRAMs
-                           each), forward stages 0, 1, 5 and 6 and their
-                           return mirrors
+``vlsu_slice``     4       lanes 4s to 4s+3 (address, configuration         19,000
+                           registers, replay queues, collection), banks
+                           4s to 4s+3 (two SRAMs each), forward stages 0,
+                           1, 5 and 6 and their return mirrors
 ``vlsu_center``    1       routing computer, four forward and four return   23,000
                            4-port subnetworks (stages 2 to 4)
 ``vlsu``           1       channel registers, credit counter, scoreboard,   11,000
                            reset synchronizer and distribution, response
                            register, spine
 =================  ======  ===============================================  ==========
+
+The configuration registers ``W`` and ``R`` are kept in each slice rather
+than in the top, because the bank computation of edge 3 reads them there
+and the packet reaches every slice on the spine in acceptance order, which
+lets a copy written at edge 3 serve exactly the accesses accepted after the
+packet with no 55-bit path or matching delay from the top.
 
 The instances in the top are ``u_slice0`` to ``u_slice3`` and ``u_center``.
 One ``vlsu_slice`` netlist serves all four positions. Its two-bit input
@@ -360,10 +380,19 @@ the top by ``vlsu_sync`` (two flip-flops). The synchronizer output resets the
 ``req_ready`` flip-flop directly and drives the ``rst_n`` input of every
 partition. Every other stage, in the top and in each partition, takes the
 reset through one more register, so that all stages enter and leave reset on
-the same edge, one edge after ``req_ready`` has fallen, and ``req_ready``
-rises one edge after that. No transfer is therefore accepted while the logic
-behind the channel is in reset. Every flip-flop has a synchronous reset or
-none, because ASAP7 scan flip-flops have no asynchronous reset.
+the same edges. Every flip-flop has a synchronous reset or none, because
+ASAP7 scan flip-flops have no asynchronous reset.
+
+Reset timing is counted in rising edges of ``clk``. Edge ``L`` is the first
+at which the synchronizer's first stage samples ``rst_n`` low, and edge ``H``
+the first at which it samples it high again, so ``rst_n`` is low for
+``H - L`` edges. A change of ``rst_n`` close to a clock edge may be taken at
+that edge or the next. ``req_ready`` is low after edge ``L + 2``, every
+stage takes its reset value at edges ``L + 3`` to ``H + 2`` and runs from
+edge ``H + 3``, at which ``req_ready`` rises, and the earliest transfer is
+accepted at edge ``H + 4`` (Minla-VLSU interface, Section 7, Table 8). No
+transfer is therefore accepted while the logic behind the channel is in
+reset.
 
 The response register's data and fault bits take the reset too, unlike
 other wide data registers, because ``rsp_data`` and ``rsp_fault`` must be
@@ -374,25 +403,28 @@ A reset drops every accepted access that has not completed, so a load in
 flight may get no response, and a store may be partly written. It keeps the
 SRAM contents otherwise, and returns ``W`` and ``R`` to their reset values.
 
-``rst_n`` must stay low for at least six rising edges of ``clk``. Two are
-for the synchronizer, one for the distribution register and one for the
-stages to capture their reset values. The other two let the routing
-computer's five stages that have no reset (between the grant register and
-the 4-port settings registers) fill with idle grants while the settings
-registers are still held in reset. After a shorter reset from power-up, the
-forward and return valid bits of the center and the slices' return valid
-bits are unknown for up to two cycles. When ``rst_n`` falls before rising
-edge 1, ``req_ready`` is low after edge 3 and every stage takes its reset
-value at edges 4 to 9. When ``rst_n`` rises before rising edge 1, the stages
-take their last reset value at edge 3, run from edge 4, and ``req_ready`` is
-high after edge 4, so the first transfer is accepted at edge 5. A release
-that misses the synchronizer's setup moves each of these one edge later.
+``rst_n`` must stay low for at least six edges (``H - L >= 6``). The
+synchronizer and the distribution register delay the reset but do not
+shorten it, so every stage is in reset for exactly ``H - L`` edges. The
+grant register takes its first reset value, an idle grant, at edge
+``L + 3``. The routing computer's five stages that have no reset (edges 6
+to 10 of Table 4, between the grant register and the 4-port settings
+registers) hold that idle grant from edge ``L + 8``. The 4-port settings
+registers are held in reset until edge ``H + 2`` and first capture at
+``H + 3``, which must not come before ``L + 9``. After a shorter reset from power-up,
+settings registers, and with them valid bits of the networks, are unknown
+for as many cycles as the reset falls short of six edges. A reset of four
+edges leaves the forward and return valid bits of the center and the
+slices' return valid bits unknown for two cycles.
 
 7 Clock, modes and scan
 =======================
 
 The clock ``clk`` has a period of 943 ps in mode ``func`` and 10 ns in mode
 ``shift``, with 30 ps setup and 8 ps hold uncertainty and no other clock.
+
+7.1 Scan
+--------
 
 Scan chains are stitched after placement, stay inside one partition and hold
 at most 300 flip-flops each. Scan ports are declared in the RTL of every level
@@ -415,48 +447,79 @@ their test enable on ``scan_en``. In ``func``, ``scan_en`` is held at 0 by case
 analysis. In ``shift`` it is a constrained input timed at 10 ns, and it must
 settle one shift period before a capture edge.
 
+7.2 SRAM clocks
+---------------
+
 Each SRAM's clock is gated by its chip enable, because the macro's Liberty
 charges 1.345 pJ of clock energy on every edge whether or not the macro is
 accessed. Read data is used only under a registered read-valid, because the
 macro's output is unknown after a cycle without ``ce_in``.
 
-The H-tree runs from the ``clk`` port at the southwest corner east through
-the south margin, north up the middle column and over the center to a root
-just north of it. A branch buffer in each vertical channel feeds the two
-slice taps at the horizontal channel, so the four slice taps are
-equidistant from the root. The trunk and every other top clock net that
-drives no register route on M6 and M7, ahead of the signal nets, so the run
-over the center takes M7. Nets that drive registers keep the platform's
-layers (M4 to M7). No clock net takes a non-default rule, because with
-double width and spacing global routing failed at the north strip.
+Each SRAM of the slice gets a clock buffer (``BUFx4f``) behind its clock
+gate, because the gate alone cannot drive the macro's clock pin within the
+slew limit. The buffer toggles only when the gate is open, so the SRAM's
+clock power still follows its accesses.
 
-The top's own registers hang on two taps. The upper tap, beside the root,
-serves those north of the center's middle (the north strip and the top
-region), and the lower tap, on the trunk just south of the center, serves
-the south region. Each SRAM of the slice gets a clock buffer behind its
-clock gate, since the gate alone cannot drive the macro's clock pin within
-the slew limit.
+7.3 H-tree
+----------
+
+The H-tree is built by script ahead of the tree builder. Its trunk runs from
+the ``clk`` pin at the south-west corner east along the south margin to the
+middle column, and north up the middle column and over the center to the
+root, just north of the center. The run over the center takes M7. The
+global router is given one M7 gcell column over the center's middle with
+one track left in it, which the trunk takes because clock nets are routed
+first. M7 stays closed over the rest of the center and over the slices,
+where a net coming down from M7 would meet the partitions' blocked M6.
+
+From the root, a branch buffer in each vertical channel, near the center's
+north edge, feeds the two slice taps of its side. The slice taps stand in
+the vertical channels beside the slices' clock pins at the horizontal
+channel, so the four slice taps are equidistant from the root.
+Every partition has one tap. The center's clock pin lies beside the root,
+so its tap is delayed by a chain of buffers placed in the top region.
+
+The trunk, the branches and every other top clock net that drives no
+register route on M6 and M7, ahead of the signal nets. Nets that drive
+registers keep the platform's layers (M4 to M7). No clock net takes a
+non-default rule, because with double width and spacing global routing
+failed at the north strip.
+
+The top's own registers hang on two taps fed from the root, and the tree
+builder makes the trees behind them and their clock gates. The port tap, in
+the middle of the north strip, serves the port registers (Section 8.2). The
+upper tap, beside the root, serves the other registers north of the
+center's middle. A lower tap on the trunk just south of the center would
+serve those south of it, and is built only when the placement leaves a
+register there.
+
+7.4 Tap balance
+---------------
 
 Each partition's own tree is built with its layout, and its mean register
 arrival behind its clock pin is written with its timing views at each
-corner. The H-tree script then adds delay buffers in front of the center
-tap until the center's register arrival (tap arrival plus that mean) lies
-within 2 ps of the slices' at both SS and FF, or as close to both as the
-cells allow, since a delay chain and a partition's tree scale differently
-between the corners. Each chain cell is the type (BUFx2 to BUFx24, RVT or
-LVT) that brings the larger of the two corners' errors down most. After
-the top's own trees are built, the two top taps are balanced in the same
-way to the partitions' mean arrival. The limit on the spread of the five
-partition arrivals is 12 ps at every corner.
+corner. The H-tree script then lengthens the center tap's chain until the
+center's register arrival (tap arrival plus that mean) lies within 2 ps of
+the slices' at both SS and FF, or as close to both as the cells allow. A
+chain of small cells scales differently between the corners from a
+partition's tree (FF takes 0.52 of the SS delay in a BUFx2 RVT chain and
+0.65 in the partitions' trees), so the chain is built like those trees.
+Each stage is a BUFx24-class LVT buffer (BUFx24, BUFx12f or BUFx4) with 0,
+10, 20 or 30 um of wire to the next, whichever brings the larger of the two
+corners' errors down most.
 
-Top port delays count from the mean clock arrival at the port registers, as
-the sign-off timing does (``at_mean_arrival``), because the vector core is
-clocked from the same cluster spine. The insertion delay therefore does not
-count against the 425 ps and 470 ps output budgets, and the request inputs
-need no hold delay beyond the skew of their registers.
+After the top's own trees are built, a BUFx2 goes in front of every leaf
+driver whose registers arrive more than 10 ps before the latest leaf of its
+tree, and each top tap is balanced in the same way to within 3 ps of the
+partitions' mean arrival. A tap ECO on the routed top trims the taps again.
+The limit on the spread of the five partition arrivals is 12 ps at every
+corner.
 
 8 Floorplan and power
 =====================
+
+8.1 Partitions and die
+----------------------
 
 The vector core abuts the north edge, and every signal pin of the top lies
 there, in lane order. The center stands in the middle column across the
@@ -471,6 +534,86 @@ wide.
 Each slice holds eight SRAMs (8.36 x 42 um) in columns at its outer edge,
 flush with the core edge, with their pin edges (M4, left side) facing the
 bank-side logic across a routing channel.
+
+The partition outlines follow from the first synthesis counts and the
+target utilizations (slice 53%, center 50%), and are derived in Minla-VLSU
+partition floorplans, Section 1. The slice is 105.84 um square and the
+center 81.81 um square. Both outlines are locked goals of the sign-off, each
+die area within 3% (slice 10,870 to 11,530 um2, center 6,490 to
+6,890 um2). The floorplan check judges the utilization on the floorplan
+database, after the scan swap and the tap cells and before placement adds
+buffers, and passes it within 2 points of the target. The placed
+utilization must not exceed 70%.
+
+The die is derived from the partition outlines in Table 7.
+
+Table 7. Die (um)
+
+=========  ==============================================================  =======
+Dimension  Sum                                                             Value
+=========  ==============================================================  =======
+width      slice 105.84 + vertical channel 11.70 + center 81.81 +           316.926
+           vertical channel 11.70 + slice 105.84 = 316.89, rounded up
+           to the site grid (0.054)
+height     row margin 0.27 + south margin 2.70 + slice 105.84 +             233.01
+           horizontal channel 2.16 + slice 105.84 + north strip 15.12 +
+           pin margin 1.08
+=========  ==============================================================  =======
+
+Rows run from y = 0.27 to 231.93 um. The pin margin at the north edge has no
+rows, so that no M5 or M7 strap reaches the pins. The south margin carries
+the clock trunk east from its corner pin. The horizontal channel only gives
+the slices' clock pins access, and it is kept narrow because each slice's
+622 center pins (34 um from 2 um past its inner corner) must stay within the
+center's half height of 40.9 um. The partitions' 1.08 um halos remove
+every row of the horizontal channel, because repair buffers legalized there
+left their wires boxed in by the partitions. The north strip holds the port
+registers (Section 8.2) and carries the lane buses above the north slices
+to their inner edges.
+
+The floorplan step moves each partition onto its pin tracks (by up to 48 nm
+in x and 192 nm in y) and centres the center on the horizontal channel. The
+positions are listed in Table 8. The channels then measure 11.664 and
+11.766 um (vertical) and 2.208 um (horizontal).
+
+Table 8. Partition positions (lower-left corners, um)
+
+==============  ===========  ========  ========
+Instance        Orientation  x         y
+==============  ===========  ========  ========
+``u_slice0``    R0           0.000     111.168
+``u_slice1``    MY           211.080   111.168
+``u_slice2``    MX           0.000     3.120
+``u_slice3``    R180         211.080   3.120
+``u_center``    R0           117.504   69.120
+==============  ===========  ========  ========
+
+8.2 Port registers
+------------------
+
+Every register that a ``req_`` input feeds, or that drives ``rsp_`` or
+``req_ready``, is a port register. These are the four spine copies of the
+request (1,056 flip-flops), the response register (529), the first stages
+of the access and load flags (2), the credit counter (5) and ``req_ready``,
+1,593 in all. They are placed in the north strip under their pins before
+global placement and held there while the rest is placed, so that every
+request input and response output has a short wire. The registers of one
+lane (its index, data, mask, response and fault bits, 82 registers) stand
+under that lane's pins. Those of the fields shared by all lanes, and those
+that meet pins of more than one group (281), stand under the middle group.
+They take every other row of the strip, in columns from the mean position
+of their pins eastwards.
+
+Every port register must lie within 30 um (Manhattan) of the nearest pin
+that it meets, which the floorplan check verifies on the placed top. The
+port registers are clocked from the port tap (Section 7.3), which is
+balanced like the upper tap to the partitions' mean arrival. The top's
+hold repair may use the kit's hold cells (``HB1xp67`` to ``HB4xp67``),
+because each request input reaches its register in about 15 ps and its hold
+check carries the derates of two clock paths (Section 9.1).
+
+8.3 Power
+---------
 
 Partitions route signals on M1 to M6 and carry their grid on M1, M2, M5 and
 M6, with supply pins on M6. The top adds M7 for signals and the H-tree. M8 and
@@ -491,26 +634,68 @@ is taken as three feed points 8 um apart along its strap, for a pad of
 about 16 um. Chip integration must provide feed points at least this dense.
 ``scripts/power_sources.py`` writes them for the sign-off's drop analysis.
 
-The outlines follow from the first synthesis counts and the target
-utilizations (slice 53%, center 50%) and are derived in Minla-VLSU
-partition floorplans, Section 1.
-
 9 Port budgets
 ==============
 
-Each partition is constrained at its own level with the budgets of Table 7.
-A maximum input delay is the time after the clock at which the partner's data
-reaches the pin. A maximum output delay is the time that the partner needs
-after the pin, setup included. Every partition output comes straight from a
-flip-flop, so outputs take most of the cycle outside.
+Every port budget, at every level, counts from the clock arrival at one
+reference register, as the sign-off timing measures it (``at_mean_arrival``
+in the constraints). The reference is the level's register whose arrival,
+taken midway between early and late, lies nearest the mean arrival of the
+level's own registers at every corner. At the top the mean is taken over
+the top's own registers only, since the partitions are timed there as
+blocks. A maximum input delay is the time after that arrival at which the
+partner's data reaches the pin. A maximum output delay is the time that the
+partner needs after the pin, setup included.
 
-Table 7. Partition port budgets (ps, against 943)
+9.1 Top ports
+-------------
+
+The vector core is clocked from the same cluster spine, so the insertion
+delay does not count against the top's budgets. They are listed in
+Table 9 and hold in both modes. Each input is driven by a
+``BUFx4_ASAP7_75t_R`` and each output carries 10 fF.
+
+Table 9. Top port budgets (ps)
+
+===============================================  ===  =========  =========
+Ports                                            Dir  Max delay  Min delay
+===============================================  ===  =========  =========
+``req_valid``, ``req_opcode``, ``req_base``,     in   380        0
+``req_stride``, ``req_index``, ``req_wdata``,
+``req_mask``
+``scan_en``, ``scan_in``                         in   380        0
+``req_ready``                                    out  470        0
+``rsp_valid``, ``rsp_data``, ``rsp_fault``       out  425        0
+``scan_out``                                     out  425        0
+``rst_n``                                        in   470        none
+===============================================  ===  =========  =========
+
+``rst_n`` reaches only the first synchronizer stage. Its bound counts from
+the clock's source with the clock latency left out, because against the
+reference register it would also take in the insertion delay, and it has no
+hold check, since the synchronizer resolves the release edge.
+
+The sign-off also holds every register on a port path within 5% of the
+period (47.2 ps) of the mean arrival at every corner. A request input's hold
+is checked from the reference's early arrival to its register's late
+arrival, so the 5% derates of both clock paths count against it, besides
+the difference of the two arrivals.
+
+9.2 Partition ports
+-------------------
+
+Each partition is constrained at its own level with the budgets of
+Table 10. Every partition output comes straight from a flip-flop, so outputs
+take most of the cycle outside.
+
+Table 10. Partition port budgets (ps, against 943)
 
 =============  ===============  =========  ==========  ==================
 Partition      Ports            Input max  Output max  Reason
 =============  ===============  =========  ==========  ==================
 slice          ``spine_``       300        .           wire from north strip
 slice          ``slice_id``     300        .           tied in the top
+slice          ``rst_n``        300        .           synchronizer in the top
 slice          ``bank_``        .          450         wire to the scoreboard
 slice          ``route_``       250        .           center is adjacent
 slice          ``fwd_lane_``    .          550         center stages 2 to 4
@@ -518,13 +703,42 @@ slice          ``fwd_bank_``    250        .           SRAM setup follows
 slice          ``ret_bank_``    .          550         center return stages
 slice          ``ret_lane_``    250        .           collection follows
 slice          ``lane_``        .          450         wire to north strip
+slice          scan             300        450         chains in the top
 center         ``grant_``       300        .           top region is adjacent
+center         ``rst_n``        300        .           synchronizer in the top
 center         ``route_``       .          500         slice launch logic
 center         ``fwd_lane_``    300        .           slice flop and wire
 center         ``fwd_bank_``    .          500         slice stages 5, 6, SRAM
 center         ``ret_bank_``    300        .           slice flop and wire
 center         ``ret_lane_``    .          500         slice stages 1, 0
+center         scan             300        450         chains in the top
 =============  ===============  =========  ==========  ==================
+
+The budgets of one crossing are not a split of the cycle. A crossing meets
+setup when the sender's path from its register to its pin, the wire and the
+receiver's path from its pin to its register fit in 913 ps (943 ps less the
+30 ps uncertainty). The two budgets would guarantee that only if the
+sender's output budget and the receiver's input budget added up to 913 ps
+and the wire. They add up to less, as Table 11 shows, so each partition may
+use part of the cycle that its partner's budget also counts on. The budgets
+keep each side's logic at the pins short, and the wire and the margin that
+the other side leaves are judged with both levels present. Flat timing
+across both levels is therefore the check for setup at the crossings
+between partitions. The crossings between the top and a partition are also
+timed in the top's own sign-off, which sees the partitions through their
+timing views.
+
+Table 11. Budgets of the partition crossings (ps)
+
+=================  ================  ======  =====  ===  ========================
+Ports              Sender, receiver  Output  Input  Sum  Overlap (913 - sum)
+=================  ================  ======  =====  ===  ========================
+``fwd_lane_``      slice, center     550     300    850  63 and the wire
+``ret_bank_``      slice, center     550     300    850  63 and the wire
+``route_``         center, slice     500     250    750  163 and the wire
+``fwd_bank_``      center, slice     500     250    750  163 and the wire
+``ret_lane_``      center, slice     500     250    750  163 and the wire
+=================  ================  ======  =====  ===  ========================
 
 Hold at the crossings between partitions is budgeted as follows. Each output
 holds its value for at least 30 ps after the partition's own clock arrival
@@ -539,29 +753,31 @@ these crossings separately, decides them.
 10 Margins
 ==========
 
-Table 8 derives the main figures.
+Table 12 derives the main figures. The top's own times count from the
+reference register of Section 9.
 
-Table 8. Derived figures
+Table 12. Derived figures
 
-=======================  ======================================  ==========
-Figure                   Derivation                              Value
-=======================  ======================================  ==========
-throughput               64 B / 0.943 ns                         67.87 GB/s
-load latency             Table 4                                 17 cycles
-queue entries            12 + D, D = 8                           20
-setup budget per cycle   943 - 30 uncertainty                    913 ps
-output budget, ``rsp_``  943 - 30 - 425                          488 ps
-output budget, ready     943 - 30 - 470                          443 ps
-=======================  ======================================  ==========
+==============================  ======================================  ==========
+Figure                          Derivation                              Value
+==============================  ======================================  ==========
+throughput                      64 B / 0.943 ns                         67.87 GB/s
+load latency                    Table 4                                 17 cycles
+queue entries                   12 + D, D = 8                           20
+setup budget per cycle          943 - 30 uncertainty                    913 ps
+top, request pin to register    943 - 30 - 380                          533 ps
+top, register to ``rsp_`` pin   943 - 30 - 425                          488 ps
+top, register to ``req_ready``  943 - 30 - 470                          443 ps
+==============================  ======================================  ==========
 
 11 Protocol models
 ==================
 
 The scoreboard's replay and ordering rules were model-checked with Rumur
 before the scoreboard RTL was written. ``make model`` runs both models outside
-CI. Their runs are listed in Table 9, each on two threads.
+CI. Their runs are listed in Table 13, each on two threads.
 
-Table 9. Protocol model runs
+Table 13. Protocol model runs
 
 ========  ========  ==========================================  ========  ==========  ======
 Run       Model     Size                                        Delays    States      Time
@@ -598,9 +814,15 @@ The models fixed these rules, which the RTL follows:
 * ``bank_`` has no valid bit. The top forms the access and load flags from
   its channel register, delayed to edge 3.
 * The credit is released from the top's own delay of ``grant_last`` on the
-  edge at which ``route_last`` advances the slices' head. Two or three edges
-  earlier, a stream writes into a full lane queue. One edge earlier passes,
-  so edge 8 with ``Q = 9 + D`` would also be safe. The design keeps edge 11.
+  edge at which ``route_last`` advances the slices' head (edge 11). An
+  earlier release is safe only while the access that it admits, accepted on
+  the next edge, writes its lane queue entry after the head advance. The
+  release may therefore lead the advance by at most the edges from
+  acceptance to the queue write. In the scaled model that is one edge, and a
+  lead of two edges lets a conflict-free stream write into a full lane
+  queue. At the real delays it is three edges, so a release at edge 8 with
+  ``Q = 9 + D`` would also be safe by the same rule. The design keeps
+  edge 11.
 * ``req_ready`` is set from the synchronizer output, the distribution
   register and the credit rule together. Without the distribution register
   it rises one edge early.

@@ -129,10 +129,10 @@ proc balance_error {group target_slow target_fast} {
 # stages, each driving wire to the next, at 0.65. So the chain repeats
 # that stage: each new cell is the one of a few LVT buffers, mostly BUFx24,
 # and the wire to the cell after it, that bring the larger of the two
-# corners' errors down most. The chain grows into the top region, away
-# from the north strip. It ends when no choice does better or both errors
-# are within TOLERANCE (ps), and the tap itself is then sized to the
-# smallest error.
+# corners' errors down most. The chain grows through the top region,
+# between the center and the north strip. It ends when no choice does
+# better or both errors are within TOLERANCE (ps), and the tap itself is
+# then sized to the smallest error.
 proc balance_taps {taps references tolerance} {
   set delay_buffers {BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
   set tap_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
@@ -149,6 +149,7 @@ proc balance_taps {taps references tolerance} {
 
   set block [ord::get_db_block]
   set strip_y [[[$block findInst u_slice0] getBBox] yMax]
+  set region_ly [[[$block findInst u_center] getBBox] yMax]
   set wires [lmap length {0 10 20 30} {ord::microns_to_dbu $length}]
   dict for {group tap} $taps {
     set count 0
@@ -159,7 +160,11 @@ proc balance_taps {taps references tolerance} {
       set buffer [prepend_buffer $tap [lindex $delay_buffers 0] $count]
       set choice {}
       foreach wire $wires {
-        $buffer setLocation $next_x [expr {$next_y + $direction * $wire}]
+        set y [expr {$next_y + $direction * $wire}]
+        if {$wire > 0 && ($y < $region_ly || $y > $strip_y)} {
+          continue
+        }
+        $buffer setLocation $next_x $y
         foreach name $delay_buffers {
           $buffer swapMaster [$db findMaster $name]
           estimate_parasitics -placement

@@ -26,8 +26,9 @@ foreach layer {M3 M5 M7} {
 # center's middle, kept for the trunk. Nets that came down on M7 over a
 # partition had to turn to M6 inside its edge, where M6 is blocked, and
 # left 1,771 overflows at the slices' inner edges (run T16). A 10 um band
-# over the center drew 350 spine nets into it at the first pass (T16c), so
-# the column keeps one track, which the trunk takes, being routed first.
+# over the center drew about 350 spine nets into it at the first pass
+# (T16c), so the column keeps one track, which the trunk takes, being
+# routed first.
 proc close_m7 {lx ly ux uy adjustment} {
   set_global_routing_region_adjustment [list [ord::dbu_to_microns $lx] [ord::dbu_to_microns $ly] \
     [ord::dbu_to_microns $ux] [ord::dbu_to_microns $uy]] -layer M7 -adjustment $adjustment

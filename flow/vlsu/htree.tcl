@@ -7,9 +7,10 @@
 # branch buffer in each vertical channel feeds the two slice taps at the
 # horizontal channel, so the four slice taps are equidistant. The center's
 # clock pin lies beside the root, so its tap gets a delay chain to match
-# the slices. The top's own registers hang on two taps, one for those north
-# of the center's middle and one for those south of it, whose trees the tree
-# builder makes and which cts_post.tcl balances.
+# the slices. The top's own registers hang on up to three taps: the port
+# registers of the north strip on one of their own, the rest on one for
+# those north of the center's middle and one for those south of it. The
+# tree builder makes their trees and cts_post.tcl balances them.
 source $::env(FLOW_DIR)/vlsu/clock_balance.tcl
 
 set block [ord::get_db_block]
