@@ -1,20 +1,20 @@
 name,figure,value
 vlsu_center,bench_load_latency_cycles,17
-vlsu_center,bench_stream_end_ns,2453.69
+vlsu_center,bench_stream_end_ns,2455.57
 vlsu_center,bench_stream_gbps,67.869
-vlsu_center,bench_stream_start_ns,522.422
-vlsu_center,cell_area_um2,3477.56
+vlsu_center,bench_stream_start_ns,524.308
+vlsu_center,cell_area_um2,3473.45
 vlsu_center,core_area_um2,6344.12
 vlsu_center,die_area_um2,6692.88
 vlsu_center,excepted_endpoints,0
 vlsu_center,exceptions,1
-vlsu_center,hold_slack_ns,0.004822
+vlsu_center,hold_slack_ns,0.004715
 vlsu_center,period_ns,0.943
-vlsu_center,power_mw,20.206
-vlsu_center,setup_slack_ns,0.009893
-vlsu_center,synth_cells,24958
-vlsu_center,timed_endpoints,16404
-vlsu_center,wire_length_um,270315
+vlsu_center,power_mw,20.2782
+vlsu_center,setup_slack_ns,0.010157
+vlsu_center,synth_cells,24795
+vlsu_center,timed_endpoints,16399
+vlsu_center,wire_length_um,271118
 vlsu_slice,bench_load_latency_cycles,17
 vlsu_slice,bench_stream_end_ns,2455.57
 vlsu_slice,bench_stream_gbps,67.869
