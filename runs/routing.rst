@@ -600,3 +600,163 @@ inputs' hold counts from.
 
 ``make scan-flush`` passes on the placed netlists of S13, C7 and T14, and
 ``make xcheck`` passes at every level.
+
+12 Port registers, trunk on M7 and center C9 (T16 to T18, C8, C9)
+=================================================================
+
+12.1 Center without its unread registers
+----------------------------------------
+
+C8 is the first center built from the RTL without the 116 flip-flops that
+nothing read (commit ``e842cea``, proven equal at every port by
+``make equivalence``). It met timing after the ECO (setup +9.7 ps, hold
++6.1 ps) but sign-off failed it on slew, all in the scan enable tree:
+
+::
+
+  fail slew/func/FF: 22 pins over; worst ret_lane_data[382]$_DFF_P_/SE 0.3449 ns (at most 0.32)
+
+Moving the tree's driver one threshold down changed nothing, since the slew
+is the wire's. C9 repeats C8 with repair aiming 20% below the slew limit, as
+the slice does, and the ECO stage now also moves the drivers of any pin
+over its limit one threshold down. C9 passes every sign-off check
+(``SIGNOFF PASS``, setup +10.2 ps, hold +4.7 ps, cell area 3,473.5 um2).
+
+12.2 Trunk over the center
+--------------------------
+
+The trunk's run from below the center to the root went round the center's
+edge in every top run. Global routing of that one net alone, on T14's tree
+database with every other net removed, showed the cause. With M7 as the top
+routing layer the router blocks M7 over every hard block whose obstructions
+reach M6, so the net still took 178 um round the center's east edge with
+the top's M7 straps removed and with no layer reserve. With M8 in the range
+the same net went straight up M7 (91 um). Table 8 gives M7's resources in
+the global router.
+
+Table 8. M7 in the global router (top, T14's tree database)
+
+==================================================  ==============  ==============
+Layer range                                         M7 resources    trunk route
+==================================================  ==============  ==============
+M2 to M7                                            551,780         178 um, round
+M2 to M8, M8 at no capacity                         1,088,693       91 um, straight
+M2 to M8, M7 closed over partitions but one column  374,514         91 um, straight
+==================================================  ==============  ==============
+
+``flow/vlsu/global_route_pre.tcl`` therefore gives the global router M8 at
+no capacity, and ``global_route_post.tcl`` sets the range back to M7 for
+detailed routing. M7 over all partitions could not stay open. In T16, nets
+that came down on M7 over a slice turned to M6 inside its edge, where M6 is
+blocked, and global routing ended with 1,771 overflows. With M7 closed
+over the slices and open over the whole center (T16b), ten overflows were
+left at the center's side edges for the same reason, and a 10 um band over
+the center's middle (T16c) drew about 350 spine nets at the first pass. The
+router now keeps one M7 gcell column over the center's middle at one track,
+which the trunk takes, since clock nets are routed first.
+
+12.3 Port registers in the north strip
+--------------------------------------
+
+In T14 the channel registers of the south slices sat in the south region,
+so 255 request inputs crossed the die on one buffer each (slew up to
+0.638 ns). ``flow/vlsu/port_registers.tcl`` finds every register that a
+``req_`` input feeds or that drives ``rsp_`` or ``req_ready`` (1,593) by
+tracing the port nets through logic, groups them by the lane of their pins,
+and holds them fixed in columns under their pins while global placement
+runs. They are released before legalization, and
+``scripts/check_floorplan.tcl`` now requires each within 30 um of its
+nearest pin (every one was within 21.0 um in T16 to T18; it fails T14's
+placement and a copy of T18's with one register moved 100 um south). The
+port registers hang on a port tap of their own in the strip's middle, and
+the lower tap disappears, since no top register is left south of the
+center.
+
+The south slices' spine and lane nets now leave the strip and run down the
+vertical channels with repeaters there (325 cells in the channels in T17,
+against 117 in T14), and global routing needed 21 extra iterations to clear
+the channels' M6 in T16c (the stock limit is 30, and T16b stopped there).
+Repair at global route, whose incremental routes iterate as often, then
+stalled, and T16c was stopped. With a 15% reserve on the vertical layers
+instead of 25%, T17 converged in 13 iterations (145 s) and repaired
+normally.
+
+The tree step of T17 inserted 5,210 hold buffers, 4,354 of them on the
+request inputs (5.7 BUFx2 each on ``req_wdata`` and ``req_index``). A
+register beside its pin gets its data about 15 ps after the pin, and the
+input's hold check runs against the register nearest the top's mean
+arrival, along a clock path that shares only the trunk with the capture
+register's. With 5% derates each way on about 300 ps of clock, the check
+asks for about 50 ps:
+
+::
+
+  293.8 ^ u_scoreboard/g_slot[15].bank[16]$_DFF_P_/CLK   (reference, early)
+  343.8 ^ u_channel/spine_wdata[100]$_DFF_P_/CLK          (capture, late)
+    8.0   clock uncertainty
+    6.2   library hold time
+
+T18 lets hold repair at the top use the kit's hold cells (HB1xp67 to
+HB4xp67, 38 ps at FF in 0.102 um2 for the largest, against 17 ps in
+0.073 um2 for BUFx2), which the platform's list bars with every ``xp``
+cell.
+
+12.4 Center tap chain
+---------------------
+
+The center tap's chain of small buffers could not meet both corners: T16's
+tree step ended at +15.2 ps at SS and -15.6 ps at FF against the partitions'
+mean. A chain cell's FF delay is 0.52 of its SS delay for BUFx2 RVT and
+0.62 for BUFx24 LVT, while the partitions' trees, all BUFx24 LVT stages with
+wire between them, give 0.65. The chain now repeats that stage, BUFx24
+cells (BUFx12f and BUFx4 for the last steps) each with 0 to 30 um of wire to
+the next, chosen for the larger of the two corners' errors. T16b ended at
++3.0 ps and -4.4 ps, and T18 at +4.5 ps and -4.8 ps.
+
+12.5 Result of T18
+------------------
+
+T18 is the top with all of the above, on the views of S13 and C9. Its tree
+step inserted 2,120 hold buffers (5,210 in T17, 2,397 in T14), global
+routing converged after 12 extra iterations with no overflow, and detailed
+routing ended after its 64 iterations (2,736 s) with 14 markers, all at
+the center's east edge and the north-west slice's inner edge, where spine
+nets run beside the partitions' pin shapes:
+
+::
+
+  fail rules/Short/M6: 9 ... inst:u_center and u_channel/net8491 at 199.203 122.448 um
+  fail rules/Metal_Spacing/M2: 2 ... inst:u_center and u_channel/net8502 at 199.320 81.765 um
+
+Two of the section's aims were not met in T18. The trunk from below the
+center to the root was routed round the west channel again (207 um, 98.8 um
+of it on M6), although the same net alone goes straight up the reserved
+column. In the full run the column's one track is also wanted by signal
+nets, and the router's overflow passes moved the trunk. And the tap chains'
+wire, balanced with placement estimates, came out different once routed:
+before the tap ECO the partitions' spread was 29.9 ps at SS and 30.2 ps at
+FF, and after it 17.1 and 14.7 ps (tap report 17.1, 5.7 and 13.7 ps at SS,
+TT and FF). Table 9 compares T18 with T14.
+
+Table 9. Top before and after (own checks and flat timing on T14 and T18)
+
+==============================  ================  ================
+Figure                          T14               T18
+==============================  ================  ================
+flat setup, SS (func)           -127.3 ps         -3.1 ps
+flat hold, SS (shift)           -30.3 ps          +12.5 ps
+flat hold, FF (func)            -23.9 ps          -2.4 ps
+insertion delay, SS             617.9 ps          627.1 ps
+insertion delay, FF             403.7 ps          404.3 ps
+skew, SS and FF                 48.3, 74.5 ps     55.5, 46.1 ps
+tap spread, SS and FF (flat)    12.2, 13.0 ps     19.0, 13.1 ps
+hold-buffer share, top          10.00%            8.10%
+port registers from their pin   up to 250 um      up to 22.0 um
+router markers                  0                 14
+==============================  ================  ================
+
+The T14 flat figures in the first three rows are those of the current flat
+timing script on T14's layouts (Section 11 gives the older script's). The
+next steps are a trunk routed before the signals, the tap chains balanced
+on routed parasitics by the tap ECO with delay cells as well as threshold
+swaps, and the 14 markers mended by a routed ECO.

@@ -59,4 +59,11 @@ T12    vlsu         global rt.   .           .        .         0         .     
 T13    vlsu         tree         0 (met)     0        +9.8      .         .      .            leaf balance; 5,038 hold buffers
 T14    vlsu         GDS          -4.3        .        -16.8     0         0      2,631.2      scan order by branch; tap ECO
 T15    vlsu         global rt.   .           .        -109.2    .         .      .            lower tap fed from the root; stopped
+T16    vlsu         global rt.   .           .        .         1,771     .      .            port registers by their pins, M7 open
+T16b   vlsu         global rt.   .           .        .         1,786     .      .            BUFx24 tap chains; stopped at 30 iter.
+T16c   vlsu         global rt.   .           .        .         0         .      .            50 iterations; repair stalled, stopped
+C8     vlsu_center  GDS          +9.7        0        +6.1      0         0      3,464.9      RTL without unread flip-flops; slew
+C9     vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      slew margin 20%; signed off
+T17    vlsu         global rt.   -45.2       .        .         0         .      .            C8 views; 5,210 hold buffers; stopped
+T18    vlsu         GDS          -39.1       .        +5.5      0         14     .            C9 views, hold cells; trunk still round
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================
