@@ -16,10 +16,12 @@ partition (``u_center``), the top's logic and 32 ``fakeram7_256x32``
 SRAMs inside the slices. The ports, the handshake and the ordering rules are
 those of the Minla-VLSU interface.
 
-The layouts are those of run T14 (top), S13 (slice) and C7 (center). Both
+The layouts are those of run T18 (top), S13 (slice) and C9 (center). Both
 partitions are signed off. The top is not, and its open items are listed in
-Section 10. The views named here are written by ``make handoff`` from the
-routed databases of these runs, and each figure names the run that made it.
+Section 10. Each figure names the run that made it. The views of Section 9
+are written by ``make handoff`` from the routed databases, and were last
+written from T14, S13 and C7, so the figures taken from them are those of
+T14.
 
 2 Outline and pins
 ==================
@@ -28,9 +30,9 @@ routed databases of these runs, and each figure names the run that made it.
 -----------
 
 The macro's outline and layers are listed in Table 1. The partitions lie
-inside the outline as placed in T14.
+inside the outline as placed in T18, unchanged from T14.
 
-Table 1. Outline (T14)
+Table 1. Outline (T18)
 
 =============================  ==============================================
 Item                           Value
@@ -57,7 +59,7 @@ their layers. The pins are 0.192 um deep. North pins take M5 on every sixth
 track and M7 on every fourth, merged by position, so each keeps free tracks
 of its own layer on both sides.
 
-Table 2. Pins by edge (T14)
+Table 2. Pins by edge (T18)
 
 =======  =====  =====  ===============  =======================================
 Edge     Pins   Layer  Pin width (um)   Span (um)
@@ -71,7 +73,7 @@ The north pins run in lane order, as listed in Table 3. Each lane group holds
 the lane's ``req_index``, ``req_wdata`` and ``req_mask`` bits and its
 ``rsp_data`` and ``rsp_fault`` bits.
 
-Table 3. North pin groups, west to east (T14)
+Table 3. North pin groups, west to east (T18)
 
 ===========  ==================================================  ===================
 Group        Pins                                                x (um)
@@ -89,54 +91,59 @@ east lanes   lanes 8 to 15                                       177.408 to 266.
 ``clk`` is the only clock. Its period is 943 ps in mode ``func`` and 10 ns
 in mode ``shift``, with 30 ps setup and 8 ps hold uncertainty and a 5% OCV
 derate on cells and nets. The pin enters at the south-west corner on M6.
-Inside, an H-tree runs east through the south margin, north up the middle
-column and over the center on M7 to a root just north of it. One tap feeds
-each partition. The top's port registers, beside their pins in the north
-strip, hang on a port tap of their own, and its other registers on a tap
-beside the root.
+Inside, an H-tree runs east through the south margin and north up the middle
+column to a root just north of the center. In T18 the trunk from below the
+center to the root is routed round the center's west edge (207 um on M6 and
+M7) instead of over it. One tap feeds each partition. The top's port
+registers sit beside their north pins on a port tap of their own, and the
+other top registers on a tap beside the root. T18 has no lower tap, since
+those two taps carry all 3,613 of the top's registers.
 
 The chip's tree must deliver ``clk`` to the pin early by the macro's
 insertion delay, which Table 4 gives at each corner as late arrivals with the
 derate. The H-tree balances the five partitions' register arrivals to one
 another, and the port budgets of Section 4 count from the mean register
 arrival of the top, so the vector core's registers should be clocked at that
-arrival.
+arrival. The rows of the top's two taps give their mean against the mean of
+the five partitions.
 
 Table 4. Insertion delay and skew (ps)
 
-==========================================  ============  ============  ============  ======================
-Figure                                      SS            TT            FF            Run
-==========================================  ============  ============  ============  ======================
-partition registers, mean behind each tap   585.2 to      455.8 to      377.0 to      tap report on T14
-                                            594.7         462.8         391.1
-top registers, mean                         587.9         447.5         367.4         ``make handoff`` on T14
-top registers, least to greatest            569.2 to      414.7 to      324.2 to      ``make handoff`` on T14
-                                            606.7         465.7         386.6
-latest flip-flop from the pin               617.9         .             403.7         flat timing on T14
-skew over all flip-flops                    48.3          .             74.5          flat timing on T14
-spread of the five partition taps           9.4           7.0           14.2          tap report on T14
-skew of the port registers                  17.1          29.9          40.1          sign-off on T14
-==========================================  ============  ============  ============  ======================
+==============================================  ================  ================  ================  ====================
+Figure                                          SS                TT                FF                Run
+==============================================  ================  ================  ================  ====================
+partition registers, mean behind each tap       587.1 to 604.2    457.7 to 463.4    377.1 to 390.9    tap report on T18
+upper tap registers (2,020), mean               +4.9              -8.1              -15.5             tap report on T18
+upper tap registers, least to greatest          584.0 to 613.8    442.4 to 464.1    360.5 to 380.4    tap report on T18
+port tap registers (1,593), mean                -3.4              -12.0             -17.4             tap report on T18
+port tap registers, least to greatest           574.5 to 601.3    439.0 to 459.3    358.2 to 377.9    tap report on T18
+spread of the five partition taps               17.1              5.7               13.7              tap report on T18
+spread of the five partition taps, flat         19.0              .                 13.1              flat timing on T18
+latest flip-flop from the pin                   627.1             .                 404.3             flat timing on T18
+skew over all flip-flops                        55.5              .                 46.1              flat timing on T18
+skew of the port registers in ``func``          16.2              10.1              9.7               sign-off on T18
+==============================================  ================  ================  ================  ====================
 
 A dot marks a figure that was not measured, since flat timing runs at SS and
-FF only. The clock slew at the registers is at most 49.7 ps at TT (sign-off
-on T14).
+FF only. The sign-off's port skew figure of 18.2 ps is that of mode
+``shift`` at SS, where all 3,613 registers count. The clock slew at the
+registers is at most 46.6 ps at TT (sign-off on T18).
 
 The Liberty views of the top carry a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc on ``clk`` that do not give the insertion delay
-(285.2 and 577.8 ps at SS, 382.8 and 235.2 ps at TT). The chip's tree must be
-balanced with Table 4 instead.
+(285.2 and 577.8 ps at SS, 382.8 and 235.2 ps at TT in the views of T14).
+The chip's tree must be balanced with Table 4 instead.
 
 4 Port budgets
 ==============
 
 The port budgets of Table 5 are those that the macro is signed off with.
-They count from the clock arrival at one reference register, the top's
-register nearest the mean arrival of its registers at every corner
-(``u_channel/spine_index[106]$_DFF_P_``). That mean, taken midway between
-early and late, is 559.5 ps at SS, 425.4 ps at TT and 349.1 ps at FF
-(sign-off on T14). A maximum input delay is the time after that arrival at
-which the chip's data reaches the pin. A maximum output delay is the time
+They count from the mean clock arrival of the top's registers, which is
+554.6 ps at SS, 422.1 ps at TT and 346.0 ps at FF (sign-off on T18). The
+hand-off constraints stand in for that mean with one reference register, the
+top's register nearest it at every corner, which in the views of T14 is
+``u_channel/spine_index[106]$_DFF_P_``. A maximum input delay is the time
+after that arrival at which the chip's data reaches the pin. A maximum output delay is the time
 that the chip needs after the pin, setup included. Each input is driven by
 a ``BUFx4_ASAP7_75t_R`` and each output carries 10 fF.
 
@@ -157,15 +164,16 @@ reset      ``rst_n``                                         in   470        non
 
 ``rst_n`` is bounded from the pin to the first synchronizer stage with the
 clock's latency left out, and has no hold relation (Section 5). The mode
-``shift`` keeps these budgets at its 10 ns period. At T14 all ports meet
-their budgets at all corners but two. ``scan_out[64]`` is 2.9 ps late at SS,
-and ``scan_en`` misses hold in ``shift`` by up to 31.0 ps at the channel
-registers' scan enables.
+``shift`` keeps these budgets at its 10 ns period. At T18 every port meets
+its budgets in both modes and at every corner but one. ``scan_out[65]``,
+driven from ``u_slice3``, is 13.2 ps late at SS in ``func``. Hold is met
+throughout, with at least +3.8 ps at FF.
 
 The Liberty views count their arcs from the ``clk`` pin, so they hold the
 insertion delay. An input's setup is then negative and its hold large
-(``req_valid`` -204.2 ps and 423.9 ps at SS). Both setup and hold are single
-values, valid for the input edge that the ``BUFx4_ASAP7_75t_R`` drive gives.
+(``req_valid`` -204.2 ps and 423.9 ps at SS in the views of T14). Both
+setup and hold are single values, valid for the input edge that the
+``BUFx4_ASAP7_75t_R`` drive gives.
 
 5 Reset
 =======
@@ -174,8 +182,11 @@ values, valid for the input edge that the ``BUFx4_ASAP7_75t_R`` drive gives.
 inside by two flip-flops, and the other stages take it through one more
 register, so that all stages enter and leave reset on the same edge. It must
 stay low for at least six rising edges of ``clk``. A shorter reset from
-power-up leaves the forward and return valid bits of the center and the
-slices unknown for up to two cycles.
+power-up leaves the networks' valid bits unknown for as many cycles as it
+falls short of six edges, which is two cycles after a reset of four edges.
+In four-state simulation of the placed netlists of S13, C7 and T14, no
+control output is unknown after a reset of six edges. That check has not
+been rerun on C9 and T18.
 
 A reset drops all accepted accesses that have not completed. A load in flight
 may get no response, and a store may be partly written. The SRAM contents
@@ -213,13 +224,14 @@ Table 7. Scan chains
 Level            Chains    ``scan_in`` bits    Longest chain  Run
 ===============  ========  ==================  =============  =============
 ``u_slice<s>``   18 each   ``[18s+17:18s]``    265            S13
-``u_center``     16        ``[87:72]``         174            C7
-top              16        ``[103:88]``        226            T14
+``u_center``     16        ``[87:72]``         174            C9
+top              16        ``[103:88]``        226            T18
 ===============  ========  ==================  =============  =============
 
 ``scan_out`` bit ``n`` ends the chain that ``scan_in`` bit ``n`` starts.
 Each chain shifts at its traced length before and after a capture cycle in
-simulation of the placed netlists (S13, C7 and T14).
+simulation of the placed netlists of S13, C7 and T14. That scan flush has
+not been rerun on C9 and T18.
 
 7 Supply
 ========
@@ -229,7 +241,7 @@ whole outline. The top's grid is listed in Table 8. The partitions carry
 a grid on M1, M2, M5 and M6 with supply pins on M6, which the top's
 M7 straps take up to the mesh.
 
-Table 8. Top supply grid (T14)
+Table 8. Top supply grid (T18)
 
 =====  ==========================  ============  ==============
 Layer  Use                         Width (um)    Pitch (um)
@@ -269,9 +281,9 @@ Table 10. Static IR drop at TT
 ==========  =====  ========  ========  =====
 Level       Limit  VDD       VSS       Run
 ==========  =====  ========  ========  =====
-top         2%     1.71%     1.51%     T14
+top         2%     1.72%     1.51%     T18
 slice       1%     0.47%     0.40%     S13
-center      1%     0.58%     0.70%     C7
+center      1%     0.65%     0.66%     C9
 ==========  =====  ========  ========  =====
 
 The slice's drop is an estimate, because its SRAM current comes from the
@@ -281,9 +293,9 @@ typical-only SRAM model.
 =======
 
 All power figures in this section come from the power report of the
-sign-off run of each level (T14, S13 and C7), at TT in mode ``func`` on the
+sign-off run of each level (T18, S13 and C9), at TT in mode ``func`` on the
 workload test (``+test=workload``, 2,494 ns at 943 ps). The macro draws
-135.7 mW there, split as in Table 11. Figures marked as estimates rest on the
+135.3 mW there, split as in Table 11. Figures marked as estimates rest on the
 SRAM's typical-only Liberty model, with 0.074 mW added to each SRAM for its
 access energy beyond the clock.
 
@@ -293,13 +305,13 @@ Table 11. Power on the workload at TT (mW)
 Part              Copies  Each                Of it, SRAM  Total        Run
 ================  ======  ==================  ===========  ===========  =====
 slice             4       24.17 (estimate)    12.80        96.69        S13
-center            1       20.21               0            20.21        C7
-top-level cells   1       18.78               0            18.78        T14
-macro             .       .                   51.20        135.68       T14
+center            1       20.28               0            20.28        C9
+top-level cells   1       18.32               0            18.32        T18
+macro             .       .                   51.20        135.30       T18
                                                            (estimate)
 ================  ======  ==================  ===========  ===========  =====
 
-Of the top-level 18.78 mW, 4.40 mW is clock power and 0.02 mW leakage. Glitch
+Of the top-level 18.32 mW, 2.85 mW is clock power and 0.02 mW leakage. Glitch
 power is left out, because the activity comes from a simulation without cell
 delays.
 
@@ -339,7 +351,9 @@ in ps and loads in fF.
 
 The read-back check of ``make handoff`` times the top twice at SS and FF in
 mode ``func``, once from the partitions' Liberty views and once from every
-level's netlist and SPEF. Its results on T14 are given in Table 13.
+level's netlist and SPEF. The hand-off was last written from T14, S13 and
+C7 and has not been rewritten from T18 and C9, so its results in Table 13
+are those of T14.
 
 Table 13. Worst slack of the top from the views and flat (ps, ``make handoff`` on T14)
 
@@ -356,46 +370,55 @@ The setup gap comes from one path, ``scan_in[58]`` into the first scan
 flip-flop of ``u_slice3``. A top buffer drives 69 fF of wire to the slice's
 pin, which the edge reaches with 904 ps of slew at SS. The slice's view has
 a single setup value at that pin, so it cannot show the slower first stage
-behind it. The hold figures from the views match the sign-off's at FF. Both
-loads read the hand-off SDC, whose reference register is the top's. The
-flat timing in the run record reads the project's SDC, which picks its
-reference register in the flat design, and the flow's extraction, so it
-gives other figures (setup -110.9 ps at SS).
+behind it. The hold figures from the views match those of the sign-off on
+T14 at FF. Both loads read the hand-off SDC, whose reference register is the
+top's. The flat timing in the run record reads the project's SDC, which
+picks its reference register in the flat design, and the flow's extraction,
+so it gives other figures (setup -110.9 ps at SS on T14 and -3.1 ps on
+T18).
 
 10 Open items
 =============
 
-The top is not signed off. The items of Table 14 are open at T14.
+The top is not signed off. Sign-off on T18 passes 26 checks, fails routing
+and leaves slack, slew and the record open. The items of Table 14 are open
+at T18.
 
-Table 14. Open items (T14)
+Table 14. Open items (T18)
 
 ===========================  ==================================================
 Item                         State
 ===========================  ==================================================
-hold in ``func``             -16.8 ps at FF from the south spine registers into
-                             ``u_slice2``, since the top's registers south of
-                             the center arrive 48.8 ps before the partitions'
-                             mean at FF
-hold in ``shift``            -31.0 ps from ``scan_en``
-flat hold                    -23.9 ps at FF in ``func`` and -42.4 ps at SS in
-                             ``shift``
-slew                         255 pins over 0.32 ns at SS, on request inputs
-                             that reach channel registers in the south region
-                             over nets round the center
-insertion delay              617.9 ps at SS against 600 ps, since the trunk
-                             from below the center to the root goes round the
-                             center's west edge
-tap spread                   12.2 ps at SS and 13.0 ps at FF in flat timing,
-                             against 12 ps
-output setup                 ``scan_out[64]`` 2.9 ps late at SS, and flat
-                             setup on scan-in paths into a slice (Table 13)
-hold-buffer share            10.00% of the top's cell area, against under 10%
-SRAM layout                  not in the platform, see Section 9
-top's clock tree path arcs   not the insertion delay, see Section 3
+routing                      14 router markers at the center's east edge and
+                             the north-west slice's inner edge after 64
+                             iterations of detailed routing
+slew                         36 pins over 0.32 ns at SS (worst 0.516 ns), on
+                             nets from the south slices to the response
+                             registers in the north strip
+insertion delay              627.1 ps at SS against 600 ps (flat timing),
+                             since the trunk is routed round the center's west
+                             edge (Section 3)
+tap spread                   19.0 ps at SS and 13.1 ps at FF in flat timing,
+                             against 12 ps, because the tap chains' wire was
+                             balanced on placement estimates and came out
+                             longer once routed
+output setup                 ``scan_out[65]`` 13.2 ps late at SS in sign-off
+                             and 3.1 ps in flat timing
+flat hold                    -2.4 ps at FF on one ``scan_in`` path into the
+                             center
 sign-off record              the top's row is written once it is signed off
 end-to-end run               ``make signoff`` has not run on the present flow
-verification                 mutants of the settings registers' resets and of
-                             two routing bits survive within the bars, 116
-                             flip-flops of the center are never read, and the
-                             locked planned sizes are twice the estimates
+mutant                       one mutant of the top's level is undecided, the
+                             inverted window bit of the 16-port colouring's
+                             compare, which 3 million random grants did not
+                             tell apart in simulation
+planned sizes                the locked planned sizes are twice the estimates,
+                             which loosens the size check, while the
+                             synthesized counts meet both
+checks not rerun             the four-state check, the scan flush and the
+                             placed-cell count have not been rerun on C9 and
+                             T18
+hand-off views               last written from T14, S13 and C7 (Section 9)
+SRAM layout                  not in the platform, see Section 9
+top's clock tree path arcs   not the insertion delay, see Section 3
 ===========================  ==================================================

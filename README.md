@@ -32,7 +32,7 @@ equivalence proven by `make equivalence`.
 
 The measured figures below come from the runs named in the last column. The
 slice's layout (S13) comes from the flow of commit `df8631f` with the RTL of
-commit `40ca8ae`, the center's (C9) from commit `6a9e2e1`'s flow with the RTL
+commit `40ca8ae`, the center's (C9) from the flow of commit `2ce1886` with the RTL
 of commit `e842cea`, and the top's (T18) from the flow of commit `88e6b9b`
 with the views of S13 and C9. Partition figures are `signoff run`'s on the
 extracted layouts, and the top's come from `signoff run` on T18 and from flat
