@@ -184,9 +184,8 @@ register, so that all stages enter and leave reset on the same edge. It must
 stay low for at least six rising edges of ``clk``. A shorter reset from
 power-up leaves the networks' valid bits unknown for as many cycles as it
 falls short of six edges, which is two cycles after a reset of four edges.
-In four-state simulation of the placed netlists of S13, C7 and T14, no
-control output is unknown after a reset of six edges. That check has not
-been rerun on C9 and T18.
+In four-state simulation of the placed netlists of S13, C9 and T18, no
+control output is unknown after a reset of six edges.
 
 A reset drops all accepted accesses that have not completed. A load in flight
 may get no response, and a store may be partly written. The SRAM contents
@@ -230,8 +229,7 @@ top              16        ``[103:88]``        226            T18
 
 ``scan_out`` bit ``n`` ends the chain that ``scan_in`` bit ``n`` starts.
 Each chain shifts at its traced length before and after a capture cycle in
-simulation of the placed netlists of S13, C7 and T14. That scan flush has
-not been rerun on C9 and T18.
+simulation of the placed netlists of S13, C9 and T18.
 
 7 Supply
 ========
@@ -415,9 +413,8 @@ mutant                       one mutant of the top's level is undecided, the
 planned sizes                the locked planned sizes are twice the estimates,
                              which loosens the size check, while the
                              synthesized counts meet both
-checks not rerun             the four-state check, the scan flush and the
-                             placed-cell count have not been rerun on C9 and
-                             T18
+placed cells                 the placed-cell count has not been taken again
+                             on C9 and T18
 hand-off views               last written from T14, S13 and C7 (Section 9)
 SRAM layout                  not in the platform, see Section 9
 top's clock tree path arcs   not the insertion delay, see Section 3

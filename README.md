@@ -58,8 +58,8 @@ typical only. The run records are listed in
 | Hold buffers | under 10% of cell area | slice 1.0%, center 1.1%, top 8.1% | `scripts/own_checks.sh` on S13, C9, T18 |
 | SLVT cells | at most 35% | slice 0.20%, center 0.18%, top 1.03% | `scripts/own_checks.sh` on S13, C9, T18 |
 | Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.47%, center 0.70%, top 1.72% | `signoff run` on S13, C9 and T18 |
-| Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 104 in all, of at most 226 | `scripts/own_checks.sh` on S13, C9, T18 |
-| No control output unknown after reset | four-state simulation | passes at every level with a reset of the minimum 6 edges | `make xcheck` on the placed netlists of S13, C7 and T14 |
+| Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of its own of at most 226; every chain shifts at its traced length before and after a capture cycle | `scripts/own_checks.sh`, `make scan-flush` on S13, C9, T18 |
+| No control output unknown after reset | four-state simulation | passes at every level with a reset of the minimum 6 edges | `make xcheck` on the placed netlists of S13, C9 and T18 |
 | Placed cells | about 110,000 | about 113,400 (run T14) | `signoff run` on S13, C7 and T14 |
 
 ## Status
@@ -122,8 +122,7 @@ Open (`signoff/pending` holds each miss of a check with its figure):
 - the locked planned sizes (`cells`) are twice the estimates of the
   requirements (38,000, 46,000 and 22,000 against 19,000, 23,000 and 11,000),
   which loosens the size check. The synthesized counts meet both
-- the four-state check, the scan flush and the placed-cell count have not
-  been rerun on C9 and T18
+- the placed-cell count has not been taken again on C9 and T18
 
 ## Tools
 
