@@ -58,6 +58,16 @@ if [ "$what" != build ]; then
     grep -h "^SIGNOFF" "$logs/signoff-$level.log" | tail -1 | sed 's/^/   /'
   done
 
+  # Power at the slow corner, the top counting the partitions' own
+  power_slow() {
+    for level in vlsu_slice vlsu_center; do
+      signoff run "signoff/${level}_ss.toml" --only power --out "build/power/${level}_ss" || return 1
+    done
+    python3 scripts/power_macros.py &&
+      signoff run signoff/vlsu_ss.toml --only power --out build/power/vlsu_ss
+  }
+  step power-slow power_slow
+
   step scan-flush scripts/scan_flush.sh full
   step xcheck scripts/xcheck.sh
   step own-checks scripts/own_checks.sh
