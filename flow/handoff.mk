@@ -4,7 +4,7 @@
 
 # Runs that made the routed databases in build/flow, named in the manifest.
 # They must be updated whenever those databases are rebuilt.
-HANDOFF_RUNS ?= vlsu=T18 vlsu_slice=S13 vlsu_center=C9
+HANDOFF_RUNS ?= vlsu=T19 vlsu_slice=S13 vlsu_center=C9
 
 .PHONY: handoff-check
 

@@ -760,3 +760,124 @@ timing script on T14's layouts (Section 11 gives the older script's). The
 next steps are a trunk routed before the signals, the tap chains balanced
 on routed parasitics by the tap ECO with delay cells as well as threshold
 swaps, and the 14 markers mended by a routed ECO.
+
+13 Routed ECO on T18 (T19)
+==========================
+
+T19 is T18's routed database repaired in place by two scripted stages,
+``flow/vlsu/route_eco.tcl`` and ``flow/vlsu/slew_eco.tcl``
+(``make -f flow/vlsu/top.mk top-route-eco top-slew-eco``, both part of
+``top-final``). Each reads the extracted parasitics of the final report,
+writes the filled database again, and is followed by the final report, the
+threshold swaps of ``eco.tcl`` and ``tap_eco.tcl``, and the GDS. The trials
+T19a to T19c ran the route ECO's earlier versions on copies of T18's
+database in a scratch work folder.
+
+13.1 Long nets round the center
+-------------------------------
+
+The 36 pins over the slew limit in T18 sat on nets between the south margin
+and the north strip. With M7 closed over the partitions, the global router
+took them round the center through the vertical channels on M2 to M5, where
+the detailed router zigzagged them. ``net7689`` joins two buffers 128 um
+apart with 248 um of wire (59 um of it on M2) and gave 0.516 ns at
+``place7689/A``. Repair at placement saw a third of that wire: with a 50%
+margin it found 26 of the 36 nets, and the worst not at all. The route ECO
+therefore routes those nets again with M7 open over the center and M8 in the
+global router's range at no capacity (the same means as the trunk's column),
+and buffers them too. In T19b this left no pin over the limit in the flow's
+own extraction, and setup at SS went from -10.8 ps to +12.1 ps.
+
+13.2 Trunk
+----------
+
+The trunk from ``htree_lower`` to ``htree_root`` went round the center's west
+side in T18 (207 um). The route ECO replaces its guides with a straight M7
+column over both buffers' gcells, with the via stacks at its ends, and the
+detailed router follows it (89.4 um, 88.6 um of it on M7). Every register
+arrival fell by about 60 ps at SS: the flat insertion delay went from 627.1
+to 558.8 ps (T19 before the slew ECO).
+
+13.3 Router markers
+-------------------
+
+T18's 14 markers were channel wires touching a partition's obstruction or
+its side pins. Routing the marked nets again from their old guides gave 42
+markers (T19a). With M2, M4 and M6 closed to the global router in the gcell
+columns on each partition side, 15 were left (T19b), now on nets that the
+ECO itself made. Their cause was vias on the vertical layers' first tracks
+beside a side: an M3 wire 18 nm from the center with a via whose M2 reaches
+its obstruction, M7 wires across or just inside a side dropping to M6. T19c
+blocked M3, M5 and M7 within 0.1 um of each side and routed the 345 nets with
+wire there again through the global router: 7 markers, M7 wires up to
+0.22 um inside the center. T19 blocks M7 from 0.1 um outside each side to
+1 um inside, leaves the wires in the strips to the detailed router, and
+removes the blockages after routing: no marker after 15 iterations.
+
+13.4 Partition taps
+-------------------
+
+Before routing, the route ECO lets the two branch buffers, the slice taps
+and the center's tap and chain take any buffer size and threshold, one cell
+at a time, while that lowers the larger of the SS and FF spreads of the
+five partitions' register arrivals. The center's own tree is 114 ps shorter
+than the slices' at SS, and its chain's RVT cells slow down more between FF
+and SS than the slices' LVT trees, so the center came 16 ps late at SS and
+10 ps early at FF. Six cells changed, and the estimate went from 17.1 and
+14.7 ps to 11.2 and 11.4 ps. Kit hold cells added as candidates changed
+nothing. Routed, the tap report gives 10.6, 4.1 and 11.8 ps at SS, TT and
+FF, and flat timing 12.5 ps at SS and 10.8 ps at FF (T19 before the slew
+ECO), so the SS figure misses by 0.5 ps.
+
+13.5 Slew ECO
+-------------
+
+The detailed router moved some wires round the side blockages, and two new
+pins came over the limit at SS (``rsp_data[455]`` 0.339 ns,
+``u_channel/place8533/A`` 0.330 ns), both at the far end of single buffers
+driving 190 to 196 um. ``slew_eco.tcl`` first stepped each driver up in
+drive (BUFx3 to BUFx8) and routed its nets again. With the stock layers they
+went through the channel on the lower layers and rose to 0.438 and
+0.404 ns. With the route ECO's layers and blockages one passed and
+``rsp_data[455]`` was still at 0.372 ns over 222 um of wire. The stage now
+puts a repeater of the driver's own cell halfway along each net whose load
+lies more than 60 um from its driver, legalizes it (the one over the center
+moved 42.6 um to the nearest row), and routes both halves with the route
+ECO's layers and blockages. A shorter net would have its driver upsized.
+
+13.6 Result of T19
+------------------
+
+``signoff run`` gives ``SIGNOFF PASS`` on T19 (29 checks passed, recorded
+in ``runs/signoff.csv``): no router marker, setup +6.0 ps at SS, hold
++8.1 ps at FF, no pin over the slew limit, DRC and LVS clean, IR drop
+1.72%, port skew 18.4 ps. Flat timing across both levels passes everything
+but the tap spread at SS. Table 10 compares T19 with T18.
+
+Table 10. Top before and after the routed ECO (sign-off and flat timing)
+
+================================  ================  ================
+Figure                            T18               T19
+================================  ================  ================
+sign-off verdict                  FAIL              PASS
+router markers                    14                0
+setup, SS (sign-off)              -13.2 ps          +6.0 ps
+hold, FF (sign-off)               +3.8 ps           +8.1 ps
+pins over the slew limit, SS      36                0
+flat setup, SS (func)             -3.1 ps           +10.2 ps
+flat hold, FF (func and shift)    -2.4 ps           +4.7 ps
+insertion delay, SS and FF        627.1, 404.3 ps   558.8, 349.2 ps
+skew, SS and FF                   55.5, 46.1 ps     50.1, 44.9 ps
+tap spread, SS and FF (flat)      19.0, 13.1 ps     12.5, 10.8 ps
+hold-buffer share, top            8.10%             8.11%
+cells added by the ECO stages     .                 56
+power at TT                       135.3 mW          135.2 mW
+================================  ================  ================
+
+The tap spread at SS stays 0.5 ps over its limit and is listed in
+``signoff/pending``. The center's tree is shorter than the slices' by
+114 ps at SS, and the chain that makes up the difference cannot track them
+at both corners: the trim leaves the center about 10 ps late at SS and
+10 ps early at FF. A center tree built to the slices' insertion delay, with
+no chain, would remove the cause. ``make signoff`` has not been run end to
+end on this flow.

@@ -66,4 +66,8 @@ C8     vlsu_center  GDS          +9.7        0        +6.1      0         0     
 C9     vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      slew margin 20%; signed off
 T17    vlsu         global rt.   -45.2       .        .         0         .      .            C8 views; 5,210 hold buffers; stopped
 T18    vlsu         GDS          -39.1       .        +5.5      0         14     .            C9 views, hold cells; trunk still round
+T19a   vlsu         route ECO    -1.8        .        +8.1      .         42     .            marked nets routed again; trunk guided
+T19b   vlsu         route ECO    +12.1       .        +8.1      .         15     .            long nets on M7 over the center
+T19c   vlsu         route ECO    +8.9        .        +8.1      .         7      .            tap trim; side strips, 345 nets again
+T19    vlsu         route ECO    +8.4        0        +8.1      .         0      2,765.2      M7 strip 1 um inside; slew ECO; signed off
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

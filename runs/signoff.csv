@@ -1,4 +1,21 @@
 name,figure,value
+vlsu,bench_load_latency_cycles,17
+vlsu,bench_stream_end_ns,2455.57
+vlsu,bench_stream_gbps,67.869
+vlsu,bench_stream_start_ns,524.308
+vlsu,cell_area_um2,2765.16
+vlsu,core_area_um2,73419.1
+vlsu,die_area_um2,73846.9
+vlsu,excepted_endpoints,4
+vlsu,exceptions,3
+vlsu,hold_slack_ns,0.00812
+vlsu,max_delays_ns,0.47
+vlsu,period_ns,0.943
+vlsu,power_mw,135.247
+vlsu,setup_slack_ns,0.006026
+vlsu,synth_cells,9104
+vlsu,timed_endpoints,26833
+vlsu,wire_length_um,469836
 vlsu_center,bench_load_latency_cycles,17
 vlsu_center,bench_stream_end_ns,2455.57
 vlsu_center,bench_stream_gbps,67.869

@@ -18,7 +18,7 @@ ABSTRACT_CORNERS  = slow typical fast
 PARTITIONS       = vlsu_slice vlsu_center
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-report top-check top-grt \
-  top-cts top-route top-final top-eco top-taps top-gds top-picture top-clean
+  top-cts top-route top-final top-swaps top-eco top-route-eco top-slew-eco top-taps top-gds top-picture top-clean
 
 # ----------------------------------------------------------------------------
 # Partition abstracts
@@ -82,15 +82,33 @@ top-route:
 
 top-final:
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-finish
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-swaps top-route-eco top-slew-eco
 
 # Setup swaps, then the tap chains' thresholds, see tap_eco.tcl
-top-eco:
+top-swaps:
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) run \
 	  RUN_SCRIPT=$(TOP_FLOW)/tap_eco.tcl RUN_LOG_NAME_STEM=7_tap_eco
+
+top-eco: top-swaps
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-gds
+
+# Hold, slew, trunk and router markers on the routed database, see
+# route_eco.tcl. It writes the filled database again, from which the final
+# report extracts the parasitics that the swaps then read.
+top-route-eco:
+	$(call orfs,vlsu,$(DONT_USE_PLACE)) run \
+	  RUN_SCRIPT=$(TOP_FLOW)/route_eco.tcl RUN_LOG_NAME_STEM=8_route_eco
+	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-6_report
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco
+
+# Drivers of the nets still over the slew limit, see slew_eco.tcl
+top-slew-eco:
+	$(call orfs,vlsu,$(DONT_USE_PLACE)) run \
+	  RUN_SCRIPT=$(TOP_FLOW)/slew_eco.tcl RUN_LOG_NAME_STEM=9_slew_eco
+	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-6_report
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco
 
 # Tap arrivals of the routed top, one session a corner
 TAP_DIR = $(BUILD_DIR)/vlsu/taps
@@ -113,6 +131,8 @@ top-gds:
 top-picture:
 	QT_QPA_PLATFORM=offscreen $(call orfs,vlsu,$(DONT_USE_PLACE)) run OR_ARGS=-gui \
 	  RUN_SCRIPT=$(TOP_FLOW)/picture.tcl RUN_LOG_NAME_STEM=picture
+	convert $(BUILD_DIR)/vlsu/reports/asap7/vlsu/base/6_final_top.png -resize 800x -colors 50 \
+	  $(PROJECT_ROOT)/doc/images/vlsu_final.png
 
 top-clean:
 	rm -rf $(BUILD_DIR)/vlsu
