@@ -327,3 +327,22 @@ Table 2. Findings on the later changes
      - ``make equivalence`` (the new center against the frozen RTL at every
        port, and a copy with one inverted output bit that must fail), and
        ``signoff run`` on run C9 (``SIGNOFF PASS``).
+   * - DR-22
+     - Repairs on the routed top. The trunk of run T18 went round the
+       center after all (DR-18), since signal nets filled its one track,
+       and 36 long nets between the south margin and the north strip,
+       routed round the center on M2 to M5, missed the slew limit. The
+       routed ECO (runs T19a to T19) guides the trunk straight up M7 over
+       the center, routes those nets again with M7 open over the center,
+       and blocks M3, M5 and M7 beside the partition sides while detailed
+       routing runs, then removes the blockages. It also resizes the
+       branch, tap and chain cells of the H-tree, which moves every
+       partition's clock arrival by up to a few ps.
+     - medium
+     - T19 signs off with no router marker and no slew miss, and the flat
+       insertion delay falls from 627.1 to 558.8 ps at SS. The tap spread
+       stays 0.5 ps over its limit at SS, because the center's tap chain
+       cannot track the slices' deeper trees at both corners.
+     - ``signoff run`` on run T19 (``SIGNOFF PASS``), flat timing and the
+       tap report on T19, and the hand-off read-back (views within 7 ps of
+       flat timing).

@@ -16,12 +16,11 @@ partition (``u_center``), the top's logic and 32 ``fakeram7_256x32``
 SRAMs inside the slices. The ports, the handshake and the ordering rules are
 those of the Minla-VLSU interface.
 
-The layouts are those of run T18 (top), S13 (slice) and C9 (center). Both
-partitions are signed off. The top is not, and its open items are listed in
-Section 10. Each figure names the run that made it. The views of Section 9
-are written by ``make handoff`` from the routed databases, and were last
-written from T14, S13 and C7, so the figures taken from them are those of
-T14.
+The layouts are those of run T19 (top), S13 (slice) and C9 (center). Every
+level is signed off. One own target misses, the tap spread at SS, and the
+open items are listed in Section 10. Each figure names the run that made
+it. The views of Section 9 are written by ``make handoff`` from the routed
+databases of T19, S13 and C9.
 
 2 Outline and pins
 ==================
@@ -30,9 +29,9 @@ T14.
 -----------
 
 The macro's outline and layers are listed in Table 1. The partitions lie
-inside the outline as placed in T18, unchanged from T14.
+inside the outline as placed in T19, unchanged from T14.
 
-Table 1. Outline (T18)
+Table 1. Outline (T19)
 
 =============================  ==============================================
 Item                           Value
@@ -59,7 +58,7 @@ their layers. The pins are 0.192 um deep. North pins take M5 on every sixth
 track and M7 on every fourth, merged by position, so each keeps free tracks
 of its own layer on both sides.
 
-Table 2. Pins by edge (T18)
+Table 2. Pins by edge (T19)
 
 =======  =====  =====  ===============  =======================================
 Edge     Pins   Layer  Pin width (um)   Span (um)
@@ -73,7 +72,7 @@ The north pins run in lane order, as listed in Table 3. Each lane group holds
 the lane's ``req_index``, ``req_wdata`` and ``req_mask`` bits and its
 ``rsp_data`` and ``rsp_fault`` bits.
 
-Table 3. North pin groups, west to east (T18)
+Table 3. North pin groups, west to east (T19)
 
 ===========  ==================================================  ===================
 Group        Pins                                                x (um)
@@ -92,12 +91,12 @@ east lanes   lanes 8 to 15                                       177.408 to 266.
 in mode ``shift``, with 30 ps setup and 8 ps hold uncertainty and a 5% OCV
 derate on cells and nets. The pin enters at the south-west corner on M6.
 Inside, an H-tree runs east through the south margin and north up the middle
-column to a root just north of the center. In T18 the trunk from below the
-center to the root is routed round the center's west edge (207 um on M6 and
-M7) instead of over it. One tap feeds each partition. The top's port
-registers sit beside their north pins on a port tap of their own, and the
-other top registers on a tap beside the root. T18 has no lower tap, since
-those two taps carry all 3,613 of the top's registers.
+column to a root just north of the center. The trunk from below the center
+to the root runs straight up an M7 column over the center (89.4 um, T19).
+One tap feeds each partition. The top's port registers sit beside their
+north pins on a port tap of their own, and the other top registers on a tap
+beside the root. T19 has no lower tap, since those two taps carry all 3,613
+of the top's registers.
 
 The chip's tree must deliver ``clk`` to the pin early by the macro's
 insertion delay, which Table 4 gives at each corner as late arrivals with the
@@ -112,26 +111,26 @@ Table 4. Insertion delay and skew (ps)
 ==============================================  ================  ================  ================  ====================
 Figure                                          SS                TT                FF                Run
 ==============================================  ================  ================  ================  ====================
-partition registers, mean behind each tap       587.1 to 604.2    457.7 to 463.4    377.1 to 390.9    tap report on T18
-upper tap registers (2,020), mean               +4.9              -8.1              -15.5             tap report on T18
-upper tap registers, least to greatest          584.0 to 613.8    442.4 to 464.1    360.5 to 380.4    tap report on T18
-port tap registers (1,593), mean                -3.4              -12.0             -17.4             tap report on T18
-port tap registers, least to greatest           574.5 to 601.3    439.0 to 459.3    358.2 to 377.9    tap report on T18
-spread of the five partition taps               17.1              5.7               13.7              tap report on T18
-spread of the five partition taps, flat         19.0              .                 13.1              flat timing on T18
-latest flip-flop from the pin                   627.1             .                 404.3             flat timing on T18
-skew over all flip-flops                        55.5              .                 46.1              flat timing on T18
-skew of the port registers in ``func``          16.2              10.1              9.7               sign-off on T18
+partition registers, mean behind each tap       525.4 to 536.0    401.2 to 405.4    324.8 to 336.5    tap report on T19
+upper tap registers (2,020), mean               +2.3              -9.7              -16.9             tap report on T19
+upper tap registers, least to greatest          518.2 to 548.3    384.0 to 405.8    306.7 to 326.4    tap report on T19
+port tap registers (1,593), mean                -5.9              -13.7             -18.9             tap report on T19
+port tap registers, least to greatest           508.7 to 535.5    380.5 to 400.8    304.3 to 324.0    tap report on T19
+spread of the five partition taps               10.6              4.1               11.8              tap report on T19
+spread of the five partition taps, flat         12.5              .                 10.8              flat timing on T19
+latest flip-flop from the pin                   558.8             .                 349.2             flat timing on T19
+skew over all flip-flops                        50.1              .                 44.9              flat timing on T19
+skew of the port registers in ``func``          16.2              10.0              9.7               sign-off on T19
 ==============================================  ================  ================  ================  ====================
 
 A dot marks a figure that was not measured, since flat timing runs at SS and
-FF only. The sign-off's port skew figure of 18.2 ps is that of mode
+FF only. The sign-off's port skew figure of 18.4 ps is that of mode
 ``shift`` at SS, where all 3,613 registers count. The clock slew at the
-registers is at most 46.6 ps at TT (sign-off on T18).
+registers is at most 46.6 ps at TT (sign-off on T19).
 
 The Liberty views of the top carry a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc on ``clk`` that do not give the insertion delay
-(285.2 and 577.8 ps at SS, 382.8 and 235.2 ps at TT in the views of T14).
+(228.7 and 352.6 ps at SS, 344.6 and 261.1 ps at TT in the views of T19).
 The chip's tree must be balanced with Table 4 instead.
 
 4 Port budgets
@@ -139,10 +138,10 @@ The chip's tree must be balanced with Table 4 instead.
 
 The port budgets of Table 5 are those that the macro is signed off with.
 They count from the mean clock arrival of the top's registers, which is
-554.6 ps at SS, 422.1 ps at TT and 346.0 ps at FF (sign-off on T18). The
+492.2 ps at SS, 366.6 ps at TT and 294.9 ps at FF (sign-off on T19). The
 hand-off constraints stand in for that mean with one reference register, the
-top's register nearest it at every corner, which in the views of T14 is
-``u_channel/spine_index[106]$_DFF_P_``. A maximum input delay is the time
+top's register nearest it at every corner, which in the views of T19 is
+``u_scoreboard/g_slot[9].bank[0]$_DFF_P_``. A maximum input delay is the time
 after that arrival at which the chip's data reaches the pin. A maximum output delay is the time
 that the chip needs after the pin, setup included. Each input is driven by
 a ``BUFx4_ASAP7_75t_R`` and each output carries 10 fF.
@@ -164,14 +163,13 @@ reset      ``rst_n``                                         in   470        non
 
 ``rst_n`` is bounded from the pin to the first synchronizer stage with the
 clock's latency left out, and has no hold relation (Section 5). The mode
-``shift`` keeps these budgets at its 10 ns period. At T18 every port meets
-its budgets in both modes and at every corner but one. ``scan_out[65]``,
-driven from ``u_slice3``, is 13.2 ps late at SS in ``func``. Hold is met
-throughout, with at least +3.8 ps at FF.
+``shift`` keeps these budgets at its 10 ns period. At T19 every port meets
+its budgets in both modes and at every corner. The worst setup slack of the
+top is +6.0 ps at SS and its worst hold slack +8.1 ps at FF (sign-off).
 
 The Liberty views count their arcs from the ``clk`` pin, so they hold the
 insertion delay. An input's setup is then negative and its hold large
-(``req_valid`` -204.2 ps and 423.9 ps at SS in the views of T14). Both
+(``req_valid`` -165.7 ps and 348.5 ps at SS in the views of T19). Both
 setup and hold are single values, valid for the input edge that the
 ``BUFx4_ASAP7_75t_R`` drive gives.
 
@@ -185,7 +183,9 @@ stay low for at least six rising edges of ``clk``. A shorter reset from
 power-up leaves the networks' valid bits unknown for as many cycles as it
 falls short of six edges, which is two cycles after a reset of four edges.
 In four-state simulation of the placed netlists of S13, C9 and T18, no
-control output is unknown after a reset of six edges.
+control output is unknown after a reset of six edges. T19 has T18's
+placement, and the 56 buffers that its ECO stages added are not in that
+netlist.
 
 A reset drops all accepted accesses that have not completed. A load in flight
 may get no response, and a store may be partly written. The SRAM contents
@@ -224,12 +224,12 @@ Level            Chains    ``scan_in`` bits    Longest chain  Run
 ===============  ========  ==================  =============  =============
 ``u_slice<s>``   18 each   ``[18s+17:18s]``    265            S13
 ``u_center``     16        ``[87:72]``         174            C9
-top              16        ``[103:88]``        226            T18
+top              16        ``[103:88]``        226            T19
 ===============  ========  ==================  =============  =============
 
 ``scan_out`` bit ``n`` ends the chain that ``scan_in`` bit ``n`` starts.
 Each chain shifts at its traced length before and after a capture cycle in
-simulation of the placed netlists of S13, C9 and T18.
+simulation of the placed netlists of S13, C9 and T18 (T19's placement).
 
 7 Supply
 ========
@@ -239,7 +239,7 @@ whole outline. The top's grid is listed in Table 8. The partitions carry
 a grid on M1, M2, M5 and M6 with supply pins on M6, which the top's
 M7 straps take up to the mesh.
 
-Table 8. Top supply grid (T18)
+Table 8. Top supply grid (T19)
 
 =====  ==========================  ============  ==============
 Layer  Use                         Width (um)    Pitch (um)
@@ -279,7 +279,7 @@ Table 10. Static IR drop at TT
 ==========  =====  ========  ========  =====
 Level       Limit  VDD       VSS       Run
 ==========  =====  ========  ========  =====
-top         2%     1.72%     1.51%     T18
+top         2%     1.72%     1.51%     T19
 slice       1%     0.47%     0.40%     S13
 center      1%     0.65%     0.66%     C9
 ==========  =====  ========  ========  =====
@@ -290,26 +290,30 @@ typical-only SRAM model.
 8 Power
 =======
 
-All power figures in this section come from the power report of the
-sign-off run of each level (T18, S13 and C9), at TT in mode ``func`` on the
-workload test (``+test=workload``, 2,494 ns at 943 ps). The macro draws
-135.3 mW there, split as in Table 11. Figures marked as estimates rest on the
-SRAM's typical-only Liberty model, with 0.074 mW added to each SRAM for its
-access energy beyond the clock.
+All power figures in this section come from the power check of ``signoff
+run`` on each level, in mode ``func`` on the workload test
+(``+test=workload``, 2,494 ns at 943 ps): the full sign-off runs at TT (T19,
+S13 and C9), and ``--only power`` runs of ``signoff/*_ss.toml`` at SS. The
+macro draws 135.2 mW at TT and 120.9 mW at SS, split as in Table 11. The SRAM
+has a typical-only Liberty model, so its share is the same at both corners
+and every figure that holds it is an estimate, with 0.074 mW added to each
+SRAM for its access energy beyond the clock. At the top's SS run the
+partitions count with their own SS figures (``scripts/power_macros.py``).
 
-Table 11. Power on the workload at TT (mW)
+Table 11. Power on the workload (mW)
 
-================  ======  ==================  ===========  ===========  =====
-Part              Copies  Each                Of it, SRAM  Total        Run
-================  ======  ==================  ===========  ===========  =====
-slice             4       24.17 (estimate)    12.80        96.69        S13
-center            1       20.28               0            20.28        C9
-top-level cells   1       18.32               0            18.32        T18
-macro             .       .                   51.20        135.30       T18
-                                                           (estimate)
-================  ======  ==================  ===========  ===========  =====
+================  ======  ==========  ==========  ===========  ===========  ===========  ================
+Part              Copies  Each, TT    Each, SS    Of it, SRAM  Total, TT    Total, SS    Run
+================  ======  ==========  ==========  ===========  ===========  ===========  ================
+slice             4       24.17       22.34       12.80        96.69        89.37        S13
+center            1       20.28       16.58       0            20.28        16.58        C9
+top-level cells   1       18.27       14.96       0            18.27        14.96        T19
+macro             .       .           .           51.20        135.25       120.91       T19
+================  ======  ==========  ==========  ===========  ===========  ===========  ================
 
-Of the top-level 18.32 mW, 2.85 mW is clock power and 0.02 mW leakage. Glitch
+SS draws less than TT, since its supply is 0.63 V against 0.7 V, and only
+leakage rises (slice 1.06 to 1.32 mW, center 0.02 to 0.18 mW). Of the
+top-level cells, 2.85 mW at TT is clock power and 0.02 mW leakage. Glitch
 power is left out, because the activity comes from a simulation without cell
 delays.
 
@@ -349,63 +353,49 @@ in ps and loads in fF.
 
 The read-back check of ``make handoff`` times the top twice at SS and FF in
 mode ``func``, once from the partitions' Liberty views and once from every
-level's netlist and SPEF. The hand-off was last written from T14, S13 and
-C7 and has not been rewritten from T18 and C9, so its results in Table 13
-are those of T14.
+level's netlist and SPEF. Table 13 gives its results on the views of T19,
+S13 and C9.
 
-Table 13. Worst slack of the top from the views and flat (ps, ``make handoff`` on T14)
+Table 13. Worst slack of the top from the views and flat (ps, ``make handoff`` on T19)
 
 ======  ======  ==========  ==========  ==============
 Corner  Check   Views       Flat        Views - flat
 ======  ======  ==========  ==========  ==============
-SS      setup   -1.5        -128.7      +127.2
-SS      hold    +3.0        +3.0        0.0
-FF      setup   +136.7      +72.2       +64.5
-FF      hold    -16.8       -23.9       +7.1
+SS      setup   +4.9        +10.2       -5.3
+SS      hold    +27.8       +24.6       +3.2
+FF      setup   +151.6      +158.6      -7.0
+FF      hold    +8.1        +4.7        +3.4
 ======  ======  ==========  ==========  ==============
 
-The setup gap comes from one path, ``scan_in[58]`` into the first scan
-flip-flop of ``u_slice3``. A top buffer drives 69 fF of wire to the slice's
-pin, which the edge reaches with 904 ps of slew at SS. The slice's view has
-a single setup value at that pin, so it cannot show the slower first stage
-behind it. The hold figures from the views match those of the sign-off on
-T14 at FF. Both loads read the hand-off SDC, whose reference register is the
-top's. The flat timing in the run record reads the project's SDC, which
-picks its reference register in the flat design, and the flow's extraction,
-so it gives other figures (setup -110.9 ps at SS on T14 and -3.1 ps on
-T18).
+The views are within 7 ps of flat timing. Their hold is 3.2 to 3.4 ps
+better than flat, since a partition's view leaves out its own input wire
+behind the pin, and the top's hold repair keeps 8 ps against the views for
+that reason. Both loads read the hand-off SDC, whose reference register is
+the top's. The flat timing of the own checks, which reads the project's SDC
+and the sign-off's extraction, gives the same worst slacks on T19 (setup
++10.2 ps at SS, hold +4.7 ps at FF).
 
 10 Open items
 =============
 
-The top is not signed off. Sign-off on T18 passes 26 checks, fails routing
-and leaves slack, slew and the record open. The items of Table 14 are open
-at T18.
+Every level is signed off (T19, S13 and C9, each ``SIGNOFF PASS``). The
+items of Table 14 are still open at T19.
 
-Table 14. Open items (T18)
+Table 14. Open items (T19)
 
 ===========================  ==================================================
 Item                         State
 ===========================  ==================================================
-routing                      14 router markers at the center's east edge and
-                             the north-west slice's inner edge after 64
-                             iterations of detailed routing
-slew                         36 pins over 0.32 ns at SS (worst 0.516 ns), on
-                             nets from the south slices to the response
-                             registers in the north strip
-insertion delay              627.1 ps at SS against 600 ps (flat timing),
-                             since the trunk is routed round the center's west
-                             edge (Section 3)
-tap spread                   19.0 ps at SS and 13.1 ps at FF in flat timing,
-                             against 12 ps, because the tap chains' wire was
-                             balanced on placement estimates and came out
-                             longer once routed
-output setup                 ``scan_out[65]`` 13.2 ps late at SS in sign-off
-                             and 3.1 ps in flat timing
-flat hold                    -2.4 ps at FF on one ``scan_in`` path into the
-                             center
-sign-off record              the top's row is written once it is signed off
-end-to-end run               ``make signoff`` has not run on the present flow
+tap spread                   12.5 ps at SS in flat timing against 12 ps
+                             (10.8 ps at FF), because the center's tree is
+                             114 ps shorter than the slices' and the chain
+                             that makes up the difference cannot track them
+                             at both corners
+end-to-end run               ``make signoff`` has not run on the present flow,
+                             and no release has been made
+placed netlist checks        the four-state check and the scan flush ran on
+                             T18's placed netlist, without the 56 buffers of
+                             T19's ECO stages
 mutant                       one mutant of the top's level is undecided, the
                              inverted window bit of the 16-port colouring's
                              compare, which 3 million random grants did not
@@ -413,9 +403,6 @@ mutant                       one mutant of the top's level is undecided, the
 planned sizes                the locked planned sizes are twice the estimates,
                              which loosens the size check, while the
                              synthesized counts meet both
-placed cells                 the placed-cell count has not been taken again
-                             on C9 and T18
-hand-off views               last written from T14, S13 and C7 (Section 9)
 SRAM layout                  not in the platform, see Section 9
 top's clock tree path arcs   not the insertion delay, see Section 3
 ===========================  ==================================================

@@ -634,6 +634,22 @@ is taken as three feed points 8 um apart along its strap, for a pad of
 about 16 um. Chip integration must provide feed points at least this dense.
 ``scripts/power_sources.py`` writes them for the sign-off's drop analysis.
 
+On the sustained workload the block draws the power of Table 9, measured by
+sign-off on the routed layouts (runs S13, C9 and T19). The SRAM share rests
+on the typical-only SRAM model at both corners, so every figure is an
+estimate.
+
+Table 9. Power on the workload (mW)
+
+==========  =========  =========
+Level       TT         SS
+==========  =========  =========
+slice       24.17      22.34
+center      20.28      16.58
+top cells   18.27      14.96
+block       135.25     120.91
+==========  =========  =========
+
 9 Port budgets
 ==============
 
@@ -652,10 +668,10 @@ partner needs after the pin, setup included.
 
 The vector core is clocked from the same cluster spine, so the insertion
 delay does not count against the top's budgets. They are listed in
-Table 9 and hold in both modes. Each input is driven by a
+Table 10 and hold in both modes. Each input is driven by a
 ``BUFx4_ASAP7_75t_R`` and each output carries 10 fF.
 
-Table 9. Top port budgets (ps)
+Table 10. Top port budgets (ps)
 
 ===============================================  ===  =========  =========
 Ports                                            Dir  Max delay  Min delay
@@ -685,10 +701,10 @@ the difference of the two arrivals.
 -------------------
 
 Each partition is constrained at its own level with the budgets of
-Table 10. Every partition output comes straight from a flip-flop, so outputs
+Table 11. Every partition output comes straight from a flip-flop, so outputs
 take most of the cycle outside.
 
-Table 10. Partition port budgets (ps, against 943)
+Table 11. Partition port budgets (ps, against 943)
 
 =============  ===============  =========  ==========  ==================
 Partition      Ports            Input max  Output max  Reason
@@ -719,7 +735,7 @@ setup when the sender's path from its register to its pin, the wire and the
 receiver's path from its pin to its register fit in 913 ps (943 ps less the
 30 ps uncertainty). The two budgets would guarantee that only if the
 sender's output budget and the receiver's input budget added up to 913 ps
-and the wire. They add up to less, as Table 11 shows, so each partition may
+and the wire. They add up to less, as Table 12 shows, so each partition may
 use part of the cycle that its partner's budget also counts on. The budgets
 keep each side's logic at the pins short, and the wire and the margin that
 the other side leaves are judged with both levels present. Flat timing
@@ -728,7 +744,7 @@ between partitions. The crossings between the top and a partition are also
 timed in the top's own sign-off, which sees the partitions through their
 timing views.
 
-Table 11. Budgets of the partition crossings (ps)
+Table 12. Budgets of the partition crossings (ps)
 
 =================  ================  ======  =====  ===  ========================
 Ports              Sender, receiver  Output  Input  Sum  Overlap (913 - sum)
@@ -753,10 +769,10 @@ these crossings separately, decides them.
 10 Margins
 ==========
 
-Table 12 derives the main figures. The top's own times count from the
+Table 13 derives the main figures. The top's own times count from the
 reference register of Section 9.
 
-Table 12. Derived figures
+Table 13. Derived figures
 
 ==============================  ======================================  ==========
 Figure                          Derivation                              Value
@@ -775,9 +791,9 @@ top, register to ``req_ready``  943 - 30 - 470                          443 ps
 
 The scoreboard's replay and ordering rules were model-checked with Rumur
 before the scoreboard RTL was written. ``make model`` runs both models outside
-CI. Their runs are listed in Table 13, each on two threads.
+CI. Their runs are listed in Table 14, each on two threads.
 
-Table 13. Protocol model runs
+Table 14. Protocol model runs
 
 ========  ========  ==========================================  ========  ==========  ======
 Run       Model     Size                                        Delays    States      Time
