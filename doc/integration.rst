@@ -390,7 +390,9 @@ tap spread                   12.5 ps at SS in flat timing against 12 ps
                              (10.8 ps at FF), because the center's tree is
                              114 ps shorter than the slices' and the chain
                              that makes up the difference cannot track them
-                             at both corners
+                             at both corners, and because the tap balance
+                             leaves out the slew at each partition's clock
+                             pin
 end-to-end run               ``make signoff`` has not run on the present flow,
                              and no release has been made
 placed netlist checks        the four-state check and the scan flush ran on

@@ -845,16 +845,47 @@ lies more than 60 um from its driver, legalizes it (the one over the center
 moved 42.6 um to the nearest row), and routes both halves with the route
 ECO's layers and blockages. A shorter net would have its driver upsized.
 
-13.6 Result of T19
+13.6 West slice taps (tried, not kept)
+--------------------------------------
+
+Flat timing of T19 leaves the tap spread at 12.5 ps at SS and 10.8 ps at
+FF, with the west slices earliest and the center latest at SS. The
+partitions' flat register arrivals show why the tap ECOs missed it: the
+route ECO gave the east slices' taps BUFx4f, whose slower edge lengthens
+those slices' own trees by 4.1 ps at SS (269.7 against 265.6 ps), while the
+tap ECOs take every slice's insertion as the block's mean whatever the slew
+at its pin. Two threshold swaps were tried in flat timing on T19's netlist
+and parasitics, as Table 10 shows.
+
+Table 10. Threshold swaps tried in flat timing on T19 (ps)
+
+=====================================  ===========  ===========  ==========  =========
+Swap                                   Spread, SS   Spread, FF   Setup, SS   Hold, FF
+=====================================  ===========  ===========  ==========  =========
+none (T19)                             12.5         10.8         +10.2       +4.7
+west slice taps BUFx8, LVT to RVT      8.1          10.8         +5.2        +3.7
+center chain BUFx24, RVT to LVT        5.0          13.5         +10.2       +4.7
+=====================================  ===========  ===========  ==========  =========
+
+The west taps' swap moves the west slices 11.9 ps later at SS and 3.6 ps
+at FF and meets the spread at both corners. Made on the routed database by
+a scripted stage after the slew ECO, it failed ``signoff run``: the output
+path from ``u_slice2/scan_out[10]`` to ``scan_out[46]``, whose buffers are
+LVT already, came 4.6 ps late at SS (the only miss of 634 endpoints). The
+swap was taken back and T19 stays as signed off. Keeping it needs that
+output path sped up as well, for example by SLVT on its three buffers,
+which the setup ECO does not try.
+
+13.7 Result of T19
 ------------------
 
 ``signoff run`` gives ``SIGNOFF PASS`` on T19 (29 checks passed, recorded
 in ``runs/signoff.csv``): no router marker, setup +6.0 ps at SS, hold
 +8.1 ps at FF, no pin over the slew limit, DRC and LVS clean, IR drop
 1.72%, port skew 18.4 ps. Flat timing across both levels passes everything
-but the tap spread at SS. Table 10 compares T19 with T18.
+but the tap spread at SS. Table 11 compares T19 with T18.
 
-Table 10. Top before and after the routed ECO (sign-off and flat timing)
+Table 11. Top before and after the routed ECO (sign-off and flat timing)
 
 ================================  ================  ================
 Figure                            T18               T19
@@ -877,7 +908,5 @@ power at TT                       135.3 mW          135.2 mW
 The tap spread at SS stays 0.5 ps over its limit and is listed in
 ``signoff/pending``. The center's tree is shorter than the slices' by
 114 ps at SS, and the chain that makes up the difference cannot track them
-at both corners: the trim leaves the center about 10 ps late at SS and
-10 ps early at FF. A center tree built to the slices' insertion delay, with
-no chain, would remove the cause. ``make signoff`` has not been run end to
-end on this flow.
+at both corners, while the tap ECOs leave out the slew at each partition's
+clock pin. ``make signoff`` has not been run end to end on this flow.

@@ -70,4 +70,5 @@ T19a   vlsu         route ECO    -1.8        .        +8.1      .         42    
 T19b   vlsu         route ECO    +12.1       .        +8.1      .         15     .            long nets on M7 over the center
 T19c   vlsu         route ECO    +8.9        .        +8.1      .         7      .            tap trim; side strips, 345 nets again
 T19    vlsu         route ECO    +8.4        0        +8.1      .         0      2,765.2      M7 strip 1 um inside; slew ECO; signed off
+T19d   vlsu         tap ECO      -4.6        .        .         .         0      .            west slice taps RVT; taken back
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

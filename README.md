@@ -102,10 +102,12 @@ Open (`signoff/pending` holds each miss of a check with its figure):
 
 - tap spread, 12.5 ps at SS and 10.8 ps at FF (flat), against 12 ps. The
   center's own tree is 114 ps shorter than the slices' at SS, and the chain
-  that makes up the difference cannot track them at both corners: the
-  best trim of sizes and thresholds leaves the center about 10 ps late at SS
-  and 10 ps early at FF. A center tree built to the slices' insertion delay
-  would remove the cause
+  that makes up the difference cannot track them at both corners. The tap
+  ECOs also leave out the slew at each partition's clock pin, which
+  lengthens the east slices' trees by 4.1 ps at SS. Moving the west slice
+  taps to RVT met the spread in flat timing (8.1 and 10.8 ps) but made
+  `scan_out[46]` 4.6 ps late at SS in sign-off, and was taken back
+  ([routing record, Section 13.6](runs/routing.rst))
 - `make signoff` has not been run end to end on the current flow, so the
   figures above come from the stage runs named, not from one release run,
   and no release has been made
