@@ -764,14 +764,16 @@ swaps, and the 14 markers mended by a routed ECO.
 13 Routed ECO on T18 (T19)
 ==========================
 
-T19 is T18's routed database repaired in place by two scripted stages,
-``flow/vlsu/route_eco.tcl`` and ``flow/vlsu/slew_eco.tcl``
-(``make -f flow/vlsu/top.mk top-route-eco top-slew-eco``, both part of
-``top-final``). Each reads the extracted parasitics of the final report,
-writes the filled database again, and is followed by the final report, the
-threshold swaps of ``eco.tcl`` and ``tap_eco.tcl``, and the GDS. The trials
-T19a to T19c ran the route ECO's earlier versions on copies of T18's
-database in a scratch work folder.
+T19 is T18's routed database repaired in place by three scripted stages,
+``flow/vlsu/route_eco.tcl``, ``flow/vlsu/slew_eco.tcl`` and
+``flow/vlsu/tap_flat_eco.tcl`` (``make -f flow/vlsu/top.mk top-route-eco
+top-slew-eco top-tap-flat-eco``, all part of ``top-final``). The first two
+read the extracted parasitics of the final report, write the filled
+database again, and are followed by the final report, the threshold swaps
+of ``eco.tcl`` and ``tap_eco.tcl``, and the GDS. The third changes
+thresholds only. The trials T19a to T19c ran the route ECO's earlier
+versions on copies of T18's database in a scratch work folder, and T19d
+the tap stage's first version.
 
 13.1 Long nets round the center
 -------------------------------
@@ -826,8 +828,8 @@ and SS than the slices' LVT trees, so the center came 16 ps late at SS and
 10 ps early at FF. Six cells changed, and the estimate went from 17.1 and
 14.7 ps to 11.2 and 11.4 ps. Kit hold cells added as candidates changed
 nothing. Routed, the tap report gives 10.6, 4.1 and 11.8 ps at SS, TT and
-FF, and flat timing 12.5 ps at SS and 10.8 ps at FF (T19 before the slew
-ECO), so the SS figure misses by 0.5 ps.
+FF, and flat timing 12.5 ps at SS and 10.8 ps at FF (before the slew ECO),
+so the SS figure still missed by 0.5 ps (Section 13.6).
 
 13.5 Slew ECO
 -------------
@@ -845,45 +847,51 @@ lies more than 60 um from its driver, legalizes it (the one over the center
 moved 42.6 um to the nearest row), and routes both halves with the route
 ECO's layers and blockages. A shorter net would have its driver upsized.
 
-13.6 West slice taps (tried, not kept)
---------------------------------------
+13.6 West slice taps
+--------------------
 
-Flat timing of T19 leaves the tap spread at 12.5 ps at SS and 10.8 ps at
-FF, with the west slices earliest and the center latest at SS. The
-partitions' flat register arrivals show why the tap ECOs missed it: the
-route ECO gave the east slices' taps BUFx4f, whose slower edge lengthens
-those slices' own trees by 4.1 ps at SS (269.7 against 265.6 ps), while the
-tap ECOs take every slice's insertion as the block's mean whatever the slew
-at its pin. Two threshold swaps were tried in flat timing on T19's netlist
-and parasitics, as Table 10 shows.
+Flat timing after the two stages above left the tap spread at 12.5 ps at SS
+and 10.8 ps at FF, with the west slices earliest and the center latest at
+SS. The partitions' flat register arrivals show why the tap ECOs missed it:
+the route ECO gave the east slices' taps BUFx4f, whose slower edge
+lengthens those slices' own trees by 4.1 ps at SS (269.7 against
+265.6 ps), while the tap ECOs take every slice's insertion as the block's
+mean whatever the slew at its pin. Two threshold swaps were tried in flat
+timing on that netlist and its parasitics, as Table 10 shows.
 
-Table 10. Threshold swaps tried in flat timing on T19 (ps)
+Table 10. Threshold swaps tried in flat timing before the tap stage (ps)
 
 =====================================  ===========  ===========  ==========  =========
 Swap                                   Spread, SS   Spread, FF   Setup, SS   Hold, FF
 =====================================  ===========  ===========  ==========  =========
-none (T19)                             12.5         10.8         +10.2       +4.7
+none                                   12.5         10.8         +10.2       +4.7
 west slice taps BUFx8, LVT to RVT      8.1          10.8         +5.2        +3.7
 center chain BUFx24, RVT to LVT        5.0          13.5         +10.2       +4.7
 =====================================  ===========  ===========  ==========  =========
 
 The west taps' swap moves the west slices 11.9 ps later at SS and 3.6 ps
-at FF and meets the spread at both corners. Made on the routed database by
-a scripted stage after the slew ECO, it failed ``signoff run``: the output
-path from ``u_slice2/scan_out[10]`` to ``scan_out[46]``, whose buffers are
-LVT already, came 4.6 ps late at SS (the only miss of 634 endpoints). The
-swap was taken back and T19 stays as signed off. Keeping it needs that
-output path sped up as well, for example by SLVT on its three buffers,
-which the setup ECO does not try.
+at FF and meets the spread at both corners. Made alone on the routed
+database (T19d), it failed ``signoff run``: the output path from
+``u_slice2/scan_out[10]`` to ``scan_out[46]``, on three LVT buffers that the
+setup ECO leaves, came 4.6 ps late at SS. ``flow/vlsu/tap_flat_eco.tcl``
+(``top-tap-flat-eco``, after the slew ECO) therefore makes the swap and then
+moves every cell on a path under 8 ps of setup slack one threshold down.
+It moved those three buffers to SLVT, and the flow's worst setup went from
+-2.3 to +17.4 ps. Wires and vias stay, so only the GDS is written again.
+The stage stops if the two taps are not the LVT cells that the flat run
+saw. The tap report, which keeps the mean-insertion model, gives 8.7, 7.8
+and 12.1 ps at SS, TT and FF after it, while flat timing, by which the
+target is measured, passes.
 
 13.7 Result of T19
 ------------------
 
-``signoff run`` gives ``SIGNOFF PASS`` on T19 (29 checks passed, recorded
-in ``runs/signoff.csv``): no router marker, setup +6.0 ps at SS, hold
-+8.1 ps at FF, no pin over the slew limit, DRC and LVS clean, IR drop
-1.72%, port skew 18.4 ps. Flat timing across both levels passes everything
-but the tap spread at SS. Table 11 compares T19 with T18.
+T19 is T18's database after the three stages. ``signoff run`` gives
+``SIGNOFF PASS`` on it (29 checks passed, recorded in ``runs/signoff.csv``):
+no router marker, setup +15.1 ps at SS, hold +8.1 ps at FF, no pin over the
+slew limit, DRC and LVS clean, IR drop 1.72%, port skew 18.4 ps. Flat timing
+across both levels and every own target check pass. Table 11 compares T19
+with T18.
 
 Table 11. Top before and after the routed ECO (sign-off and flat timing)
 
@@ -892,21 +900,19 @@ Figure                            T18               T19
 ================================  ================  ================
 sign-off verdict                  FAIL              PASS
 router markers                    14                0
-setup, SS (sign-off)              -13.2 ps          +6.0 ps
+setup, SS (sign-off)              -13.2 ps          +15.1 ps
 hold, FF (sign-off)               +3.8 ps           +8.1 ps
 pins over the slew limit, SS      36                0
 flat setup, SS (func)             -3.1 ps           +10.2 ps
-flat hold, FF (func and shift)    -2.4 ps           +4.7 ps
-insertion delay, SS and FF        627.1, 404.3 ps   558.8, 349.2 ps
-skew, SS and FF                   55.5, 46.1 ps     50.1, 44.9 ps
-tap spread, SS and FF (flat)      19.0, 13.1 ps     12.5, 10.8 ps
+flat hold, FF (func and shift)    -2.4 ps           +3.7 ps
+insertion delay, SS and FF        627.1, 404.3 ps   558.8, 349.5 ps
+skew, SS and FF                   55.5, 46.1 ps     50.1, 45.2 ps
+tap spread, SS and FF (flat)      19.0, 13.1 ps     8.1, 10.8 ps
 hold-buffer share, top            8.10%             8.11%
+SLVT share, top                   1.03%             1.08%
 cells added by the ECO stages     .                 56
 power at TT                       135.3 mW          135.2 mW
 ================================  ================  ================
 
-The tap spread at SS stays 0.5 ps over its limit and is listed in
-``signoff/pending``. The center's tree is shorter than the slices' by
-114 ps at SS, and the chain that makes up the difference cannot track them
-at both corners, while the tap ECOs leave out the slew at each partition's
-clock pin. ``make signoff`` has not been run end to end on this flow.
+``make signoff`` has not been run end to end on this flow, so T19 is the
+product of stage runs on T18's database, each from the committed scripts.

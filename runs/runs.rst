@@ -69,6 +69,6 @@ T18    vlsu         GDS          -39.1       .        +5.5      0         14    
 T19a   vlsu         route ECO    -1.8        .        +8.1      .         42     .            marked nets routed again; trunk guided
 T19b   vlsu         route ECO    +12.1       .        +8.1      .         15     .            long nets on M7 over the center
 T19c   vlsu         route ECO    +8.9        .        +8.1      .         7      .            tap trim; side strips, 345 nets again
-T19    vlsu         route ECO    +8.4        0        +8.1      .         0      2,765.2      M7 strip 1 um inside; slew ECO; signed off
-T19d   vlsu         tap ECO      -4.6        .        .         .         0      .            west slice taps RVT; taken back
+T19d   vlsu         tap ECO      -4.6        .        .         .         0      .            west slice taps RVT alone; sign-off setup
+T19    vlsu         tap ECO      +17.4       0        +8.1      .         0      2,765.2      M7 strip 1 um inside; slew, tap ECO; signed off
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

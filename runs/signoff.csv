@@ -11,8 +11,8 @@ vlsu,exceptions,3
 vlsu,hold_slack_ns,0.00812
 vlsu,max_delays_ns,0.47
 vlsu,period_ns,0.943
-vlsu,power_mw,135.247
-vlsu,setup_slack_ns,0.006026
+vlsu,power_mw,135.246
+vlsu,setup_slack_ns,0.015111
 vlsu,synth_cells,9104
 vlsu,timed_endpoints,26833
 vlsu,wire_length_um,469836
