@@ -340,9 +340,12 @@ Table 2. Findings on the later changes
        partition's clock arrival by up to a few ps.
      - medium
      - T19 signs off with no router marker and no slew miss, and the flat
-       insertion delay falls from 627.1 to 558.8 ps at SS. The tap spread
-       stays 0.5 ps over its limit at SS, because the center's tap chain
-       cannot track the slices' deeper trees at both corners.
+       insertion delay falls from 627.1 to 558.8 ps at SS. The tap balance
+       leaves out the slew at each partition's clock pin, which the
+       resized east taps made 4 ps worth at SS, so a last stage moves the
+       west slice taps to RVT, found by flat timing, and the paths it made
+       critical one threshold down: tap spread 8.1 ps at SS and 10.8 ps at
+       FF in flat timing.
      - ``signoff run`` on run T19 (``SIGNOFF PASS``), flat timing and the
        tap report on T19, and the hand-off read-back (views within 7 ps of
        flat timing).
