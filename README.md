@@ -153,4 +153,4 @@ The main commands are listed below.
 CI runs `signoff run --only lock,design,bench,coverage,mutants` at each level,
 lint, the unit benches, the stream at replay depths 2 and 8, the slice
 through global placement, `signoff run --early` at each level and the
-floorplan check. It took 14 minutes on this machine for commit `c7ef5f9` (11 passed, 0 failed).
+floorplan check. It took 15 minutes on this machine for commit `f2751f9` (11 passed, 0 failed).
