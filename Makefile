@@ -49,8 +49,10 @@ model:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from the RTL to GDS, then sign-off at each level and the own
-# checks (scan flush, four-state reset, targets and flat timing)
+# Every level from the RTL to GDS, then sign-off at each level, the own
+# checks (scan flush, four-state reset, targets and flat timing), the
+# hand-off views and, with every step passed and nothing pending, the
+# release runs. SIGNOFF_RUN names the run in the views' manifest.
 signoff:
 	scripts/signoff.sh all
 
