@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# gate_netlist.sh : placed netlist and cell models for simulation
+# gate_netlist.sh : routed netlist and cell models for simulation
 # ============================================================================
 # usage: scripts/gate_netlist.sh [MODULE]
 set -euo pipefail
@@ -39,9 +39,11 @@ if [ -z "$module" ]; then
   exit 0
 fi
 
-database=build/flow/$module/results/asap7/$module/base/3_place.odb
+# The routed database, so that the tree's and the ECO stages' cells are
+# simulated too
+database=build/flow/$module/results/asap7/$module/base/6_final.odb
 if [ ! -f "$database" ]; then
-  echo "FAIL $module: no placed database $database"
+  echo "FAIL $module: no routed database $database"
   exit 1
 fi
 
