@@ -57,8 +57,10 @@ signoff_level() {
   signoff run "signoff/$1.toml" --out "build/signoff/$1"
 }
 
+# The release runs keep their own folders, so the top's levels check and the
+# hand-off read the sign-off runs above
 release_level() {
-  signoff run "signoff/$1.toml" --release --out "build/signoff/$1"
+  signoff run "signoff/$1.toml" --release --out "build/signoff-release/$1"
 }
 
 # ----------------------------------------------------------------------------
@@ -131,8 +133,7 @@ failed_steps() {
   done
 }
 
-# A level with a row in signoff/pending is not released; the partitions go
-# first, since the top's release reads their runs.
+# A level with a row in signoff/pending is not released
 pending_for() {
   grep -hE "^$1:" signoff/pending 2>/dev/null
 }
@@ -162,8 +163,9 @@ if [ "$what" = release ] || [ "$what" = all ]; then
     first=$!
     release_or_hold vlsu_center &
     second=$!
-    wait $first $second
-    release_or_hold vlsu
+    release_or_hold vlsu &
+    third=$!
+    wait $first $second $third
   fi
 fi
 
