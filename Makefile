@@ -12,7 +12,7 @@ LEVELS       := vlsu_slice vlsu_center vlsu
 RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all test lint unit bench depth model ci signoff signoff-build signoff-checks \
-  signoff-function scan-flush xcheck equivalence clean handoff
+  signoff-function scan-flush xcheck equivalence clean handoff center-shell
 
 all: test
 
@@ -39,6 +39,13 @@ depth:
 	tests/run_bench.sh 8 $(BUILD)/test/depth8 +test=workload
 
 test: lint unit bench depth
+
+# The center bench's shell against a fresh generation, then a changed copy
+center-shell:
+	python3 tb/center_shell.py --check
+	mkdir -p $(BUILD)/center_shell
+	sed 's/^  assign /  assign  /' tb/vlsu_center_shell.sv > $(BUILD)/center_shell/changed.sv
+	! python3 tb/center_shell.py --check --out $(BUILD)/center_shell/changed.sv
 
 # Protocol models, outside CI
 model:

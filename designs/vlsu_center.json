@@ -41,14 +41,16 @@
       "rtl/vlsu_credit.sv",
       "rtl/vlsu_scoreboard.sv",
       "rtl/vlsu_response.sv",
-      "rtl/vlsu.sv",
+      "tb/vlsu_center_shell.sv",
       "model/vlsu_model.sv",
       "tb/vlsu_tb.sv"
     ],
     "inc": [],
     "data": [],
+    "defines": [
+      "CENTER_BENCH"
+    ],
     "seconds": 40,
-    "instance": "dut.u_center",
     "plusargs": [
       "+test=workload",
       "+test=onebank",

@@ -229,6 +229,15 @@ An idle cycle has ``grant_lanes`` and ``grant_last`` low. An access with no
 performed lane has one cycle with ``grant_lanes`` zero and ``grant_last``
 high.
 
+In reset the center holds every switch straight. Its ``rst_n`` is sampled
+low at edges ``L + 2`` to ``H + 1`` of Table 8. ``route_lane_set`` and
+``route_bank_set`` are registered as zero at edges ``L + 3`` to ``H + 2``.
+At edges ``L + 4`` to ``H + 3``, ``fwd_bank_word``, ``fwd_bank_data`` and
+``ret_lane_data`` of each port ``n`` register the value that
+``fwd_lane_word``, ``fwd_lane_data`` and ``ret_bank_data`` of the same port
+held in the cycle before. The other outputs take their reset values with
+every other stage.
+
 7 Clock and reset
 =================
 

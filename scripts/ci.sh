@@ -46,6 +46,7 @@ done
 step lint make lint
 step unit make unit
 step depth make depth
+step center-shell make center-shell
 
 # Flow, early sign-off, floorplan check
 step flow-slice make ci-flow

@@ -40,8 +40,9 @@ reason = "scan flip-flops are swapped in and stitched by the flow after placemen
 [[macro]]
 name = "fakeram7_256x32"
 
-# The center's own bench checks every route_ output, and the data outputs
-# in reset, from a random start and through resets in traffic
+# The unit bench drives the grant inputs itself, checks every route_ output
+# against a reference routing and raises the valid inputs in reset. It counts
+# for coverage and mutants, but not at a release.
 [[extra_bench]]
 top      = "vlsu_center_tb"
 files    = ["tests/unit/vlsu_center_tb.sv"]

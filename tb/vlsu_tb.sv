@@ -579,6 +579,113 @@ module vlsu_tb;
   logic [103:0] scan_in;
   logic [103:0] scan_out;
 
+`ifdef CENTER_BENCH
+
+  // The center alone is the design. The rest of the top level stands around
+  // it in a shell generated from the top's RTL.
+  logic         center_clk;
+  logic         center_rst_n;
+  logic         center_scan_en;
+  logic [15:0]  center_scan_in;
+  logic [15:0]  center_scan_out;
+  logic [15:0]  center_grant_lanes;
+  logic [63:0]  center_grant_bank;
+  logic         center_grant_last;
+  logic         center_grant_load;
+  logic [15:0]  center_route_launch;
+  logic [15:0]  center_route_lane_set;
+  logic [15:0]  center_route_bank_set;
+  logic [3:0]   center_route_last;
+  logic [3:0]   center_route_load;
+  logic [15:0]  center_fwd_lane_valid;
+  logic [15:0]  center_fwd_lane_write;
+  logic [143:0] center_fwd_lane_word;
+  logic [511:0] center_fwd_lane_data;
+  logic [15:0]  center_fwd_bank_valid;
+  logic [15:0]  center_fwd_bank_write;
+  logic [143:0] center_fwd_bank_word;
+  logic [511:0] center_fwd_bank_data;
+  logic [15:0]  center_ret_bank_valid;
+  logic [511:0] center_ret_bank_data;
+  logic [15:0]  center_ret_lane_valid;
+  logic [511:0] center_ret_lane_data;
+
+  vlsu_center_shell shell (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .req_valid            (req_valid),
+    .req_ready            (req_ready),
+    .req_opcode           (req_opcode),
+    .req_base             (req_base),
+    .req_stride           (req_stride),
+    .req_index            (req_index),
+    .req_wdata            (req_wdata),
+    .req_mask             (req_mask),
+    .rsp_valid            (rsp_valid),
+    .rsp_data             (rsp_data),
+    .rsp_fault            (rsp_fault),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out),
+    .center_clk           (center_clk),
+    .center_rst_n         (center_rst_n),
+    .center_scan_en       (center_scan_en),
+    .center_scan_in       (center_scan_in),
+    .center_scan_out      (center_scan_out),
+    .center_grant_lanes   (center_grant_lanes),
+    .center_grant_bank    (center_grant_bank),
+    .center_grant_last    (center_grant_last),
+    .center_grant_load    (center_grant_load),
+    .center_route_launch  (center_route_launch),
+    .center_route_lane_set(center_route_lane_set),
+    .center_route_bank_set(center_route_bank_set),
+    .center_route_last    (center_route_last),
+    .center_route_load    (center_route_load),
+    .center_fwd_lane_valid(center_fwd_lane_valid),
+    .center_fwd_lane_write(center_fwd_lane_write),
+    .center_fwd_lane_word (center_fwd_lane_word),
+    .center_fwd_lane_data (center_fwd_lane_data),
+    .center_fwd_bank_valid(center_fwd_bank_valid),
+    .center_fwd_bank_write(center_fwd_bank_write),
+    .center_fwd_bank_word (center_fwd_bank_word),
+    .center_fwd_bank_data (center_fwd_bank_data),
+    .center_ret_bank_valid(center_ret_bank_valid),
+    .center_ret_bank_data (center_ret_bank_data),
+    .center_ret_lane_valid(center_ret_lane_valid),
+    .center_ret_lane_data (center_ret_lane_data)
+  );
+
+  vlsu_center dut (
+    .clk           (center_clk),
+    .rst_n         (center_rst_n),
+    .scan_en       (center_scan_en),
+    .scan_in       (center_scan_in),
+    .scan_out      (center_scan_out),
+    .grant_lanes   (center_grant_lanes),
+    .grant_bank    (center_grant_bank),
+    .grant_last    (center_grant_last),
+    .grant_load    (center_grant_load),
+    .route_launch  (center_route_launch),
+    .route_lane_set(center_route_lane_set),
+    .route_bank_set(center_route_bank_set),
+    .route_last    (center_route_last),
+    .route_load    (center_route_load),
+    .fwd_lane_valid(center_fwd_lane_valid),
+    .fwd_lane_write(center_fwd_lane_write),
+    .fwd_lane_word (center_fwd_lane_word),
+    .fwd_lane_data (center_fwd_lane_data),
+    .fwd_bank_valid(center_fwd_bank_valid),
+    .fwd_bank_write(center_fwd_bank_write),
+    .fwd_bank_word (center_fwd_bank_word),
+    .fwd_bank_data (center_fwd_bank_data),
+    .ret_bank_valid(center_ret_bank_valid),
+    .ret_bank_data (center_ret_bank_data),
+    .ret_lane_valid(center_ret_lane_valid),
+    .ret_lane_data (center_ret_lane_data)
+  );
+
+`else
+
   vlsu dut (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -597,6 +704,8 @@ module vlsu_tb;
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
+
+`endif
 
   real        period_ns;
   real        high_ns;
@@ -697,6 +806,44 @@ module vlsu_tb;
       send(bench.strided_request(1'b1, model.window_base() + 32'(16 * word), 32'd1, 16'hffff));
     end
   endtask
+
+`ifdef CENTER_BENCH
+
+  // ==========================================================================
+  // Center ports in reset
+  // ==========================================================================
+
+  // The center holds its switches straight in reset. The route sets are
+  // zero from the second edge that samples its rst_n low to the first that
+  // samples it high, and from the third low edge to the second high one every
+  // data output repeats its own port's input of the cycle before. The slices
+  // hold their own outputs in reset, so only this bench can see these ports.
+  logic [2:0]   center_low      = '0;
+  int           center_checks   = 0;
+  logic [143:0] fwd_word_before = '0;
+  logic [511:0] fwd_data_before = '0;
+  logic [511:0] ret_data_before = '0;
+
+  always @(negedge clk) begin
+    if (center_low[1] && (center_route_lane_set !== '0 || center_route_bank_set !== '0)) begin
+      bench.fail($sformatf("center in reset: route sets %h %h", center_route_lane_set, center_route_bank_set));
+    end
+    if (center_low[2]) begin
+      center_checks++;
+      if (center_fwd_bank_word !== fwd_word_before || center_fwd_bank_data !== fwd_data_before) begin
+        bench.fail("center in reset: forward data not passed straight");
+      end
+      if (center_ret_lane_data !== ret_data_before) begin
+        bench.fail("center in reset: return data not passed straight");
+      end
+    end
+    center_low      = {center_low[1:0], !center_rst_n};
+    fwd_word_before = center_fwd_lane_word;
+    fwd_data_before = center_fwd_lane_data;
+    ret_data_before = center_ret_bank_data;
+  end
+
+`endif
 
   // ==========================================================================
   // Tests
@@ -1430,6 +1577,13 @@ module vlsu_tb;
              bench.worst_free_latency);
     $display("latest response %0d edges after its due edge, %0d words unknown",
              bench.worst_latency_over_due, model.unknown_words());
+`ifdef CENTER_BENCH
+    $display("center ports checked in reset in %0d cycles", center_checks);
+    if (center_checks < RESET_EDGES_MIN * bench.resets_seen) begin
+      bench.fail($sformatf("center ports checked in only %0d reset cycles for %0d resets", center_checks,
+                           bench.resets_seen));
+    end
+`endif
     if (!bench.failed) begin
       $display("BENCH PASS");
     end
