@@ -51,7 +51,12 @@ top-synth:
 top-floorplan: top-synth
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) floorplan
 
+# Global placement runs on one thread. On eight, its initial placement gave
+# another result on each run from the same floorplan database (R1), while
+# one thread repeats exactly and takes about three minutes.
 top-place: top-floorplan
+	$(call orfs,vlsu,$(DONT_USE_PLACE)) NUM_CORES=1 \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-report top-check
 
