@@ -183,10 +183,8 @@ register, so that all stages enter and leave reset on the same edge. It must
 stay low for at least six rising edges of ``clk``. A shorter reset from
 power-up leaves the networks' valid bits unknown for as many cycles as it
 falls short of six edges, which is two cycles after a reset of four edges.
-In four-state simulation of the placed netlists of S13, C9 and T18, no
-control output is unknown after a reset of six edges. T19 has T18's
-placement, and the 56 buffers that its ECO stages added are not in that
-netlist.
+In four-state simulation of the routed netlists of S13, C9 and T19, no
+control output is unknown after a reset of six edges.
 
 A reset drops all accepted accesses that have not completed. A load in flight
 may get no response, and a store may be partly written. The SRAM contents
@@ -230,7 +228,7 @@ top              16        ``[103:88]``        226            T19
 
 ``scan_out`` bit ``n`` ends the chain that ``scan_in`` bit ``n`` starts.
 Each chain shifts at its traced length before and after a capture cycle in
-simulation of the placed netlists of S13, C9 and T18 (T19's placement).
+simulation of the routed netlists of S13, C9 and T19.
 
 7 Supply
 ========
@@ -387,15 +385,15 @@ Table 14. Open items (T19)
 ===========================  ==================================================
 Item                         State
 ===========================  ==================================================
-end-to-end run               ``make signoff`` has not run on the present flow,
-                             and no release has been made
-placed netlist checks        the four-state check and the scan flush ran on
-                             T18's placed netlist, without the 56 buffers of
-                             T19's ECO stages
+end-to-end run               ``make signoff`` (R1) rebuilt S13 and C9
+                             exactly, but the top's placement did not repeat
+                             T18's, and the route ECO stopped on R1's own top
+                             (DRT-1231), so no release has been made
 mutant                       one mutant of the top's level is undecided, the
                              inverted window bit of the 16-port colouring's
                              compare, which 3 million random grants did not
-                             tell apart in simulation
+                             tell apart in simulation and no proof has yet
+                             decided
 planned sizes                the locked planned sizes are twice the estimates,
                              which loosens the size check, while the
                              synthesized counts meet both

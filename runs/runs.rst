@@ -15,7 +15,8 @@ layout. Hold is the worst of the slow and fast corners. DRC is the router's
 count at the end of detailed routing. A dot marks a figure that the run did
 not produce. The records are ``placement.rst`` (S1 to S5, C1 to C5),
 ``floorplan.rst`` (outlines and pins), ``top_placement.rst`` (T1 to T5),
-``routing.rst`` (from S6, C6 and T6) and ``replay_depth.rst``.
+``routing.rst`` (from S6, C6 and T6, with the end-to-end runs E1 and R1)
+and ``replay_depth.rst``.
 
 Table 1. Runs
 
@@ -71,4 +72,7 @@ T19b   vlsu         route ECO    +12.1       .        +8.1      .         15    
 T19c   vlsu         route ECO    +8.9        .        +8.1      .         7      .            tap trim; side strips, 345 nets again
 T19d   vlsu         tap ECO      -4.6        .        .         .         0      .            west slice taps RVT alone; sign-off setup
 T19    vlsu         tap ECO      +17.4       0        +8.1      .         0      2,765.2      M7 strip 1 um inside; slew, tap ECO; signed off
+R1     vlsu_slice   GDS          +57.7       0        +6.5      0         0      3,220.6      make signoff, clean clone; equal to S13
+R1     vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      make signoff, clean clone; equal to C9
+R1     vlsu         route ECO    -0.4        .        +1.2      0         5      2,837.9      new placement; DRT-1231, stopped
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

@@ -334,6 +334,9 @@ puts "Route ECO: trunk guided on M7 over [format %.1f [expr {([lindex $column 3]
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The database before the detailed router, to start it again alone
+write_db $::env(RESULTS_DIR)/8_route_eco_pre.odb
+
 detailed_route -output_drc $::env(REPORTS_DIR)/8_route_eco_drc.rpt \
   -droute_end_iter 30 -verbose 1
 

@@ -163,6 +163,9 @@ global_route -end_incremental -verbose
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# The database before the detailed router, to start it again alone
+write_db $::env(RESULTS_DIR)/9_slew_eco_pre.odb
+
 detailed_route -output_drc $::env(REPORTS_DIR)/8_slew_eco_drc.rpt \
   -droute_end_iter 30 -verbose 1
 

@@ -55,8 +55,8 @@ in [Minla-VLSU runs](runs/runs.rst).
 | SLVT cells | at most 35% | slice 0.20%, center 0.18%, top 1.08% | `scripts/own_checks.sh` on S13, C9, T19 |
 | Power on the workload | estimate | 135.2 mW at TT, 120.9 mW at SS (top's own cells 18.3 and 15.0 mW) | `signoff run` on T19 at TT, `--only power` with `signoff/*_ss.toml` at SS |
 | Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.47%, center 0.70%, top 1.72% | `signoff run` on S13, C9 and T19 |
-| Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of its own of at most 226; every chain shifts at its traced length before and after a capture cycle | `scripts/own_checks.sh` on S13, C9, T19, `make scan-flush` on S13, C9, T18 |
-| No control output unknown after reset | four-state simulation | passes at every level with a reset of the minimum 6 edges | `make xcheck` on the placed netlists of S13, C9 and T18 |
+| Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of its own of at most 226; every chain shifts at its traced length before and after a capture cycle | `scripts/own_checks.sh` on S13, C9, T19, `scripts/scan_flush.sh full` on the routed netlists of S13, C9 and T19 |
+| No control output unknown after reset | four-state simulation | passes at every level with a reset of the minimum 6 edges | `scripts/xcheck.sh` on the routed netlists of S13, C9 and T19 |
 | Placed cells | about 110,000 | 112,928: 4 × 17,148 (slice), 28,031 (center) and 16,305 (top) | `placed_cells` of `signoff run` on S13, C9 and T19 |
 
 ## Status
@@ -141,11 +141,12 @@ The main commands are listed below.
 | `make test` | lint, unit testbenches, the top-level bench at replay depth 8, and the stream at depths 2 and 8 |
 | `make model` | the Rumur protocol models |
 | `make equivalence` | the center without its unread registers against the frozen RTL, and the proofs for the surviving reset mutants, each with its bad input |
-| `make signoff` | every level from the RTL to GDS, then `signoff run` at each level, the power at SS, the scan flush, the four-state check and the own target checks |
-| `make signoff-checks` | the same checks on the layouts already built |
+| `make signoff` | every level from the RTL to GDS, then `signoff run` at each level, the power at SS, the scan flush, the four-state check, the own target checks and the hand-off views, and, with every step passed and nothing pending, `signoff run --release` at each level (`SIGNOFF_RUN` names the run in the views' manifest) |
+| `make signoff-checks` | the same sign-off runs and own checks on the layouts already built |
 | `make handoff` | hand-off views of every level in `build/handoff` from the routed databases and the sign-off extraction, then their read-back check (`make handoff-check`) |
-| `make scan-flush` | shift simulation through every chain of the placed netlists, and its bad inputs |
-| `make xcheck` | four-state simulation after reset of the placed netlists, and its bad input |
+| `make scan-flush` | shift simulation through every chain of the routed netlists, and its bad inputs |
+| `make xcheck` | four-state simulation after reset of the routed netlists, and its bad input |
+| `make center-shell` | the center bench's shell (`tb/vlsu_center_shell.sv`) against a fresh generation by `tb/center_shell.py`, and against a changed copy |
 | `make -f flow/flow.mk slice-gds` | slice through synthesis, floorplan, placement, tree, routing, ECO and GDS (`center-gds` for the center) |
 | `make -f flow/vlsu/top.mk top-abstract top-gds` | partition views from the routed partitions, then the top to GDS (with the floorplan check after placement, and the routed ECO stages `top-route-eco`, `top-slew-eco` and `top-tap-flat-eco`) and its tap arrival report |
 | `scripts/own_checks.sh all` | the targets that `signoff` does not measure, and flat timing across both levels at SS and FF in both modes |
