@@ -60,14 +60,13 @@ proc eco_routing_layers {} {
 # blocked within 0.1 um of each side that faces a channel, and M7 from 0.1
 # um outside it to 1 um inside. The detailed router moves the wires that
 # lie there. The blockages are removed after detailed routing.
-proc eco_side_blockages {} {
+proc eco_side_boxes {} {
   set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
   set die [$block getDieArea]
 
   set outside [ord::microns_to_dbu 0.1]
   set inside [ord::microns_to_dbu 1.0]
-  set blockages {}
+  set boxes {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -81,10 +80,38 @@ proc eco_side_blockages {} {
         set depth [expr {$layer eq "M7" ? $inside : $outside}]
         set x0 [expr {$side - $direction * $outside}]
         set x1 [expr {$side + $direction * $depth}]
-        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
-          [expr {min($x0, $x1)}] [$box yMin] [expr {max($x0, $x1)}] [$box yMax]]
+        lappend boxes [list $layer [expr {min($x0, $x1)}] [$box yMin] [expr {max($x0, $x1)}] [$box yMax]]
       }
     }
+  }
+  return $boxes
+}
+
+proc eco_side_blockages {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set blockages {}
+  foreach box [eco_side_boxes] {
+    lassign $box layer x0 y0 x1 y1
+    lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+  }
+  return $blockages
+}
+
+# The same blockages found again in a database written before detailed
+# routing, for a router started again from it
+proc eco_saved_side_blockages {} {
+  set wanted [eco_side_boxes]
+  set blockages {}
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$key in $wanted} {
+      lappend blockages $obstruction
+    }
+  }
+  if {[llength $blockages] != [llength $wanted]} {
+    error "ECO: [llength $blockages] of [llength $wanted] side blockages found"
   }
   return $blockages
 }

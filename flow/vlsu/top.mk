@@ -99,19 +99,43 @@ top-swaps:
 top-eco: top-swaps
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-gds
 
+# An ECO whose detailed router stops with DRT-1231 starts it again from the
+# database written before it, up to three times, see eco_reroute.tcl. Any
+# other failure stops the stage.
+ECO_LOGS     = $(BUILD_DIR)/vlsu/logs/asap7/vlsu/base
+ECO_ATTEMPTS = 3
+
+define eco_again
+set -e; grep -q "DRT-1231" $(ECO_LOGS)/$(1).log; \
+for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+  failed="$(ECO_LOGS)/$(1).log $$(find $(ECO_LOGS) -name '$(1)_again*.log' | sort | tr '\n' ' ')"; \
+  if ECO_PRE_DB=$(2) ECO_DRC_REPORT=$(3) ECO_FAILED_LOGS="$$failed" \
+     ECO_ATTEMPT=$$attempt ECO_LAST_ATTEMPT=$(ECO_ATTEMPTS) \
+     $(call orfs,vlsu,$(DONT_USE_PLACE)) run \
+       RUN_SCRIPT=$(TOP_FLOW)/eco_reroute.tcl RUN_LOG_NAME_STEM=$(1)_again$$attempt; then \
+    exit 0; \
+  fi; \
+  grep -q "DRT-1231" $(ECO_LOGS)/$(1)_again$$attempt.log; \
+done; exit 1
+endef
+
 # Hold, slew, trunk and router markers on the routed database, see
 # route_eco.tcl. It writes the filled database again, from which the final
 # report extracts the parasitics that the swaps then read.
 top-route-eco:
+	rm -f $(ECO_LOGS)/8_route_eco_again*.log
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) run \
-	  RUN_SCRIPT=$(TOP_FLOW)/route_eco.tcl RUN_LOG_NAME_STEM=8_route_eco
+	  RUN_SCRIPT=$(TOP_FLOW)/route_eco.tcl RUN_LOG_NAME_STEM=8_route_eco \
+	  || { $(call eco_again,8_route_eco,8_route_eco_pre.odb,8_route_eco_drc.rpt); }
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-6_report
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco
 
 # Drivers of the nets still over the slew limit, see slew_eco.tcl
 top-slew-eco:
+	rm -f $(ECO_LOGS)/9_slew_eco_again*.log
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) run \
-	  RUN_SCRIPT=$(TOP_FLOW)/slew_eco.tcl RUN_LOG_NAME_STEM=9_slew_eco
+	  RUN_SCRIPT=$(TOP_FLOW)/slew_eco.tcl RUN_LOG_NAME_STEM=9_slew_eco \
+	  || { $(call eco_again,9_slew_eco,9_slew_eco_pre.odb,8_slew_eco_drc.rpt); }
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-6_report
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco
 

@@ -89,7 +89,7 @@ run_case() {
   fi
 
   (cd "$dir" && timeout 1800 sby -f "$proof.sby" "$task" > sby.log 2>&1) || true
-  status=$(cat "$dir/${proof}_$task/status" 2>/dev/null | cut -d' ' -f1)
+  status=$(cut -d' ' -f1 "$dir/${proof}_$task/status" 2>/dev/null || true)
   status=${status:-ERROR}
   if [ "$status" = "$expected" ]; then
     echo "PASS $name: $status as expected"

@@ -1,0 +1,90 @@
+# ============================================================================
+# eco_reroute.tcl : ECO detailed route again after DRT-1231
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_PRE_DB) 6_final.sdc
+source $::env(FLOW_DIR)/vlsu/eco_routing.tcl
+
+set block [ord::get_db_block]
+set attempt $::env(ECO_ATTEMPT)
+set last_attempt $::env(ECO_LAST_ATTEMPT)
+
+# ----------------------------------------------------------------------------
+# Pins without access point
+# ----------------------------------------------------------------------------
+
+# The detailed router of an ECO can stop with DRT-1231 on a pin of a net
+# that the ECO did not touch. The nets of every pin named by the earlier
+# attempts lose their wires and are routed again from their guides. The
+# last attempt routes every signal net again from its guides.
+set pins {}
+foreach log $::env(ECO_FAILED_LOGS) {
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $name
+  }
+}
+set pins [lsort -unique $pins]
+if {$pins eq {}} {
+  error "ECO reroute: no DRT-1231 in $::env(ECO_FAILED_LOGS)"
+}
+
+set nets {}
+foreach name $pins {
+  set split [string last / $name]
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  set term_name [string range $name [expr {$split + 1}] end]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO reroute: no instance for pin $name"
+  }
+  set iterm [$inst findITerm $term_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO reroute: no net on pin $name"
+  }
+  lappend nets [$iterm getNet]
+  puts "ECO reroute: $name on [[$iterm getNet] getName]"
+}
+set nets [lsort -unique $nets]
+
+if {$attempt >= $last_attempt} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  puts "ECO reroute: attempt $attempt, every signal net routed again"
+} else {
+  puts "ECO reroute: attempt $attempt, [llength $nets] nets routed again"
+}
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set blockages [eco_saved_side_blockages]
+
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_DRC_REPORT) \
+  -droute_end_iter 30 -verbose 1
+
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
