@@ -13,10 +13,14 @@ build=build/dft
 # Cell models
 # ----------------------------------------------------------------------------
 
-# Yosys leaves out the clock gate, whose model comes from tb/models.
+# Yosys leaves out the clock gate, whose model comes from tb/models. The
+# scan flush and the four-state check run side by side in make signoff, so
+# the models are built under a lock by whichever comes first.
 cells=$build/cells/cells.v
+mkdir -p "$build/cells"
+exec 9> "$build/cells.lock"
+flock 9
 if [ ! -s "$cells" ]; then
-  mkdir -p "$build/cells"
   nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
   for vt in LVT RVT SLVT; do
     for group in AO OA SIMPLE INVBUF; do
@@ -30,6 +34,7 @@ if [ ! -s "$cells" ]; then
     -p "read_liberty -ignore_miss_func $build/cells/*.lib; write_verilog -noattr $cells.tmp"
   mv "$cells.tmp" "$cells"
 fi
+flock -u 9
 
 # ----------------------------------------------------------------------------
 # Netlist

@@ -51,9 +51,9 @@ top-synth:
 top-floorplan: top-synth
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) floorplan
 
-# Global placement runs on one thread. On eight, its initial placement gave
-# another result on each run from the same floorplan database (R1), while
-# one thread repeats exactly and takes about three minutes.
+# Global placement runs on one thread. Its initial placement still gives
+# another result on some runs from the same floorplan database, on one
+# thread as on eight (R1 and R2), so the top's layout is not repeatable.
 top-place: top-floorplan
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) NUM_CORES=1 \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
