@@ -18,7 +18,7 @@ ABSTRACT_CORNERS  = slow typical fast
 PARTITIONS       = vlsu_slice vlsu_center
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-report top-check top-grt \
-  top-cts top-route top-final top-swaps top-eco top-route-eco top-slew-eco top-tap-flat-eco top-taps top-gds top-picture top-clean
+  top-cts top-route top-final top-swaps top-eco top-route-eco top-slew-eco top-taps top-gds top-picture top-clean
 
 # ----------------------------------------------------------------------------
 # Partition abstracts
@@ -87,7 +87,7 @@ top-route:
 
 top-final:
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-finish
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-swaps top-route-eco top-slew-eco top-tap-flat-eco
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-swaps top-route-eco top-slew-eco
 
 # Setup swaps, then the tap chains' thresholds, see tap_eco.tcl
 top-swaps:
@@ -138,12 +138,6 @@ top-slew-eco:
 	  || { $(call eco_again,9_slew_eco,9_slew_eco_pre.odb,8_slew_eco_drc.rpt); }
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-6_report
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco
-
-# West slice taps to RVT, found by flat timing, see tap_flat_eco.tcl
-top-tap-flat-eco:
-	$(call orfs,vlsu,$(DONT_USE_PLACE)) run \
-	  RUN_SCRIPT=$(TOP_FLOW)/tap_flat_eco.tcl RUN_LOG_NAME_STEM=10_tap_flat_eco
-	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-gds
 
 # Tap arrivals of the routed top, one session a corner
 TAP_DIR = $(BUILD_DIR)/vlsu/taps
