@@ -16,11 +16,11 @@ partition (``u_center``), the top's logic and 32 ``fakeram7_256x32``
 SRAMs inside the slices. The ports, the handshake and the ordering rules are
 those of the Minla-VLSU interface.
 
-The layouts are those of run T19 (top), S13 (slice) and C9 (center). Every
-level is signed off and every own target is met, and the open items are
-listed in Section 10. Each figure names the run that made
-it. The views of Section 9 are written by ``make handoff`` from the routed
-databases of T19, S13 and C9.
+The layouts are those of run R2, whose slice and center equal those of
+runs S13 and C9. Every level is signed off and every own target is met, and
+the open items are listed in Section 10. Each figure names the run that
+made it. The views of Section 9 are written by ``make handoff`` from R2's
+routed databases.
 
 2 Outline and pins
 ==================
@@ -29,9 +29,9 @@ databases of T19, S13 and C9.
 -----------
 
 The macro's outline and layers are listed in Table 1. The partitions lie
-inside the outline as placed in T19, unchanged from T14.
+inside the outline as placed in R2, unchanged from T14.
 
-Table 1. Outline (T19)
+Table 1. Outline (R2)
 
 =============================  ==============================================
 Item                           Value
@@ -58,7 +58,7 @@ their layers. The pins are 0.192 um deep. North pins take M5 on every sixth
 track and M7 on every fourth, merged by position, so each keeps free tracks
 of its own layer on both sides.
 
-Table 2. Pins by edge (T19)
+Table 2. Pins by edge (R2)
 
 =======  =====  =====  ===============  =======================================
 Edge     Pins   Layer  Pin width (um)   Span (um)
@@ -72,7 +72,7 @@ The north pins run in lane order, as listed in Table 3. Each lane group holds
 the lane's ``req_index``, ``req_wdata`` and ``req_mask`` bits and its
 ``rsp_data`` and ``rsp_fault`` bits.
 
-Table 3. North pin groups, west to east (T19)
+Table 3. North pin groups, west to east (R2)
 
 ===========  ==================================================  ===================
 Group        Pins                                                x (um)
@@ -92,10 +92,10 @@ in mode ``shift``, with 30 ps setup and 8 ps hold uncertainty and a 5% OCV
 derate on cells and nets. The pin enters at the south-west corner on M6.
 Inside, an H-tree runs east through the south margin and north up the middle
 column to a root just north of the center. The trunk from below the center
-to the root runs straight up an M7 column over the center (89.4 um, T19).
+to the root runs straight up an M7 column over the center (88.9 um, R2).
 One tap feeds each partition. The top's port registers sit beside their
 north pins on a port tap of their own, and the other top registers on a tap
-beside the root. T19 has no lower tap, since those two taps carry all 3,613
+beside the root. R2 has no lower tap, since those two taps carry all 3,613
 of the top's registers.
 
 The chip's tree must deliver ``clk`` to the pin early by the macro's
@@ -111,27 +111,27 @@ Table 4. Insertion delay and skew (ps)
 ==============================================  ================  ================  ================  ====================
 Figure                                          SS                TT                FF                Run
 ==============================================  ================  ================  ================  ====================
-partition registers, mean behind each tap       527.4 to 536.1    401.2 to 409.1    324.8 to 336.9    tap report on T19
-upper tap registers (2,020), mean               -1.9              -12.2             -18.3             tap report on T19
-upper tap registers, least to greatest          518.2 to 548.3    384.0 to 405.8    306.7 to 326.4    tap report on T19
-port tap registers (1,593), mean                -10.2             -16.2             -20.3             tap report on T19
-port tap registers, least to greatest           508.7 to 535.5    380.5 to 400.8    304.3 to 324.0    tap report on T19
-spread of the five partition taps               8.7               7.8               12.1              tap report on T19
-spread of the five partition taps, flat         8.1               .                 10.8              flat timing on T19
-latest flip-flop from the pin                   558.8             .                 349.5             flat timing on T19
-skew over all flip-flops                        50.1              .                 45.2              flat timing on T19
-skew of the port registers in ``func``          16.2              10.0              9.7               sign-off on T19
+partition registers, mean behind each tap       525.2 to 527.8    400.7 to 405.7    328.4 to 337.8    tap report on R2
+upper tap registers (2,020), mean               +12.2             -2.1              -10.2             tap report on R2
+upper tap registers, least to greatest          527.5 to 556.7    392.3 to 415.0    316.0 to 335.1    tap report on R2
+port tap registers (1,593), mean                +10.3             -0.3              -7.1              tap report on R2
+port tap registers, least to greatest           525.4 to 553.9    394.0 to 416.8    317.5 to 339.4    tap report on R2
+spread of the five partition taps               2.7               5.0               9.4               tap report on R2
+spread of the five partition taps, flat         4.2               .                 8.4               flat timing on R2
+latest flip-flop from the pin                   556.7             .                 350.7             flat timing on R2
+skew over all flip-flops                        46.7              .                 34.8              flat timing on R2
+skew of the port registers                      16.3              13.4              13.2              sign-off on R2
 ==============================================  ================  ================  ================  ====================
 
 A dot marks a figure that was not measured, since flat timing runs at SS and
 FF only. The tap report takes each partition's mean insertion whatever the
-slew at its clock pin, which flat timing does not, so their spreads differ. The sign-off's port skew figure of 18.4 ps is that of mode
-``shift`` at SS, where all 3,613 registers count. The clock slew at the
-registers is at most 46.6 ps at TT (sign-off on T19).
+slew at its clock pin, which flat timing does not, so their spreads differ.
+The port skew is the same in modes ``func`` and ``shift``. The clock slew at
+the registers is at most 56.1 ps at TT (sign-off on R2).
 
 The Liberty views of the top carry a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc on ``clk`` that do not give the insertion delay
-(457.5 and 352.6 ps at SS, 344.6 and 184.1 ps at TT in the views of T19).
+(519.6 and 228.5 ps at SS, 260.6 and 174.1 ps at TT in the views of R2).
 The chip's tree must be balanced with Table 4 instead.
 
 4 Port budgets
@@ -139,10 +139,10 @@ The chip's tree must be balanced with Table 4 instead.
 
 The port budgets of Table 5 are those that the macro is signed off with.
 They count from the mean clock arrival of the top's registers, which is
-492.2 ps at SS, 366.6 ps at TT and 294.9 ps at FF (sign-off on T19). The
+502.6 ps at SS, 376.3 ps at TT and 304.3 ps at FF (sign-off on R2). The
 hand-off constraints stand in for that mean with one reference register, the
-top's register nearest it at every corner, which in the views of T19 is
-``u_scoreboard/g_slot[9].bank[0]$_DFF_P_``. A maximum input delay is the time
+top's register nearest it at every corner, which in the views of R2 is
+``u_channel/spine_index[147]$_DFF_P_``. A maximum input delay is the time
 after that arrival at which the chip's data reaches the pin. A maximum output delay is the time
 that the chip needs after the pin, setup included. Each input is driven by
 a ``BUFx4_ASAP7_75t_R`` and each output carries 10 fF.
@@ -164,13 +164,13 @@ reset      ``rst_n``                                         in   470        non
 
 ``rst_n`` is bounded from the pin to the first synchronizer stage with the
 clock's latency left out, and has no hold relation (Section 5). The mode
-``shift`` keeps these budgets at its 10 ns period. At T19 every port meets
+``shift`` keeps these budgets at its 10 ns period. In R2 every port meets
 its budgets in both modes and at every corner. The worst setup slack of the
-top is +15.1 ps at SS and its worst hold slack +8.1 ps at FF (sign-off).
+top is +3.1 ps at SS and its worst hold slack +8.1 ps at FF (sign-off).
 
 The Liberty views count their arcs from the ``clk`` pin, so they hold the
 insertion delay. An input's setup is then negative and its hold large
-(``req_valid`` -165.7 ps and 348.5 ps at SS in the views of T19). Both
+(``req_valid`` -183.4 ps and 364.5 ps at SS in the views of R2). Both
 setup and hold are single values, valid for the input edge that the
 ``BUFx4_ASAP7_75t_R`` drive gives.
 
@@ -183,7 +183,7 @@ register, so that all stages enter and leave reset on the same edge. It must
 stay low for at least six rising edges of ``clk``. A shorter reset from
 power-up leaves the networks' valid bits unknown for as many cycles as it
 falls short of six edges, which is two cycles after a reset of four edges.
-In four-state simulation of the routed netlists of S13, C9 and T19, no
+In four-state simulation of the routed netlists of R2, no
 control output is unknown after a reset of six edges.
 
 A reset drops all accepted accesses that have not completed. A load in flight
@@ -223,12 +223,12 @@ Level            Chains    ``scan_in`` bits    Longest chain  Run
 ===============  ========  ==================  =============  =============
 ``u_slice<s>``   18 each   ``[18s+17:18s]``    265            S13
 ``u_center``     16        ``[87:72]``         174            C9
-top              16        ``[103:88]``        226            T19
+top              16        ``[103:88]``        226            R2
 ===============  ========  ==================  =============  =============
 
 ``scan_out`` bit ``n`` ends the chain that ``scan_in`` bit ``n`` starts.
 Each chain shifts at its traced length before and after a capture cycle in
-simulation of the routed netlists of S13, C9 and T19.
+simulation of the routed netlists of R2.
 
 7 Supply
 ========
@@ -238,7 +238,7 @@ whole outline. The top's grid is listed in Table 8. The partitions carry
 a grid on M1, M2, M5 and M6 with supply pins on M6, which the top's
 M7 straps take up to the mesh.
 
-Table 8. Top supply grid (T19)
+Table 8. Top supply grid (R2)
 
 =====  ==========================  ============  ==============
 Layer  Use                         Width (um)    Pitch (um)
@@ -278,9 +278,9 @@ Table 10. Static IR drop at TT
 ==========  =====  ========  ========  =====
 Level       Limit  VDD       VSS       Run
 ==========  =====  ========  ========  =====
-top         2%     1.72%     1.51%     T19
-slice       1%     0.47%     0.40%     S13
-center      1%     0.65%     0.66%     C9
+top         2%     1.72%     1.51%     R2
+slice       1%     0.47%     0.40%     R2
+center      1%     0.65%     0.66%     R2
 ==========  =====  ========  ========  =====
 
 The slice's drop is an estimate, because its SRAM current comes from the
@@ -291,9 +291,9 @@ typical-only SRAM model.
 
 All power figures in this section come from the power check of ``signoff
 run`` on each level, in mode ``func`` on the workload test
-(``+test=workload``, 2,494 ns at 943 ps): the full sign-off runs at TT (T19,
-S13 and C9), and ``--only power`` runs of ``signoff/*_ss.toml`` at SS. The
-macro draws 135.2 mW at TT and 120.9 mW at SS, split as in Table 11. The SRAM
+(``+test=workload``, 2,494 ns at 943 ps): the full sign-off runs of R2 at
+TT, and ``--only power`` runs of ``signoff/*_ss.toml`` at SS on R2. The
+macro draws 135.3 mW at TT and 120.9 mW at SS, split as in Table 11. The SRAM
 has a typical-only Liberty model, so its share is the same at both corners
 and every figure that holds it is an estimate, with 0.074 mW added to each
 SRAM for its access energy beyond the clock. At the top's SS run the
@@ -304,15 +304,15 @@ Table 11. Power on the workload (mW)
 ================  ======  ==========  ==========  ===========  ===========  ===========  ================
 Part              Copies  Each, TT    Each, SS    Of it, SRAM  Total, TT    Total, SS    Run
 ================  ======  ==========  ==========  ===========  ===========  ===========  ================
-slice             4       24.17       22.34       12.80        96.69        89.37        S13
-center            1       20.28       16.58       0            20.28        16.58        C9
-top-level cells   1       18.27       14.96       0            18.27        14.96        T19
-macro             .       .           .           51.20        135.25       120.91       T19
+slice             4       24.17       22.34       12.80        96.69        89.37        R2
+center            1       20.28       16.58       0            20.28        16.58        R2
+top-level cells   1       18.30       14.98       0            18.30        14.98        R2
+macro             .       .           .           51.20        135.28       120.93       R2
 ================  ======  ==========  ==========  ===========  ===========  ===========  ================
 
 SS draws less than TT, since its supply is 0.63 V against 0.7 V, and only
 leakage rises (slice 1.06 to 1.32 mW, center 0.02 to 0.18 mW). Of the
-top-level cells, 2.85 mW at TT is clock power and 0.02 mW leakage. Glitch
+top-level cells, 2.93 mW at TT is clock power and 0.02 mW leakage. Glitch
 power is left out, because the activity comes from a simulation without cell
 delays.
 
@@ -352,43 +352,46 @@ in ps and loads in fF.
 
 The read-back check of ``make handoff`` times the top twice at SS and FF in
 mode ``func``, once from the partitions' Liberty views and once from every
-level's netlist and SPEF. Table 13 gives its results on the views of T19,
-S13 and C9.
+level's netlist and SPEF. Table 13 gives its results on the views of R2.
 
-Table 13. Worst slack of the top from the views and flat (ps, ``make handoff`` on T19)
+Table 13. Worst slack of the top from the views and flat (ps, ``make handoff`` on R2)
 
 ======  ======  ==========  ==========  ==============
 Corner  Check   Views       Flat        Views - flat
 ======  ======  ==========  ==========  ==============
-SS      setup   +14.0       +10.2       +3.8
-SS      hold    +27.8       +24.6       +3.2
-FF      setup   +151.6      +158.6      -7.0
-FF      hold    +8.1        +2.3        +5.8
+SS      setup   +19.6       +10.2       +9.4
+SS      hold    +27.3       +27.3       +0.0
+FF      setup   +137.3      +143.6      -6.3
+FF      hold    +8.1        +4.7        +3.4
 ======  ======  ==========  ==========  ==============
 
-The views are within 7 ps of flat timing. Their hold is 3.2 to 5.8 ps
+The views are within 9.4 ps of flat timing. Their hold at FF is 3.4 ps
 better than flat, since a partition's view leaves out its own input wire
 behind the pin, and the top's hold repair keeps 8 ps against the views for
 that reason. Both loads read the hand-off SDC, whose reference register is
 the top's. The flat timing of the own checks reads the project's SDC, which
 picks its reference register in the flat design, and gives setup +10.2 ps
-at SS and hold +3.7 ps at FF on T19.
+at SS and hold +4.7 ps at FF on R2.
 
 10 Open items
 =============
 
-Every level is signed off (T19, S13 and C9, each ``SIGNOFF PASS``), and
-every own target is met. The items of Table 14 are still open at T19.
+Every level is signed off on the layouts of R2 (each ``SIGNOFF PASS``),
+and every own target is met. The items of Table 14 are still open.
 
-Table 14. Open items (T19)
+Table 14. Open items (R2)
 
 ===========================  ==================================================
 Item                         State
 ===========================  ==================================================
-end-to-end run               ``make signoff`` (R1) rebuilt S13 and C9
-                             exactly, but the top's placement did not repeat
-                             T18's, and the route ECO stopped on R1's own top
-                             (DRT-1231), so no release has been made
+end-to-end run               no ``make signoff`` has passed. R2 rebuilt S13
+                             and C9 exactly and signed off every level, but
+                             its tap flat ECO stopped on its new top and its
+                             scan flush failed on a race, so no release has
+                             been made
+repeatable top               the top's global placement gives another result
+                             on some runs, so each rebuild makes a top of
+                             its own
 mutant                       one mutant of the top's level is undecided, the
                              inverted window bit of the 16-port colouring's
                              compare, which 3 million random grants did not

@@ -12,52 +12,56 @@ partition, one center partition and a top level. The specification is
 [doc/interface.rst](doc/interface.rst), and the review findings are in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed top level, run T19](doc/images/vlsu_final.png)
+![Routed top level, run R2](doc/images/vlsu_final.png)
 
-**Every level passes `signoff run`** (`SIGNOFF PASS`: slice run S13, center
-run C9 and top run T19, each recorded in `runs/signoff.csv`), and every own
-target check and flat timing across both levels pass on them. The design is
-not yet released: `make signoff` has not been run end to end on the current
-flow, so the figures come from the stage runs named below, and
+**Every level passes `signoff run`** (`SIGNOFF PASS`) on the layouts of run
+R2, and every own target check and flat timing across both levels pass on
+them. R2 is `make signoff` on a clean clone of commit `063083a`, moved
+forward to `7838e49` before the top's route ECO. It rebuilt the slice and
+the center exactly as S13 and C9 and made a top of its own, since the top's
+global placement is not repeatable. The run itself did not pass: its tap
+flat ECO stopped on the new top (that stage was written for T19 and is
+removed at commit `0f04447`), and its scan flush failed on a race between
+two checks (fixed at commit `cbd7bfa`). Its sign-off runs, power, four-state
+check and own checks passed within the run, and the scan flush and the
+release runs were then run by hand on its layouts. The design is therefore
+**not yet released**: no `make signoff` has passed end to end, and
 `signoff/pending` is empty. The RTL is frozen at commit `e842cea`, which
 removed the center's unread registers from the RTL of commit `40ca8ae`,
 with equivalence proven by `make equivalence`.
 
 ## Targets
 
-The measured figures below come from the runs named in the last column. The
-slice's layout (S13) comes from the flow of commit `df8631f` with the RTL of
-commit `40ca8ae`, the center's (C9) from the flow of commit `2ce1886` with the RTL
-of commit `e842cea`, and the top's (T19) from the flow of commit `88e6b9b`
-(run T18) with the views of S13 and C9, repaired on its routed database by
-the ECO stages of commits `c7ef5f9` and `84e825f`. Partition figures are `signoff run`'s on
-the extracted layouts, and the top's come from `signoff run` on T19 and from
-flat timing across both levels (`scripts/own_checks.sh`) on the extracted
-layouts of S13, C9 and T19. SRAM paths and power are estimates, since the
-macro's timing and power views are typical only. The run records are listed
-in [Minla-VLSU runs](runs/runs.rst).
+The measured figures below come from R2 (run record in
+[routing record, Section 15](runs/routing.rst)). Partition figures are
+`signoff run`'s on the extracted layouts, and the top's come from `signoff
+run` on R2's top and from flat timing across both levels
+(`scripts/own_checks.sh`) on the extracted layouts of all three levels.
+SRAM paths and power are estimates, since the macro's timing and power
+views are typical only. The run records are listed in
+[Minla-VLSU runs](runs/runs.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, setup | 943 ps | slice +134.1 ps, center +10.2 ps, top +15.1 ps. Flat timing +10.2 ps | `signoff run` on S13, C9 and T19, flat timing on T19 |
-| Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +6.5 ps, center +4.7 ps, top +8.1 ps in both modes. Flat timing +27.8 ps at SS and +3.7 ps at FF in both modes. Slice-center crossings +59.3 ps and +23.8 ps at FF | `signoff run` on S13, C9 and T19, flat timing on T19 |
-| Request inputs, `req_ready`, responses | 380, 470, 425 ps | met. Port-register skew 18.4 ps, with the registers beside their pins (within 22.0 um) | `signoff run` on T19 |
+| Clock at SS, 0.63 V, 100 C, setup | 943 ps | slice +134.1 ps, center +10.2 ps, top +3.1 ps. Flat timing +10.2 ps | `signoff run` at each level of R2, flat timing on R2 |
+| Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +6.5 ps, center +4.7 ps, top +8.1 ps in both modes. Flat timing +27.3 ps at SS and +4.7 ps at FF in both modes. Slice-center crossings +51.0 ps and +24.6 ps at FF | `signoff run` at each level of R2, flat timing on R2 |
+| Request inputs, `req_ready`, responses | 380, 470, 425 ps | met. Port-register skew 16.3 ps, with the registers beside their pins (within 21.0 um) | `signoff run` on R2's top |
 | Throughput | at least 67.8 GB/s | 67.869 GB/s over a 2,048-cycle window, `req_ready` never low | bench `+test=workload` |
 | Load latency | at most 20 cycles | 17 cycles | bench `+test=workload` |
 | Stream at replay depth 2 and 8 | no fall of `req_ready` | passes at both | `make depth` |
 | Coverage (sign-off bar) | 90% of lines and branches | passes at every level | `signoff run` at each level |
-| Utilization | slice 53%, center 50% | 53.2% and 50.4% at floorplan, 56.4% and 55.2% routed | runs S13, C9, `scripts/own_checks.sh` |
-| Channels between partitions | at most 12 um | 11.66 and 11.77 um vertical, 2.21 um horizontal | `scripts/own_checks.sh` on T19 |
-| Insertion delay | at most 600 ps from the corner port to any flop | 558.8 ps at SS, 349.5 ps at FF | flat timing on T19 |
-| Skew | at most 100 ps | 50.1 ps at SS and 45.2 ps at FF over every flop | flat timing on T19 |
-| Tap spread | at most 12 ps | 8.1 ps at SS and 10.8 ps at FF in flat timing. The tap report, which takes each partition's mean insertion whatever the slew at its pin, gives 8.7, 7.8 and 12.1 ps at SS, TT and FF | flat timing and `make -f flow/vlsu/top.mk top-taps` on T19 |
-| Hold buffers | under 10% of cell area | slice 1.0%, center 1.1%, top 8.1% | `scripts/own_checks.sh` on S13, C9, T19 |
-| SLVT cells | at most 35% | slice 0.20%, center 0.18%, top 1.08% | `scripts/own_checks.sh` on S13, C9, T19 |
-| Power on the workload | estimate | 135.2 mW at TT, 120.9 mW at SS (top's own cells 18.3 and 15.0 mW) | `signoff run` on T19 at TT, `--only power` with `signoff/*_ss.toml` at SS |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.47%, center 0.70%, top 1.72% | `signoff run` on S13, C9 and T19 |
-| Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of its own of at most 226; every chain shifts at its traced length before and after a capture cycle | `scripts/own_checks.sh` on S13, C9, T19, `scripts/scan_flush.sh full` on the routed netlists of S13, C9 and T19 |
-| No control output unknown after reset | four-state simulation | passes at every level with a reset of the minimum 6 edges | `scripts/xcheck.sh` on the routed netlists of S13, C9 and T19 |
-| Placed cells | about 110,000 | 112,928: 4 × 17,148 (slice), 28,031 (center) and 16,305 (top) | `placed_cells` of `signoff run` on S13, C9 and T19 |
+| Utilization | slice 53%, center 50% | 53.2% and 50.4% at floorplan, 56.4% and 55.2% routed | `scripts/own_checks.sh` on R2 |
+| Channels between partitions | at most 12 um | 11.66 and 11.77 um vertical, 2.21 um horizontal | `scripts/own_checks.sh` on R2 |
+| Insertion delay | at most 600 ps from the corner port to any flop | 556.7 ps at SS, 350.7 ps at FF | flat timing on R2 |
+| Skew | at most 100 ps | 46.7 ps at SS and 34.8 ps at FF over every flop | flat timing on R2 |
+| Tap spread | at most 12 ps | 4.2 ps at SS and 8.4 ps at FF in flat timing. The tap report, which takes each partition's mean insertion whatever the slew at its pin, gives 2.7, 5.0 and 9.4 ps at SS, TT and FF | flat timing and `make -f flow/vlsu/top.mk top-taps` on R2 |
+| Hold buffers | under 10% of cell area | slice 1.0%, center 1.1%, top 8.2% | `scripts/own_checks.sh` on R2 |
+| SLVT cells | at most 35% | slice 0.20%, center 0.18%, top 0.85% | `scripts/own_checks.sh` on R2 |
+| Power on the workload | estimate | 135.3 mW at TT, 120.9 mW at SS (top's own cells 18.3 and 15.0 mW) | `signoff run` on R2 at TT, `--only power` with `signoff/*_ss.toml` at SS |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.47%, center 0.66%, top 1.72% | `signoff run` at each level of R2 |
+| Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of its own of at most 226; every chain shifts at its traced length before and after a capture cycle | `scripts/own_checks.sh` on R2, `scripts/scan_flush.sh full` on R2's routed netlists |
+| No control output unknown after reset | four-state simulation | passes at every level with a reset of the minimum 6 edges | `scripts/xcheck.sh` on R2's routed netlists |
+| Placed cells | about 110,000 | 112,893: 4 × 17,148 (slice), 28,031 (center) and 16,270 (top) | `placed_cells` of `signoff run` at each level of R2 |
 
 ## Status
 
@@ -75,14 +79,27 @@ Closed:
 - coverage and mutants at every level in CI, and proofs under the reset
   rules that the surviving reset mutants and one inverted 8-port
   destination bit change no port (`make equivalence`)
-- every level signed off (`SIGNOFF PASS`: S13, C9 and T19, recorded in
+- every level signed off (`SIGNOFF PASS` on R2's layouts, the slice and
+  the center equal to S13 and C9, each within the record of
   `runs/signoff.csv`)
+- sign-off runs side by side in `make signoff`, then the hand-off views
+  and, with every step passed and nothing pending, `signoff run --release`
+  at each level in folders of its own
+- the center's own bench (the top-level bench around the center in a shell
+  generated from the top's RTL, `make center-shell`), which takes the
+  center's control mutants to the release bar
+- the scan flush and the four-state check on the routed netlists, so that
+  the tree's and the ECO stages' cells are simulated
+- an ECO's detailed router started again from the database written before
+  it when it stops with DRT-1231 (a pin without access point): twice with
+  the named pins' nets unrouted, then with every signal net, seen through
+  all three attempts on a copy of the slice
 - hand-off views of every level with a read-back check (`make handoff`), and
   the integration datasheet [doc/integration.rst](doc/integration.rst)
 - at the top: every register that a `req_` input feeds or that drives `rsp_`
   or `req_ready` (1,593) placed under its pins and checked within 30 um
   (`make -f flow/vlsu/top.mk top-check`), on a port tap of its own
-- the hold-buffer share at the top (8.1%, with the kit's hold cells) and hold
+- the hold-buffer share at the top (8.2%, with the kit's hold cells) and hold
   in shift (a delay line at the head of the `scan_en` tree)
 - the routed ECO stages at the top (`top-route-eco`, `top-slew-eco`, see
   [routing record, Section 13](runs/routing.rst)): the long nets between the
@@ -90,11 +107,11 @@ Closed:
   guided straight up an M7 column (insertion delay 627.1 to 558.8 ps at SS),
   hold repaired to 8 ps against the views, the vertical layers blocked
   beside the partition sides during detailed routing (14 router markers to
-  none), repeaters on the last long nets over the slew limit, and the west
-  slice taps moved to RVT, with the paths that this made critical moved one
-  threshold down (tap spread 12.5 to 8.1 ps at SS in flat timing)
+  none), and repeaters on the last long nets over the slew limit. On R2
+  the route ECO's tap balance alone gave a flat tap spread of 4.2 ps at SS
+  and 8.4 ps at FF
 - flat timing with the sign-off modes' constraints, passing setup and hold
-  at SS and FF in both modes on T19
+  at SS and FF in both modes on R2
 - the own target checks and flat timing across both levels
   (`scripts/own_checks.sh`), each seen to fail on its bad input
 - power at SS and TT for every level (`signoff/*_ss.toml`,
@@ -102,11 +119,16 @@ Closed:
 
 Open (`signoff/pending` is empty):
 
-- `make signoff` has not been run end to end on the current flow, so the
-  figures above come from the stage runs named, not from one release run,
-  and no release has been made
-- `make xcheck` and `make scan-flush` ran on T18's placed netlist, which T19
-  shares. The 56 buffers of the ECO stages are not in it
+- no `make signoff` has passed end to end, so no release has been made.
+  R1 stopped in the top's route ECO (DRT-1231) and R2 in the top's tap flat
+  ECO and its scan flush. Both causes are fixed at commits `7838e49`,
+  `cbd7bfa` and `0f04447`, which no end-to-end run has yet passed through
+- the top's global placement is not repeatable, on one thread as on eight
+  (four results in nine trials from one database on one machine), so each
+  `make signoff` makes a top of its own, whose figures may leave the 2% of
+  the record. R2's top came within it (setup +3.1 against +15.1 ps)
+- the DRT-1231 restart has not yet been exercised at the top: R2's route and
+  slew ECO routed clean at their first attempt
 - one mutant of the top's level remains undecided: the inverted window bit of
   the 16-port colouring's compare, which 3 million random grants did not
   tell apart (simulation, not proof)
@@ -148,10 +170,10 @@ The main commands are listed below.
 | `make xcheck` | four-state simulation after reset of the routed netlists, and its bad input |
 | `make center-shell` | the center bench's shell (`tb/vlsu_center_shell.sv`) against a fresh generation by `tb/center_shell.py`, and against a changed copy |
 | `make -f flow/flow.mk slice-gds` | slice through synthesis, floorplan, placement, tree, routing, ECO and GDS (`center-gds` for the center) |
-| `make -f flow/vlsu/top.mk top-abstract top-gds` | partition views from the routed partitions, then the top to GDS (with the floorplan check after placement, and the routed ECO stages `top-route-eco`, `top-slew-eco` and `top-tap-flat-eco`) and its tap arrival report |
+| `make -f flow/vlsu/top.mk top-abstract top-gds` | partition views from the routed partitions, then the top to GDS (with the floorplan check after placement, and the routed ECO stages `top-route-eco` and `top-slew-eco`) and its tap arrival report |
 | `scripts/own_checks.sh all` | the targets that `signoff` does not measure, and flat timing across both levels at SS and FF in both modes |
 
 CI runs `signoff run --only lock,design,bench,coverage,mutants` at each level,
-lint, the unit benches, the stream at replay depths 2 and 8, the slice
-through global placement, `signoff run --early` at each level and the
-floorplan check. It took 15 minutes on this machine for commit `f2751f9` (11 passed, 0 failed).
+lint, the unit benches, the stream at replay depths 2 and 8, the center
+bench's shell check, the slice through global placement, `signoff run
+--early` at each level and the floorplan check.
