@@ -635,7 +635,7 @@ about 16 um. Chip integration must provide feed points at least this dense.
 ``scripts/power_sources.py`` writes them for the sign-off's drop analysis.
 
 On the sustained workload the block draws the power of Table 9, measured by
-sign-off on the routed layouts (runs S13, C9 and T19). The SRAM share rests
+sign-off on the routed layouts of run R2. The SRAM share rests
 on the typical-only SRAM model at both corners, so every figure is an
 estimate.
 
@@ -646,8 +646,8 @@ Level       TT         SS
 ==========  =========  =========
 slice       24.17      22.34
 center      20.28      16.58
-top cells   18.27      14.96
-block       135.25     120.91
+top cells   18.30      14.98
+block       135.28     120.93
 ==========  =========  =========
 
 9 Port budgets

@@ -23,9 +23,11 @@ global placement is not repeatable. The run itself did not pass: its tap
 flat ECO stopped on the new top (that stage was written for T19 and is
 removed at commit `0f04447`), and its scan flush failed on a race between
 two checks (fixed at commit `cbd7bfa`). Its sign-off runs, power, four-state
-check and own checks passed within the run, and the scan flush and the
-release runs were then run by hand on its layouts. The design is therefore
-**not yet released**: no `make signoff` has passed end to end, and
+check, own checks and hand-off views passed within the run. The scan flush
+and `signoff run --release` at each level were then run by hand on its
+layouts and passed (the top's at its second run, after the first stopped on
+a `Text file busy` error inside the mutation check). The design is
+therefore **not yet released**: no `make signoff` has passed end to end, and
 `signoff/pending` is empty. The RTL is frozen at commit `e842cea`, which
 removed the center's unread registers from the RTL of commit `40ca8ae`,
 with equivalence proven by `make equivalence`.
@@ -176,4 +178,6 @@ The main commands are listed below.
 CI runs `signoff run --only lock,design,bench,coverage,mutants` at each level,
 lint, the unit benches, the stream at replay depths 2 and 8, the center
 bench's shell check, the slice through global placement, `signoff run
---early` at each level and the floorplan check.
+--early` at each level and the floorplan check. On commit `58b7b35` it gave
+12 passed, 0 failed in 27 minutes on this machine while sign-off runs
+shared it, and on commit `671d7ec` 12 passed in 15.5 minutes alone.
