@@ -180,4 +180,4 @@ lint, the unit benches, the stream at replay depths 2 and 8, the center
 bench's shell check, the slice through global placement, `signoff run
 --early` at each level and the floorplan check. On commit `58b7b35` it gave
 12 passed, 0 failed in 27 minutes on this machine while sign-off runs
-shared it, and on commit `671d7ec` 12 passed in 15.5 minutes alone.
+shared it, and on commit `671d7ec` 12 passed in 15.5 minutes (931 s).
