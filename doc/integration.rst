@@ -392,11 +392,11 @@ end-to-end run               no ``make signoff`` has passed. R2 rebuilt S13
 repeatable top               the top's global placement gives another result
                              on some runs, so each rebuild makes a top of
                              its own
-mutant                       one mutant of the top's level is undecided, the
-                             inverted window bit of the 16-port colouring's
-                             compare, which 3 million random grants did not
-                             tell apart in simulation and no proof has yet
-                             decided
+routing completion           the proof that the one surviving mutant (a
+                             colouring compare) changes no setting starts from
+                             a lane to bank permutation; that the completion
+                             gives one for every conflict-free grant is
+                             checked in simulation, not proven
 planned sizes                the locked planned sizes are twice the estimates,
                              which loosens the size check, while the
                              synthesized counts meet both

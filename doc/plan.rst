@@ -258,6 +258,22 @@ Any setting that routes every granted lane to its bank is correct. The
 testbench checks the routing through the function only, including the longest
 loop (lane ``i`` to bank ``(i+1) mod 16``) and random full permutations.
 
+One mutant of the colouring survives every bench run: bit 0 of entry 3 of
+lane 6's window inverted at one of its compares. An inverted bit 0 changes a
+compare only between the two lanes of one stage-0 switch, or between equal
+odd entries, where the other equal entry still names the minimum.
+``make equivalence`` proves in two steps that the mutant changes no
+setting. For every lane to bank permutation at the 16-port level's inputs,
+every entry of lane 6's window has the colour of lane 6, so the window never
+holds both lanes of one switch (case ``colour_perm_window3``). With that
+rule, the mutant's settings equal the level's at each of the five compares
+that it can hit (cases ``colour_window_k0`` to ``colour_window_k5``). Each
+step has a bad input that its proof must find: a window entry taken from the
+other colour, and bit 1 inverted in place of bit 0. That the completion
+pairs every lane with one bank for every conflict-free grant is not proven
+(k-induction was undecided after 25 minutes); the bench checks the routing
+of every access in simulation.
+
 5 Pipeline
 ==========
 

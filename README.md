@@ -81,6 +81,12 @@ Closed:
 - coverage and mutants at every level in CI, and proofs under the reset
   rules that the surviving reset mutants and one inverted 8-port
   destination bit change no port (`make equivalence`)
+- the mutant that survives at the top's level (bit 0 of entry 3 of lane 6's
+  window inverted at one compare of the 16-port colouring): `make
+  equivalence` proves that for every lane to bank permutation no window
+  holds both lanes of one switch, and that with this rule the mutant changes
+  no setting at any of its five compares, each step with a bad input that
+  fails ([specification, Section 4.3](doc/plan.rst))
 - every level signed off (`SIGNOFF PASS` on R2's layouts, the slice and
   the center equal to S13 and C9, each within the record of
   `runs/signoff.csv`)
@@ -131,9 +137,10 @@ Open (`signoff/pending` is empty):
   the record. R2's top came within it (setup +3.1 against +15.1 ps)
 - the DRT-1231 restart has not yet been exercised at the top: R2's route and
   slew ECO routed clean at their first attempt
-- one mutant of the top's level remains undecided: the inverted window bit of
-  the 16-port colouring's compare, which 3 million random grants did not
-  tell apart (simulation, not proof)
+- the colouring mutant's proof starts from a permutation at the 16-port
+  level's inputs. That the completion pairs every lane with one bank for
+  every conflict-free grant is not proven (k-induction undecided after 25
+  minutes); the bench checks the routing of every access in simulation
 - the locked planned sizes (`cells`) are twice the estimates of the
   requirements (38,000, 46,000 and 22,000 against 19,000, 23,000 and 11,000),
   which loosens the size check. The synthesized counts meet both
@@ -164,7 +171,7 @@ The main commands are listed below.
 | `make ci` | the checks that CI runs (`.ci/run`); this is the test command, and it ends with a line `N passed, N failed` |
 | `make test` | lint, unit testbenches, the top-level bench at replay depth 8, and the stream at depths 2 and 8 |
 | `make model` | the Rumur protocol models |
-| `make equivalence` | the center without its unread registers against the frozen RTL, and the proofs for the surviving reset mutants, each with its bad input |
+| `make equivalence` | the center without its unread registers against the frozen RTL, and the proofs for the surviving reset mutants and the colouring mutant, each with its bad input |
 | `make signoff` | every level from the RTL to GDS, then `signoff run` at each level, the power at SS, the scan flush, the four-state check, the own target checks and the hand-off views, and, with every step passed and nothing pending, `signoff run --release` at each level (`SIGNOFF_RUN` names the run in the views' manifest) |
 | `make signoff-checks` | the same sign-off runs and own checks on the layouts already built |
 | `make handoff` | hand-off views of every level in `build/handoff` from the routed databases and the sign-off extraction, then their read-back check (`make handoff-check`) |
