@@ -16,11 +16,12 @@ partition (``u_center``), the top's logic and 32 ``fakeram7_256x32``
 SRAMs inside the slices. The ports, the handshake and the ordering rules are
 those of the Minla-VLSU interface.
 
-The layouts are those of run R2, whose slice and center equal those of
-runs S13 and C9. Every level is signed off and every own target is met, and
-the open items are listed in Section 10. Each figure names the run that
-made it. The views of Section 9 are written by ``make handoff`` from R2's
-routed databases.
+The layouts are those of run R3, the release run of release 1.0 (commit
+``506c62d``), whose slice and center equal those of runs S13 and C9 and
+whose top equals that of run R2. Every level is signed off, at the release
+bars too, and every own target is met, and the open items are listed in
+Section 10. Each figure names the run that made it. The views of Section 9
+are written by ``make handoff`` from R3's routed databases.
 
 2 Outline and pins
 ==================
@@ -29,9 +30,9 @@ routed databases.
 -----------
 
 The macro's outline and layers are listed in Table 1. The partitions lie
-inside the outline as placed in R2, unchanged from T14.
+inside the outline as placed in R3, unchanged from T14.
 
-Table 1. Outline (R2)
+Table 1. Outline (R3)
 
 =============================  ==============================================
 Item                           Value
@@ -58,7 +59,7 @@ their layers. The pins are 0.192 um deep. North pins take M5 on every sixth
 track and M7 on every fourth, merged by position, so each keeps free tracks
 of its own layer on both sides.
 
-Table 2. Pins by edge (R2)
+Table 2. Pins by edge (R3)
 
 =======  =====  =====  ===============  =======================================
 Edge     Pins   Layer  Pin width (um)   Span (um)
@@ -72,7 +73,7 @@ The north pins run in lane order, as listed in Table 3. Each lane group holds
 the lane's ``req_index``, ``req_wdata`` and ``req_mask`` bits and its
 ``rsp_data`` and ``rsp_fault`` bits.
 
-Table 3. North pin groups, west to east (R2)
+Table 3. North pin groups, west to east (R3)
 
 ===========  ==================================================  ===================
 Group        Pins                                                x (um)
@@ -92,10 +93,10 @@ in mode ``shift``, with 30 ps setup and 8 ps hold uncertainty and a 5% OCV
 derate on cells and nets. The pin enters at the south-west corner on M6.
 Inside, an H-tree runs east through the south margin and north up the middle
 column to a root just north of the center. The trunk from below the center
-to the root runs straight up an M7 column over the center (88.9 um, R2).
+to the root runs straight up an M7 column over the center (88.9 um, R3).
 One tap feeds each partition. The top's port registers sit beside their
 north pins on a port tap of their own, and the other top registers on a tap
-beside the root. R2 has no lower tap, since those two taps carry all 3,613
+beside the root. R3 has no lower tap, since those two taps carry all 3,613
 of the top's registers.
 
 The chip's tree must deliver ``clk`` to the pin early by the macro's
@@ -111,27 +112,27 @@ Table 4. Insertion delay and skew (ps)
 ==============================================  ================  ================  ================  ====================
 Figure                                          SS                TT                FF                Run
 ==============================================  ================  ================  ================  ====================
-partition registers, mean behind each tap       525.2 to 527.8    400.7 to 405.7    328.4 to 337.8    tap report on R2
-upper tap registers (2,020), mean               +12.2             -2.1              -10.2             tap report on R2
-upper tap registers, least to greatest          527.5 to 556.7    392.3 to 415.0    316.0 to 335.1    tap report on R2
-port tap registers (1,593), mean                +10.3             -0.3              -7.1              tap report on R2
-port tap registers, least to greatest           525.4 to 553.9    394.0 to 416.8    317.5 to 339.4    tap report on R2
-spread of the five partition taps               2.7               5.0               9.4               tap report on R2
-spread of the five partition taps, flat         4.2               .                 8.4               flat timing on R2
-latest flip-flop from the pin                   556.7             .                 350.7             flat timing on R2
-skew over all flip-flops                        46.7              .                 34.8              flat timing on R2
-skew of the port registers                      16.3              13.4              13.2              sign-off on R2
+partition registers, mean behind each tap       525.2 to 527.8    400.7 to 405.7    328.4 to 337.8    tap report on R3
+upper tap registers (2,020), mean               +12.2             -2.1              -10.2             tap report on R3
+upper tap registers, least to greatest          527.5 to 556.7    392.3 to 415.0    316.0 to 335.1    tap report on R3
+port tap registers (1,593), mean                +10.3             -0.3              -7.1              tap report on R3
+port tap registers, least to greatest           525.4 to 553.9    394.0 to 416.8    317.5 to 339.4    tap report on R3
+spread of the five partition taps               2.7               5.0               9.4               tap report on R3
+spread of the five partition taps, flat         4.2               .                 8.4               flat timing on R3
+latest flip-flop from the pin                   556.7             .                 350.7             flat timing on R3
+skew over all flip-flops                        46.7              .                 34.8              flat timing on R3
+skew of the port registers                      16.3              13.4              13.2              sign-off on R3
 ==============================================  ================  ================  ================  ====================
 
 A dot marks a figure that was not measured, since flat timing runs at SS and
 FF only. The tap report takes each partition's mean insertion whatever the
 slew at its clock pin, which flat timing does not, so their spreads differ.
 The port skew is the same in modes ``func`` and ``shift``. The clock slew at
-the registers is at most 56.1 ps at TT (sign-off on R2).
+the registers is at most 56.1 ps at TT (sign-off on R3).
 
 The Liberty views of the top carry a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc on ``clk`` that do not give the insertion delay
-(519.6 and 228.5 ps at SS, 260.6 and 174.1 ps at TT in the views of R2).
+(519.6 and 228.5 ps at SS, 260.6 and 174.1 ps at TT in the views of R3).
 The chip's tree must be balanced with Table 4 instead.
 
 4 Port budgets
@@ -139,9 +140,9 @@ The chip's tree must be balanced with Table 4 instead.
 
 The port budgets of Table 5 are those that the macro is signed off with.
 They count from the mean clock arrival of the top's registers, which is
-502.6 ps at SS, 376.3 ps at TT and 304.3 ps at FF (sign-off on R2). The
+502.6 ps at SS, 376.3 ps at TT and 304.3 ps at FF (sign-off on R3). The
 hand-off constraints stand in for that mean with one reference register, the
-top's register nearest it at every corner, which in the views of R2 is
+top's register nearest it at every corner, which in the views of R3 is
 ``u_channel/spine_index[147]$_DFF_P_``. A maximum input delay is the time
 after that arrival at which the chip's data reaches the pin. A maximum output delay is the time
 that the chip needs after the pin, setup included. Each input is driven by
@@ -164,13 +165,13 @@ reset      ``rst_n``                                         in   470        non
 
 ``rst_n`` is bounded from the pin to the first synchronizer stage with the
 clock's latency left out, and has no hold relation (Section 5). The mode
-``shift`` keeps these budgets at its 10 ns period. In R2 every port meets
+``shift`` keeps these budgets at its 10 ns period. In R3 every port meets
 its budgets in both modes and at every corner. The worst setup slack of the
 top is +3.1 ps at SS and its worst hold slack +8.1 ps at FF (sign-off).
 
 The Liberty views count their arcs from the ``clk`` pin, so they hold the
 insertion delay. An input's setup is then negative and its hold large
-(``req_valid`` -183.4 ps and 364.5 ps at SS in the views of R2). Both
+(``req_valid`` -183.4 ps and 364.5 ps at SS in the views of R3). Both
 setup and hold are single values, valid for the input edge that the
 ``BUFx4_ASAP7_75t_R`` drive gives.
 
@@ -183,7 +184,7 @@ register, so that all stages enter and leave reset on the same edge. It must
 stay low for at least six rising edges of ``clk``. A shorter reset from
 power-up leaves the networks' valid bits unknown for as many cycles as it
 falls short of six edges, which is two cycles after a reset of four edges.
-In four-state simulation of the routed netlists of R2, no
+In four-state simulation of the routed netlists of R3, no
 control output is unknown after a reset of six edges.
 
 A reset drops all accepted accesses that have not completed. A load in flight
@@ -223,12 +224,12 @@ Level            Chains    ``scan_in`` bits    Longest chain  Run
 ===============  ========  ==================  =============  =============
 ``u_slice<s>``   18 each   ``[18s+17:18s]``    265            S13
 ``u_center``     16        ``[87:72]``         174            C9
-top              16        ``[103:88]``        226            R2
+top              16        ``[103:88]``        226            R3
 ===============  ========  ==================  =============  =============
 
 ``scan_out`` bit ``n`` ends the chain that ``scan_in`` bit ``n`` starts.
 Each chain shifts at its traced length before and after a capture cycle in
-simulation of the routed netlists of R2.
+simulation of the routed netlists of R3.
 
 7 Supply
 ========
@@ -238,7 +239,7 @@ whole outline. The top's grid is listed in Table 8. The partitions carry
 a grid on M1, M2, M5 and M6 with supply pins on M6, which the top's
 M7 straps take up to the mesh.
 
-Table 8. Top supply grid (R2)
+Table 8. Top supply grid (R3)
 
 =====  ==========================  ============  ==============
 Layer  Use                         Width (um)    Pitch (um)
@@ -278,9 +279,9 @@ Table 10. Static IR drop at TT
 ==========  =====  ========  ========  =====
 Level       Limit  VDD       VSS       Run
 ==========  =====  ========  ========  =====
-top         2%     1.72%     1.51%     R2
-slice       1%     0.47%     0.40%     R2
-center      1%     0.65%     0.66%     R2
+top         2%     1.72%     1.51%     R3
+slice       1%     0.47%     0.40%     R3
+center      1%     0.65%     0.66%     R3
 ==========  =====  ========  ========  =====
 
 The slice's drop is an estimate, because its SRAM current comes from the
@@ -291,8 +292,8 @@ typical-only SRAM model.
 
 All power figures in this section come from the power check of ``signoff
 run`` on each level, in mode ``func`` on the workload test
-(``+test=workload``, 2,494 ns at 943 ps): the full sign-off runs of R2 at
-TT, and ``--only power`` runs of ``signoff/*_ss.toml`` at SS on R2. The
+(``+test=workload``, 2,494 ns at 943 ps): the full sign-off runs of R3 at
+TT, and ``--only power`` runs of ``signoff/*_ss.toml`` at SS on R3. The
 macro draws 135.3 mW at TT and 120.9 mW at SS, split as in Table 11. The SRAM
 has a typical-only Liberty model, so its share is the same at both corners
 and every figure that holds it is an estimate, with 0.074 mW added to each
@@ -304,10 +305,10 @@ Table 11. Power on the workload (mW)
 ================  ======  ==========  ==========  ===========  ===========  ===========  ================
 Part              Copies  Each, TT    Each, SS    Of it, SRAM  Total, TT    Total, SS    Run
 ================  ======  ==========  ==========  ===========  ===========  ===========  ================
-slice             4       24.17       22.34       12.80        96.69        89.37        R2
-center            1       20.28       16.58       0            20.28        16.58        R2
-top-level cells   1       18.30       14.98       0            18.30        14.98        R2
-macro             .       .           .           51.20        135.28       120.93       R2
+slice             4       24.17       22.34       12.80        96.69        89.37        R3
+center            1       20.28       16.58       0            20.28        16.58        R3
+top-level cells   1       18.30       14.98       0            18.30        14.98        R3
+macro             .       .           .           51.20        135.28       120.93       R3
 ================  ======  ==========  ==========  ===========  ===========  ===========  ================
 
 SS draws less than TT, since its supply is 0.63 V against 0.7 V, and only
@@ -352,9 +353,9 @@ in ps and loads in fF.
 
 The read-back check of ``make handoff`` times the top twice at SS and FF in
 mode ``func``, once from the partitions' Liberty views and once from every
-level's netlist and SPEF. Table 13 gives its results on the views of R2.
+level's netlist and SPEF. Table 13 gives its results on the views of R3.
 
-Table 13. Worst slack of the top from the views and flat (ps, ``make handoff`` on R2)
+Table 13. Worst slack of the top from the views and flat (ps, ``make handoff`` on R3)
 
 ======  ======  ==========  ==========  ==============
 Corner  Check   Views       Flat        Views - flat
@@ -371,27 +372,23 @@ behind the pin, and the top's hold repair keeps 8 ps against the views for
 that reason. Both loads read the hand-off SDC, whose reference register is
 the top's. The flat timing of the own checks reads the project's SDC, which
 picks its reference register in the flat design, and gives setup +10.2 ps
-at SS and hold +4.7 ps at FF on R2.
+at SS and hold +4.7 ps at FF on R3.
 
 10 Open items
 =============
 
-Every level is signed off on the layouts of R2 (each ``SIGNOFF PASS``),
-and every own target is met. The items of Table 14 are still open.
+Every level is signed off on the layouts of R3 (each ``SIGNOFF PASS``, and
+``SIGNOFF PASS`` in ``signoff run --release``), and every own target is met.
+The items of Table 14 are still open.
 
-Table 14. Open items (R2)
+Table 14. Open items (R3)
 
 ===========================  ==================================================
 Item                         State
 ===========================  ==================================================
-end-to-end run               no ``make signoff`` has passed. R2 rebuilt S13
-                             and C9 exactly and signed off every level, but
-                             its tap flat ECO stopped on its new top and its
-                             scan flush failed on a race, so no release has
-                             been made
 repeatable top               the top's global placement gives another result
-                             on some runs, so each rebuild makes a top of
-                             its own
+                             on some runs, so a rebuild may make a top of its
+                             own (R1 and R2 differed, R3 repeated R2)
 routing completion           the proof that the one surviving mutant (a
                              colouring compare) changes no setting starts from
                              a lane to bank permutation; that the completion

@@ -651,7 +651,7 @@ about 16 um. Chip integration must provide feed points at least this dense.
 ``scripts/power_sources.py`` writes them for the sign-off's drop analysis.
 
 On the sustained workload the block draws the power of Table 9, measured by
-sign-off on the routed layouts of run R2. The SRAM share rests
+sign-off on the routed layouts of run R3 (equal to R2). The SRAM share rests
 on the typical-only SRAM model at both corners, so every figure is an
 estimate.
 

@@ -15,8 +15,8 @@ layout. Hold is the worst of the slow and fast corners. DRC is the router's
 count at the end of detailed routing. A dot marks a figure that the run did
 not produce. The records are ``placement.rst`` (S1 to S5, C1 to C5),
 ``floorplan.rst`` (outlines and pins), ``top_placement.rst`` (T1 to T5),
-``routing.rst`` (from S6, C6 and T6, with the end-to-end runs E1, R1
-and R2)
+``routing.rst`` (from S6, C6 and T6, with the end-to-end runs E1, R1,
+R2 and R3)
 and ``replay_depth.rst``.
 
 Table 1. Runs
@@ -79,4 +79,7 @@ R1     vlsu         route ECO    -0.4        .        +1.2      0         5     
 R2     vlsu_slice   GDS          +57.7       0        +6.5      0         0      3,220.6      make signoff, clean clone; equal to S13
 R2     vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      make signoff, clean clone; equal to C9
 R2     vlsu         GDS          +2.9        .        +8.1      0         0      2,764.8      new placement; tap flat ECO stopped; signed off
+R3     vlsu_slice   GDS          +57.7       0        +6.5      0         0      3,220.6      make signoff, clean clone; equal to S13
+R3     vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      make signoff, clean clone; equal to C9
+R3     vlsu         GDS          +2.9        .        +8.1      0         0      2,764.8      equal to R2's top; release 1.0
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

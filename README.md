@@ -12,30 +12,28 @@ partition, one center partition and a top level. The specification is
 [doc/interface.rst](doc/interface.rst), and the review findings are in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed top level, run R2](doc/images/vlsu_final.png)
+![Routed top level, run R3](doc/images/vlsu_final.png)
 
-**Every level passes `signoff run`** (`SIGNOFF PASS`) on the layouts of run
-R2, and every own target check and flat timing across both levels pass on
-them. R2 is `make signoff` on a clean clone of commit `063083a`, moved
-forward to `7838e49` before the top's route ECO. It rebuilt the slice and
-the center exactly as S13 and C9 and made a top of its own, since the top's
-global placement is not repeatable. The run itself did not pass: its tap
-flat ECO stopped on the new top (that stage was written for T19 and is
-removed at commit `0f04447`), and its scan flush failed on a race between
-two checks (fixed at commit `cbd7bfa`). Its sign-off runs, power, four-state
-check, own checks and hand-off views passed within the run. The scan flush
-and `signoff run --release` at each level were then run by hand on its
-layouts and passed (the top's at its second run, after the first stopped on
-a `Text file busy` error inside the mutation check). The design is
-therefore **not yet released**: no `make signoff` has passed end to end, and
-`signoff/pending` is empty. The RTL is frozen at commit `e842cea`, which
-removed the center's unread registers from the RTL of commit `40ca8ae`,
-with equivalence proven by `make equivalence`.
+**Release 1.0 is commit `506c62d`, signed off end to end by run R3.** R3 is
+`make signoff` on a clean clone of that commit with `build/` empty. It
+rebuilt every level from the RTL to GDS, gave `SIGNOFF PASS` at the slice,
+the center and the top, passed the power at SS, the scan flush, the
+four-state check, the own target checks and the hand-off views, and then
+gave `SIGNOFF PASS` in `signoff run --release` at each level, with every
+step passed and `signoff/pending` empty. The design is therefore **signed
+off**, with the open items listed under Status. R3 rebuilt the slice and
+the center exactly as S13 and C9, and its top came out equal to R2's (the
+same placement database and final netlist), so the figures below are R3's
+and R2's alike. The RTL is frozen at commit `e842cea`, which removed the
+center's unread registers from the RTL of commit `40ca8ae`, with
+equivalence proven by `make equivalence`. The commits after `506c62d`
+change only tests and documents: the proof of the colouring mutant in
+`make equivalence`, and these records.
 
 ## Targets
 
-The measured figures below come from R2 (run record in
-[routing record, Section 15](runs/routing.rst)). Partition figures are
+The measured figures below come from R3 (run record in
+[routing record, Section 16](runs/routing.rst)), which equal R2's. Partition figures are
 `signoff run`'s on the extracted layouts, and the top's come from `signoff
 run` on R2's top and from flat timing across both levels
 (`scripts/own_checks.sh`) on the extracted layouts of all three levels.
@@ -45,25 +43,25 @@ views are typical only. The run records are listed in
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, setup | 943 ps | slice +134.1 ps, center +10.2 ps, top +3.1 ps. Flat timing +10.2 ps | `signoff run` at each level of R2, flat timing on R2 |
-| Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +6.5 ps, center +4.7 ps, top +8.1 ps in both modes. Flat timing +27.3 ps at SS and +4.7 ps at FF in both modes. Slice-center crossings +51.0 ps and +24.6 ps at FF | `signoff run` at each level of R2, flat timing on R2 |
-| Request inputs, `req_ready`, responses | 380, 470, 425 ps | met. Port-register skew 16.3 ps, with the registers beside their pins (within 21.0 um) | `signoff run` on R2's top |
+| Clock at SS, 0.63 V, 100 C, setup | 943 ps | slice +134.1 ps, center +10.2 ps, top +3.1 ps. Flat timing +10.2 ps | `signoff run` at each level of R3, flat timing on R3 |
+| Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +6.5 ps, center +4.7 ps, top +8.1 ps in both modes. Flat timing +27.3 ps at SS and +4.7 ps at FF in both modes. Slice-center crossings +51.0 ps and +24.6 ps at FF | `signoff run` at each level of R3, flat timing on R3 |
+| Request inputs, `req_ready`, responses | 380, 470, 425 ps | met. Port-register skew 16.3 ps, with the registers beside their pins (within 21.0 um) | `signoff run` on R3's top |
 | Throughput | at least 67.8 GB/s | 67.869 GB/s over a 2,048-cycle window, `req_ready` never low | bench `+test=workload` |
 | Load latency | at most 20 cycles | 17 cycles | bench `+test=workload` |
 | Stream at replay depth 2 and 8 | no fall of `req_ready` | passes at both | `make depth` |
 | Coverage (sign-off bar) | 90% of lines and branches | passes at every level | `signoff run` at each level |
-| Utilization | slice 53%, center 50% | 53.2% and 50.4% at floorplan, 56.4% and 55.2% routed | `scripts/own_checks.sh` on R2 |
-| Channels between partitions | at most 12 um | 11.66 and 11.77 um vertical, 2.21 um horizontal | `scripts/own_checks.sh` on R2 |
-| Insertion delay | at most 600 ps from the corner port to any flop | 556.7 ps at SS, 350.7 ps at FF | flat timing on R2 |
-| Skew | at most 100 ps | 46.7 ps at SS and 34.8 ps at FF over every flop | flat timing on R2 |
-| Tap spread | at most 12 ps | 4.2 ps at SS and 8.4 ps at FF in flat timing. The tap report, which takes each partition's mean insertion whatever the slew at its pin, gives 2.7, 5.0 and 9.4 ps at SS, TT and FF | flat timing and `make -f flow/vlsu/top.mk top-taps` on R2 |
-| Hold buffers | under 10% of cell area | slice 1.0%, center 1.1%, top 8.2% | `scripts/own_checks.sh` on R2 |
-| SLVT cells | at most 35% | slice 0.20%, center 0.18%, top 0.85% | `scripts/own_checks.sh` on R2 |
-| Power on the workload | estimate | 135.3 mW at TT, 120.9 mW at SS (top's own cells 18.3 and 15.0 mW) | `signoff run` on R2 at TT, `--only power` with `signoff/*_ss.toml` at SS |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.47%, center 0.66%, top 1.72% | `signoff run` at each level of R2 |
-| Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of its own of at most 226; every chain shifts at its traced length before and after a capture cycle | `scripts/own_checks.sh` on R2, `scripts/scan_flush.sh full` on R2's routed netlists |
-| No control output unknown after reset | four-state simulation | passes at every level with a reset of the minimum 6 edges | `scripts/xcheck.sh` on R2's routed netlists |
-| Placed cells | about 110,000 | 112,893: 4 × 17,148 (slice), 28,031 (center) and 16,270 (top) | `placed_cells` of `signoff run` at each level of R2 |
+| Utilization | slice 53%, center 50% | 53.2% and 50.4% at floorplan, 56.4% and 55.2% routed | `scripts/own_checks.sh` on R3 |
+| Channels between partitions | at most 12 um | 11.66 and 11.77 um vertical, 2.21 um horizontal | `scripts/own_checks.sh` on R3 |
+| Insertion delay | at most 600 ps from the corner port to any flop | 556.7 ps at SS, 350.7 ps at FF | flat timing on R3 |
+| Skew | at most 100 ps | 46.7 ps at SS and 34.8 ps at FF over every flop | flat timing on R3 |
+| Tap spread | at most 12 ps | 4.2 ps at SS and 8.4 ps at FF in flat timing. The tap report, which takes each partition's mean insertion whatever the slew at its pin, gives 2.7, 5.0 and 9.4 ps at SS, TT and FF | flat timing and `make -f flow/vlsu/top.mk top-taps` on R3 |
+| Hold buffers | under 10% of cell area | slice 1.0%, center 1.1%, top 8.2% | `scripts/own_checks.sh` on R3 |
+| SLVT cells | at most 35% | slice 0.20%, center 0.18%, top 0.85% | `scripts/own_checks.sh` on R3 |
+| Power on the workload | estimate | 135.3 mW at TT, 120.9 mW at SS (top's own cells 18.3 and 15.0 mW) | `signoff run` on R3 at TT, `--only power` with `signoff/*_ss.toml` at SS |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.47%, center 0.66%, top 1.72% | `signoff run` at each level of R3 |
+| Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of its own of at most 226; every chain shifts at its traced length before and after a capture cycle | `scripts/own_checks.sh` on R3, `scripts/scan_flush.sh full` on R3's routed netlists |
+| No control output unknown after reset | four-state simulation | passes at every level with a reset of the minimum 6 edges | `scripts/xcheck.sh` on R3's routed netlists |
+| Placed cells | about 110,000 | 112,893: 4 × 17,148 (slice), 28,031 (center) and 16,270 (top) | `placed_cells` of `signoff run` at each level of R3 |
 
 ## Status
 
@@ -87,9 +85,11 @@ Closed:
   holds both lanes of one switch, and that with this rule the mutant changes
   no setting at any of its five compares, each step with a bad input that
   fails ([specification, Section 4.3](doc/plan.rst))
-- every level signed off (`SIGNOFF PASS` on R2's layouts, the slice and
-  the center equal to S13 and C9, each within the record of
-  `runs/signoff.csv`)
+- `make signoff` end to end from a clean clone (R3, commit `506c62d`):
+  every level rebuilt and signed off (`SIGNOFF PASS`, the slice and the
+  center equal to S13 and C9 and the top equal to R2's, each within the
+  record of `runs/signoff.csv`), every own check passed, and `signoff run
+  --release` passing at every level: release 1.0
 - sign-off runs side by side in `make signoff`, then the hand-off views
   and, with every step passed and nothing pending, `signoff run --release`
   at each level in folders of its own
@@ -116,10 +116,10 @@ Closed:
   hold repaired to 8 ps against the views, the vertical layers blocked
   beside the partition sides during detailed routing (14 router markers to
   none), and repeaters on the last long nets over the slew limit. On R2
-  the route ECO's tap balance alone gave a flat tap spread of 4.2 ps at SS
-  and 8.4 ps at FF
+  and R3 the route ECO's tap balance alone gave a flat tap spread of 4.2 ps
+  at SS and 8.4 ps at FF
 - flat timing with the sign-off modes' constraints, passing setup and hold
-  at SS and FF in both modes on R2
+  at SS and FF in both modes on R3
 - the own target checks and flat timing across both levels
   (`scripts/own_checks.sh`), each seen to fail on its bad input
 - power at SS and TT for every level (`signoff/*_ss.toml`,
@@ -127,20 +127,17 @@ Closed:
 
 Open (`signoff/pending` is empty):
 
-- no `make signoff` has passed end to end, so no release has been made.
-  R1 stopped in the top's route ECO (DRT-1231) and R2 in the top's tap flat
-  ECO and its scan flush. Both causes are fixed at commits `7838e49`,
-  `cbd7bfa` and `0f04447`, which no end-to-end run has yet passed through
 - the top's global placement is not repeatable, on one thread as on eight
-  (four results in nine trials from one database on one machine), so each
-  `make signoff` makes a top of its own, whose figures may leave the 2% of
-  the record. R2's top came within it (setup +3.1 against +15.1 ps)
-- the DRT-1231 restart has not yet been exercised at the top: R2's route and
-  slew ECO routed clean at their first attempt
+  (four results in nine trials from one database on one machine), so a
+  rebuild may make a top of its own, whose figures may leave the 2% of the
+  record. R1 and R2 made different tops, and R3 made R2's again
+- the DRT-1231 restart has not been exercised at the top: the route and
+  slew ECO of R2 and R3 routed clean at their first attempt
 - the colouring mutant's proof starts from a permutation at the 16-port
   level's inputs. That the completion pairs every lane with one bank for
-  every conflict-free grant is not proven (k-induction undecided after 25
-  minutes); the bench checks the routing of every access in simulation
+  every conflict-free grant is not proven (undecided after 25 minutes of
+  k-induction and 40 minutes of PDR); the bench checks the routing of every
+  access in simulation
 - the locked planned sizes (`cells`) are twice the estimates of the
   requirements (38,000, 46,000 and 22,000 against 19,000, 23,000 and 11,000),
   which loosens the size check. The synthesized counts meet both
@@ -185,6 +182,7 @@ The main commands are listed below.
 CI runs `signoff run --only lock,design,bench,coverage,mutants` at each level,
 lint, the unit benches, the stream at replay depths 2 and 8, the center
 bench's shell check, the slice through global placement, `signoff run
---early` at each level and the floorplan check. On commit `58b7b35` it gave
-12 passed, 0 failed in 27 minutes on this machine while sign-off runs
-shared it, and on commit `671d7ec` 12 passed in 15.5 minutes (931 s).
+--early` at each level and the floorplan check. On commit `0dc8d04` it gave
+12 passed, 0 failed in 18.6 minutes (1,118 s over its steps) on this
+machine while R3 shared it, and on commit `671d7ec` 12 passed in 15.5
+minutes (931 s).
