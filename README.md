@@ -33,9 +33,9 @@ change only tests and documents: the proof of the colouring mutant in
 ## Targets
 
 The measured figures below come from R3 (run record in
-[routing record, Section 16](runs/routing.rst)), which equal R2's. Partition figures are
-`signoff run`'s on the extracted layouts, and the top's come from `signoff
-run` on R2's top and from flat timing across both levels
+[routing record, Section 16](runs/routing.rst)), and equal R2's. Partition
+figures are `signoff run`'s on the extracted layouts, and the top's come
+from `signoff run` on R3's top and from flat timing across both levels
 (`scripts/own_checks.sh`) on the extracted layouts of all three levels.
 SRAM paths and power are estimates, since the macro's timing and power
 views are typical only. The run records are listed in
