@@ -49,9 +49,16 @@ foreach bterm [$block getBTerms] {
   } else {
     continue
   }
-  foreach inst [lsort -unique [port_cone [$bterm getNet] $forward]] {
-    dict lappend register_groups $inst $group
-    dict lappend register_x $inst [expr {([$box xMin] + [$box xMax]) / 2}]
+  # Registers are kept by name. A handle's text holds the object's address,
+  # so handles sort in heap order, which moved with the size of the
+  # environment and the checkout's path and gave another top each time.
+  set names {}
+  foreach inst [port_cone [$bterm getNet] $forward] {
+    lappend names [$inst getName]
+  }
+  foreach name [lsort -unique $names] {
+    dict lappend register_groups $name $group
+    dict lappend register_x $name [expr {([$box xMin] + [$box xMax]) / 2}]
   }
 }
 if {[dict size $register_groups] == 0} {
@@ -64,8 +71,7 @@ if {[dict size $register_groups] == 0} {
 
 # Each register is set in the first column at or east of its pins' mean
 # that has room, on every other row of the strip, nearest the pins first,
-# and held fixed while
-# the rest is placed around them. The placer's own regions were tried and
+# and held fixed while the rest is placed around them. The placer's own regions were tried and
 # diverged (GPL-0304), because it counts the partitions into every
 # region's fixed area. scan_stitch.tcl releases them after global
 # placement, and legalization only moves them onto free sites.
@@ -82,38 +88,41 @@ set gap       [ord::microns_to_dbu 0.216]
 set row_count [expr {($strip_uy - $strip_ly) / (2 * $row)}]
 
 set members [dict create]
-dict for {inst groups} $register_groups {
+dict for {name groups} $register_groups {
   set groups [lsort -unique $groups]
-  dict lappend members [expr {[llength $groups] == 1 ? [lindex $groups 0] : "shared"}] $inst
+  dict lappend members [expr {[llength $groups] == 1 ? [lindex $groups 0] : "shared"}] $name
 }
 
 dict for {group instances} $members {
   lassign [dict get $group_span $group] low high
   set order {}
-  foreach inst $instances {
-    set pins [dict get $register_x $inst]
-    lappend order [list [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}] $inst]
+  foreach name $instances {
+    set pins [dict get $register_x $name]
+    lappend order [list [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}] $name]
   }
   set cluster [odb::dbGroup_create $block port_$group]
   set width 0
-  foreach inst $instances {
+  foreach name [lsort $instances] {
+    set inst [$block findInst $name]
     $cluster addInst $inst
     set width [expr {max($width, [[$inst getMaster] getWidth])}]
   }
   set pitch   [expr {($width + $gap + $site - 1) / $site * $site}]
   set columns [dict create]
   set column  0
-  foreach entry [lsort -integer -index 0 $order] {
-    lassign $entry pin_x inst
+  # Registers at one pin mean take their places in name order
+  foreach entry [lsort -integer -index 0 [lsort -index 1 $order]] {
+    lassign $entry pin_x name
     set column [expr {max($column, ($pin_x - $low) / $pitch)}]
     while {[dict exists $columns $column] && [llength [dict get $columns $column]] >= $row_count} {
       incr column
     }
-    dict lappend columns $column $inst
+    dict lappend columns $column $name
   }
   dict for {column instances} $columns {
     set level 0
-    foreach inst $instances {
+    foreach name $instances {
+      set inst [$block findInst $name]
       set x [expr {[$core xMin] + ($low - [$core xMin] + $column * $pitch) / $site * $site}]
       set y [expr {[$core yMin] + ($strip_uy - [$core yMin]) / $row * $row - (2 * $level + 1) * $row}]
       $inst setLocation $x $y
