@@ -32,7 +32,7 @@ if {$pins eq {}} {
   error "ECO reroute: no DRT-1231 in $::env(ECO_FAILED_LOGS)"
 }
 
-set nets {}
+set net_names {}
 foreach name $pins {
   set split [string last / $name]
   set inst_name [string range $name 0 [expr {$split - 1}]]
@@ -48,10 +48,15 @@ foreach name $pins {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "ECO reroute: no net on pin $name"
   }
-  lappend nets [$iterm getNet]
+  lappend net_names [[$iterm getNet] getName]
   puts "ECO reroute: $name on [[$iterm getNet] getName]"
 }
-set nets [lsort -unique $nets]
+
+# Nets go by name, since handles sort in heap order
+set nets {}
+foreach name [lsort -unique $net_names] {
+  lappend nets [$block findNet $name]
+}
 
 if {$attempt >= $last_attempt} {
   set nets {}
