@@ -51,9 +51,12 @@ top-synth:
 top-floorplan: top-synth
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) floorplan
 
-# Global placement runs on one thread. Its initial placement still gives
-# another result on some runs from the same floorplan database, on one
-# thread as on eight (R1 and R2), so the top's layout is not repeatable.
+# Global placement runs on one thread. Its result followed the size of the
+# environment and the length of the checkout's path, because
+# port_registers.tcl sorted register handles, whose text holds their heap
+# address. The registers are now kept by name, and the step gives one result
+# with ASLR on or off, in make's environment or a cleared one, and at
+# checkouts of three path lengths (run record R4).
 top-place: top-floorplan
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) NUM_CORES=1 \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
