@@ -186,13 +186,48 @@ if {[llength $missing] > 0} {
   finish
 }
 
+# ----------------------------------------------------------------------------
+# Unannotated drivers
+# ----------------------------------------------------------------------------
+
+source scripts/unannotated_drivers.tcl
+
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 puts -nonewline $report $annotation
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  figure_only unannotated_drivers $unannotated
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  unable unannotated_drivers "no driver counts in the annotation report"
+  finish
 }
+if {[catch {classify_unannotated $annotation} drivers]} {
+  unable unannotated_drivers $drivers
+  finish
+}
+
+puts $report [format "%-20s %8s %8s %8s %8s %8s %8s" class vlsu {*}$partitions]
+foreach {class pattern state reason} $wireless_classes {
+  set counts {}
+  foreach owner [concat vlsu $partitions] {
+    set key $class,$owner
+    lappend counts [expr {[dict exists $drivers owners $key] ? [dict get $drivers owners $key] : 0}]
+  }
+  puts $report [format "%-20s %8d %8d %8d %8d %8d %8d" $class {*}$counts]
+}
+foreach {class pattern state reason} $wireless_classes {
+  puts $report "$class: $reason"
+}
+figure_only unannotated_drivers $unannotated
+figure_only partially_unannotated_drivers $partial
+foreach {class pattern state reason} $wireless_classes {
+  figure_only unannotated.$class [dict get $drivers counts $class]
+}
+set outside [dict get $drivers outside]
+foreach entry $outside {
+  note "unannotated driver [lindex $entry 0] of net [lindex $entry 1] is in no wireless class"
+}
+verdict [expr {[llength $outside] == 0}] unannotated_outside_classes [llength $outside] 0
 
 # ----------------------------------------------------------------------------
 # Mode constraints
