@@ -171,6 +171,23 @@ if [ "$what" = bad ]; then
     FLAT_OUT="$build/bad/flat" FLAT_EXTRA_SDC=tests/cases/flat/shift_scan_held.sdc > /dev/null
   expect_fail "$build/bad/flat_shift.log" flat.slow_shift.scan_enable_off_mode_pins
 
+  # Top SPEF less one routed net, cut from the sign-off extraction here
+  cut=$build/bad/cut_net
+  mkdir -p "$cut"
+  rm -f "$cut/net.txt"
+  awk -v named="$cut/net.txt" -f tests/cases/flat/cut_net.awk \
+    build/signoff/vlsu/parasitics/SS.spef > "$cut/SS.spef"
+  net=$(cat "$cut/net.txt" 2> /dev/null)
+  flat slow func "$build/bad/flat_cut.log" \
+    FLAT_OUT="$build/bad/flat_cut" FLAT_TOP_SPEF="$cut/SS.spef" > /dev/null
+  expect_fail "$build/bad/flat_cut.log" flat.slow_func.unannotated_outside_classes
+  if [ -n "$net" ] && grep -qF " of net $net is in no wireless class" "$build/bad/flat_cut.log"; then
+    echo "PASS cut net $net named"
+  else
+    echo "FAIL cut net ${net:-(none)} not named, see $build/bad/flat_cut.log"
+    missed=1
+  fi
+
   # Every bad run fails, so only the expectations decide
   failed=$missed
 fi
