@@ -104,6 +104,11 @@ for corner in SS FF; do
     figure[$kind,$corner,setup]=$setup
     figure[$kind,$corner,hold]=$hold
     figure[$kind,$corner,unannotated]=$unannotated
+    outside=$(sed -n "s/^READBACK unannotated $kind $corner outside \([0-9]*\)$/\1/p" "$logs/${kind}_$corner.log")
+    figure[$kind,$corner,outside]=$outside
+    if [ "$outside" != 0 ]; then
+      fail ${kind}_$corner "unannotated drivers outside the wireless classes: ${outside:-not reported}"
+    fi
   done
 done
 
@@ -128,8 +133,9 @@ done
   done
   echo
   for corner in SS FF; do
-    echo "unannotated drivers at $corner: views ${figure[views,$corner,unannotated]:--}," \
-      "flat ${figure[flat,$corner,unannotated]:--}"
+    echo "unannotated drivers at $corner:" \
+      "views ${figure[views,$corner,unannotated]:--} (${figure[views,$corner,outside]:--} outside the classes)," \
+      "flat ${figure[flat,$corner,unannotated]:--} (${figure[flat,$corner,outside]:--} outside the classes)"
   done
   echo
   echo "Liberty views, one registered output each"

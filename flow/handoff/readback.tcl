@@ -90,11 +90,22 @@ if {$kind eq "flat"} {
 }
 
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "no annotation report"
 }
+
+# Wireless classes of flat timing
+source scripts/unannotated_drivers.tcl
+set drivers [classify_unannotated $annotation]
+dict for {class count} [dict get $drivers counts] {
+  puts "READBACK unannotated $kind $corner $class $count"
+}
+foreach entry [dict get $drivers outside] {
+  puts "FAIL unannotated driver [lindex $entry 0] of net [lindex $entry 1] is in no wireless class"
+}
+puts "READBACK unannotated $kind $corner outside [llength [dict get $drivers outside]]"
 
 # ----------------------------------------------------------------------------
 # Slack
