@@ -374,6 +374,11 @@ the top's. The flat timing of the own checks reads the project's SDC, which
 picks its reference register in the flat design, and gives setup +10.2 ps
 at SS and hold +4.7 ps at FF on R3.
 
+A few drivers have no parasitics in either load, because their layout has
+no wire: 185 in the views and 1,121 flat on R3. Each is the open output of
+one of the tree builder's dummy clock loads or one of two center buffers
+whose net has no load. The check fails on any other unannotated driver.
+
 10 Open items
 =============
 

@@ -16,8 +16,8 @@ count at the end of detailed routing. A dot marks a figure that the run did
 not produce. The records are ``placement.rst`` (S1 to S5, C1 to C5),
 ``floorplan.rst`` (outlines and pins), ``top_placement.rst`` (T1 to T5),
 ``routing.rst`` (from S6, C6 and T6, with the end-to-end runs E1, R1,
-R2 and R3)
-and ``replay_depth.rst``.
+R2 and R3), ``replay_depth.rst`` and the record "Unannotated drivers in
+flat timing" (R3).
 
 Table 1. Runs
 

@@ -119,7 +119,8 @@ Closed:
   and R3 the route ECO's tap balance alone gave a flat tap spread of 4.2 ps
   at SS and 8.4 ps at FF
 - flat timing with the sign-off modes' constraints, passing setup and hold
-  at SS and FF in both modes on R3
+  at SS and FF in both modes on R3, with every unannotated driver in a
+  class that has no wire (run record "Unannotated drivers in flat timing")
 - the own target checks and flat timing across both levels
   (`scripts/own_checks.sh`), each seen to fail on its bad input
 - power at SS and TT for every level (`signoff/*_ss.toml`,
