@@ -88,10 +88,18 @@ $(1)-final:
 	$$(call orfs,vlsu_$(1),$$(DONT_USE_PLACE)) do-finish
 	$$(MAKE) -f $$(firstword $$(MAKEFILE_LIST)) $(1)-eco
 
+# The last layout step stamps the work folder with the run name
+# (SIGNOFF_RUN), the checkout and the database it leaves, from which the
+# hand-off manifest names the run (flow/handoff/sources.py)
 $(1)-eco:
 	$$(call orfs,vlsu_$(1),$$(DONT_USE_PLACE)) run \
 	  RUN_SCRIPT=$$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$$(call orfs,vlsu_$(1),$$(DONT_USE_PLACE)) do-gds
+	printf 'run %s\ncommit %s\ntree %s\ndatabase %s\n' "$$$${SIGNOFF_RUN:-unnamed}" \
+	  "$$$$(git -C $$(PROJECT_ROOT) rev-parse HEAD 2> /dev/null || echo unknown)" \
+	  "$$$$(git -C $$(PROJECT_ROOT) status --porcelain --untracked-files=no 2> /dev/null | grep -q . && echo dirty || echo clean)" \
+	  "$$$$(sha256sum $$(call results,vlsu_$(1))/6_final.odb | cut -d ' ' -f 1)" \
+	  > $$(BUILD_DIR)/vlsu_$(1)/run.stamp
 
 # RTL to GDS
 $(1)-gds:

@@ -2,16 +2,18 @@
 # handoff.mk : hand-off views of the block for chip integration
 # ============================================================================
 
-# Runs that made the routed databases in build/flow, named in the manifest.
-# They must be updated whenever those databases are rebuilt.
-HANDOFF_RUNS ?= vlsu=T19 vlsu_slice=S13 vlsu_center=C9
+# The manifest names each level's run from the stamp that the level's last
+# layout step wrote beside its database (flow/handoff/sources.py), so no
+# run name is given here.
 
 .PHONY: handoff-check
 
-# Views from the routed databases and the sign-off extraction, then the
-# read-back check
+# The run stamps' check on a flow folder whose stamp is missing or stale,
+# which must refuse it, then the views from the routed databases and the
+# sign-off extraction, then the read-back check
 handoff:
-	HANDOFF_RUNS="$(HANDOFF_RUNS)" flow/handoff/build.sh
+	python3 flow/handoff/sources.py bad build/handoff-stamps-bad $${HANDOFF_FLOW:-build/flow}
+	flow/handoff/build.sh
 	flow/handoff/check.sh build/handoff
 
 handoff-check:

@@ -116,8 +116,7 @@ fi
 # ----------------------------------------------------------------------------
 
 if [ "$what" = handoff ] || [ "$what" = all ]; then
-  sequence handoff make handoff \
-    HANDOFF_RUNS="vlsu=$run_name vlsu_slice=$run_name vlsu_center=$run_name"
+  sequence handoff make handoff
 fi
 
 # ----------------------------------------------------------------------------

@@ -11,6 +11,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from sources import StampError, read_stamp
+
 LEVELS = ("vlsu", "vlsu_slice", "vlsu_center")
 
 
@@ -55,7 +57,16 @@ def content(level, name):
 def main():
     folder = Path(sys.argv[1])
     seconds = int(sys.argv[2])
-    runs = dict(entry.split("=") for entry in os.environ.get("HANDOFF_RUNS", "").split())
+    # Each level's run is named by the stamp that its last layout step
+    # wrote beside the database, never by a default
+    flow = os.environ.get("HANDOFF_FLOW", "build/flow")
+    stamps = {}
+    for level in LEVELS:
+        try:
+            stamps[level] = read_stamp(flow, level)
+        except StampError as error:
+            print(f"FAIL manifest: {error}")
+            sys.exit(1)
     changed = git("status", "--porcelain")
     lines = [
         "Minla-VLSU hand-off views",
@@ -70,7 +81,10 @@ def main():
     for level in LEVELS:
         report = Path(f"build/signoff/{level}/report.json")
         verdict = json.loads(report.read_text()).get("verdict", "?") if report.is_file() else "none"
-        lines.append(f"{level}: run {runs.get(level, 'not named')}, sign-off run {report.parent} ({verdict})")
+        stamp = stamps[level]
+        tree = f", tree {stamp['tree']}" if stamp.get("tree") else ""
+        lines.append(f"{level}: run {stamp['run']} (commit {stamp['commit'][:12]}{tree}, stamp {stamp['path']}), "
+                     f"sign-off run {report.parent} ({verdict})")
     lines += ["", f"{'File':<44} {'Bytes':>11}  {'SHA-256':<16}  Content, made by", ""]
     for level in LEVELS:
         for path in sorted((folder / level).rglob("*")):

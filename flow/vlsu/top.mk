@@ -96,8 +96,16 @@ top-swaps:
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) run \
 	  RUN_SCRIPT=$(TOP_FLOW)/tap_eco.tcl RUN_LOG_NAME_STEM=7_tap_eco
 
+# The last layout step stamps the work folder with the run name
+# (SIGNOFF_RUN), the checkout and the database it leaves, from which the
+# hand-off manifest names the run (flow/handoff/sources.py)
 top-eco: top-swaps
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) do-gds
+	printf 'run %s\ncommit %s\ntree %s\ndatabase %s\n' "$${SIGNOFF_RUN:-unnamed}" \
+	  "$$(git -C $(PROJECT_ROOT) rev-parse HEAD 2> /dev/null || echo unknown)" \
+	  "$$(git -C $(PROJECT_ROOT) status --porcelain --untracked-files=no 2> /dev/null | grep -q . && echo dirty || echo clean)" \
+	  "$$(sha256sum $(call results,vlsu)/6_final.odb | cut -d ' ' -f 1)" \
+	  > $(BUILD_DIR)/vlsu/run.stamp
 
 # An ECO whose detailed router stops with DRT-1231 starts it again from the
 # database written before it, up to three times, see eco_reroute.tcl. Any

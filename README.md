@@ -169,7 +169,7 @@ The main commands are listed below.
 | `make test` | lint, unit testbenches, the top-level bench at replay depth 8, and the stream at depths 2 and 8 |
 | `make model` | the Rumur protocol models |
 | `make equivalence` | the center without its unread registers against the frozen RTL, and the proofs for the surviving reset mutants and the colouring mutant, each with its bad input |
-| `make signoff` | every level from the RTL to GDS, then `signoff run` at each level, the power at SS, the scan flush, the four-state check, the own target checks and the hand-off views, and, with every step passed and nothing pending, `signoff run --release` at each level (`SIGNOFF_RUN` names the run in the views' manifest) |
+| `make signoff` | every level from the RTL to GDS, then `signoff run` at each level, the power at SS, the scan flush, the four-state check, the own target checks and the hand-off views, and, with every step passed and nothing pending, `signoff run --release` at each level (`SIGNOFF_RUN` names the run in the stamp that each level's last layout step writes, from which the views' manifest takes it) |
 | `make signoff-checks` | the same sign-off runs and own checks on the layouts already built |
 | `make handoff` | hand-off views of every level in `build/handoff` from the routed databases and the sign-off extraction, then their read-back check (`make handoff-check`) |
 | `make scan-flush` | shift simulation through every chain of the routed netlists, and its bad inputs |
