@@ -138,6 +138,53 @@ done
 cat "$table"
 
 # ----------------------------------------------------------------------------
+# Clock tree path arcs
+# ----------------------------------------------------------------------------
+
+# The views' arcs against the tap report and the read-back's flat timing of
+# the same corner (arcs_check.py, which states what it compares)
+run arcs "^arcs_check: passed" python3 flow/handoff/arcs_check.py "$dir" "$logs"
+{
+  echo
+  grep -v "^arcs_check" "$logs/arcs.log"
+} | tee -a "$table"
+
+# Bad inputs: copies of the views in which one view carries another
+# corner's arcs must fail on each comparison named, with a figure. A FAIL
+# for a missing input does not count.
+arcs_bad() {
+  local name=$1 level=$2 corner=$3 source=$4
+  shift 4
+  local log=$logs/arcs_bad_$name.log
+  if ! python3 flow/handoff/arcs_check.py swap "$dir" "$logs/arcs_bad_$name" $level $corner $source > "$log" 2>&1; then
+    fail arcs_bad "could not write the bad views of $name, see $log"
+    return
+  fi
+  if python3 flow/handoff/arcs_check.py "$logs/arcs_bad_$name" "$logs" >> "$log" 2>&1; then
+    fail arcs_bad "$name passed the check, see $log"
+    return
+  fi
+  if grep -qE "^FAIL +[^ ]+ +no " "$log"; then
+    fail arcs_bad "$name missed an input, see $log"
+  fi
+  local name_check
+  for name_check in "$@"; do
+    if grep -qE "^FAIL +$name_check +[-+]?[0-9]" "$log"; then
+      echo "PASS bad input $name rejected by $name_check"
+    else
+      fail arcs_bad "$name not rejected by $name_check, see $log"
+    fi
+  done
+}
+arcs_bad top_FF_with_SS vlsu FF SS \
+  vlsu.FF.tap.max_rise vlsu.FF.tap.min_rise vlsu.FF.flat.max_rise vlsu.FF.flat.min_fall vlsu.corners.max_rise
+arcs_bad slice_SS_with_FF vlsu_slice SS FF \
+  vlsu_slice.SS.tap.mean_insertion vlsu_slice.SS.flat.u_slice2.max_rise vlsu_slice.SS.flat.u_slice0.min_fall \
+  vlsu_slice.corners.min_rise
+arcs_bad center_TT_with_FF vlsu_center TT FF \
+  vlsu_center.corners.max_rise vlsu_center.corners.min_rise
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

@@ -39,7 +39,8 @@ def content(level, name):
     if name == f"{level}.v":
         return "netlist", views + " (SS session)"
     if name.endswith(".lib"):
-        return f"Liberty at {stem[:-4]}", views + f" and the {stem[:-4]} SPEF"
+        return (f"Liberty at {stem[:-4]}", views + f" and the {stem[:-4]} SPEF, clock tree path arcs "
+                "by flow/handoff/clock_arcs.tcl")
     if name.endswith(".insertion"):
         return f"mean, least, greatest register arrival at {stem[:-10]} (ps)", views
     if name.endswith(".spef"):

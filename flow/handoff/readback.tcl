@@ -110,3 +110,49 @@ report_checks -path_delay min -digits 1
 
 puts [format "READBACK %s %s setup %.1f hold %.1f unannotated %d" \
   $kind $corner $setup $hold $unannotated]
+
+# ----------------------------------------------------------------------------
+# Clock tree path arcs
+# ----------------------------------------------------------------------------
+
+# Clock arrivals for flow/handoff/arcs_check.py, which compares the views'
+# clock tree path arcs with them: each line gives the earliest early and the
+# latest late arrival (ps) of the rising and the falling edge, as
+# clock_arcs.tcl takes them for the arcs. "drive" is the arrival at the loads
+# of the clk port's net, which holds the SDC's driving cell that the arcs
+# leave out; views gives the arrival at each partition's clk pin, flat the
+# arrivals at each partition's flip-flops, the top's own and all of them.
+source [file join [file dirname [file normalize [info script]]] clock_arcs.tcl]
+
+proc arcs_line {kind corner what name extremes} {
+  puts [format "ARCS %s %s %s %s %d %.3f %.3f %.3f %.3f" $kind $corner $what $name \
+    [dict get $extremes count] [dict get $extremes min_rise] [dict get $extremes min_fall] \
+    [dict get $extremes max_rise] [dict get $extremes max_fall]]
+}
+
+set partitions {u_slice0 u_slice1 u_slice2 u_slice3 u_center}
+arcs_line $kind $corner drive clk [clock_arcs::extremes [clock_arcs::clk_loads]]
+if {$kind eq "views"} {
+  foreach partition $partitions {
+    arcs_line $kind $corner pin $partition [clock_arcs::extremes [get_pins $partition/clk]]
+  }
+  arcs_line $kind $corner registers top [clock_arcs::extremes [clock_arcs::own_registers]]
+} else {
+  set groups [dict create]
+  foreach pin [clock_arcs::own_registers] {
+    set owner top
+    regexp {^(u_slice\d|u_center)/} [get_full_name $pin] -> owner
+    dict lappend groups $owner $pin
+  }
+  set all {}
+  foreach owner [concat $partitions top] {
+    if {![dict exists $groups $owner]} {
+      error "no flip-flop in $owner"
+    }
+    set extremes [clock_arcs::extremes [dict get $groups $owner]]
+    arcs_line $kind $corner registers $owner $extremes
+    set all [clock_arcs::merge $all $extremes]
+  }
+  arcs_line $kind $corner registers all $all
+}
+puts "ARCS $kind $corner done"
