@@ -122,6 +122,12 @@ spread of the five partition taps, flat         4.2               .             
 latest flip-flop from the pin                   556.7             .                 350.7             flat timing on R3
 skew over all flip-flops                        46.7              .                 34.8              flat timing on R3
 skew of the port registers                      16.3              13.4              13.2              sign-off on R3
+``min_clock_tree_path`` of the top's view       433.2 / 466.5     333.2 / 351.2     270.8 / 279.9     make handoff on R3
+``max_clock_tree_path`` of the top's view       545.6 / 589.4     409.8 / 433.2     344.5 / 360.8     make handoff on R3
+``min_clock_tree_path`` of the slice's view     216.2 / 241.2     167.7 / 179.9     140.2 / 145.2     make handoff on R3
+``max_clock_tree_path`` of the slice's view     282.3 / 308.6     219.7 / 233.9     186.7 / 195.4     make handoff on R3
+``min_clock_tree_path`` of the center's view    121.9 / 130.8     93.7 / 97.8       77.9 / 80.2       make handoff on R3
+``max_clock_tree_path`` of the center's view    171.9 / 181.9     136.1 / 143.1     116.9 / 122.7     make handoff on R3
 ==============================================  ================  ================  ================  ====================
 
 A dot marks a figure that was not measured, since flat timing runs at SS and
@@ -130,10 +136,22 @@ slew at its clock pin, which flat timing does not, so their spreads differ.
 The port skew is the same in modes ``func`` and ``shift``. The clock slew at
 the registers is at most 56.1 ps at TT (sign-off on R3).
 
-The Liberty views of the top carry a ``min_clock_tree_path`` and a
-``max_clock_tree_path`` arc on ``clk`` that do not give the insertion delay
-(519.6 and 228.5 ps at SS, 260.6 and 174.1 ps at TT in the views of R3).
-The chip's tree must be balanced with Table 4 instead.
+The Liberty view of each level carries on ``clk`` a ``min_clock_tree_path``
+and a ``max_clock_tree_path`` arc at its corner, given in the last rows of
+Table 4 for the rising edge (``cell_rise``) and the falling one
+(``cell_fall``). The minimum is the earliest flip-flop clock arrival from the
+pin with the early derate, the maximum the latest with the late derate, as in
+sign-off: the committed constraints with the propagated clock and the
+sign-off extraction of the level. The top's arcs count the partitions'
+flip-flops too, at the arrival at each partition's clock pin plus that
+partition's own arcs. The arcs are timed with an edge at the pin and no
+driver on it, so that they leave out the chip's own driver. The tap report
+and flat timing count from the clock edge at the input of the sign-off's
+``BUFx4_ASAP7_75t_R`` on ``clk``, whose delay to the pin's load (5.5 ps at
+SS, 3.0 ps at FF) and whose slew they hold, so their figures lie up to
+8.8 ps after the arcs (Section 9). The SRAMs' clock pins are not counted,
+as in the sign-off's clock latency, and are reached up to 6.1 ps before the
+earliest flip-flop (the slice's falling edge at SS).
 
 4 Port budgets
 ==============
@@ -322,7 +340,11 @@ delays.
 
 ``make handoff`` writes one folder per level in ``build/handoff``, with the
 files of Table 12, and a manifest that names each file, the commit and the
-runs. Each Liberty view is written in a session with its corner alone, from
+run that made each level's layout. The run name comes from the stamp that
+the level's last layout step writes beside its database, with the run name
+of ``SIGNOFF_RUN``, the commit and the database's digest, and ``make
+handoff`` stops when a stamp is missing or was written for another database.
+Each Liberty view is written in a session with its corner alone, from
 constraints without input drivers, so that the fast view keeps the fast
 clock-to-output. The SPEF files are the sign-off's extraction of each level,
 one OpenRCX run with the platform's rules and the via resistances that the
@@ -336,7 +358,8 @@ File                               Content
 =================================  ===============================================
 ``<level>.gds``                    layout, with both partitions in ``vlsu.gds``
 ``<level>.lef``                    abstract
-``<level>_<corner>.lib``           timing view of one corner (SS, TT or FF)
+``<level>_<corner>.lib``           timing view of one corner (SS, TT or FF),
+                                   with the clock tree path arcs of Table 4
 ``<level>.v``                      final netlist
 ``<level>_<corner>.spef``          parasitics
 ``<level>_<mode>.sdc``             constraints of mode ``func`` or ``shift``, with
@@ -374,6 +397,18 @@ the top's. The flat timing of the own checks reads the project's SDC, which
 picks its reference register in the flat design, and gives setup +10.2 ps
 at SS and hold +4.7 ps at FF on R3.
 
+The check also compares each view's clock tree path arcs with figures of
+the same corner: with the tap report at SS, TT and FF (the top's latest
+register, each partition's mean insertion between its two arcs), and with
+the flat timing of the read-back at SS and FF (the top's earliest and latest
+flip-flop, and each partition instance's, from its clock pin). TT has no
+flat run, so TT is compared with the tap report only. Each figure must lie
+within 10 ps, and each arc must fall from SS to TT to FF. On R3 the largest
+difference is 8.8 ps at SS and 5.0 ps at FF, the references always later,
+from the slew of the driven pins. On every run the check also reads copies
+of the views in which one view carries another corner's arcs, and each must
+fail.
+
 10 Open items
 =============
 
@@ -398,5 +433,4 @@ planned sizes                the locked planned sizes are twice the estimates,
                              which loosens the size check, while the
                              synthesized counts meet both
 SRAM layout                  not in the platform, see Section 9
-top's clock tree path arcs   not the insertion delay, see Section 3
 ===========================  ==================================================
