@@ -3,12 +3,12 @@
 # signoff.sh : every level to GDS, sign-off, own checks, views and release
 # ============================================================================
 # usage: scripts/signoff.sh [build | checks | handoff | release | all]
-# SIGNOFF_RUN names the run in the hand-off manifest (default: make-signoff).
+# SIGNOFF_RUN names the run in each level's stamp, which the hand-off
+# manifest reads (default: unnamed).
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 what=${1:-all}
-run_name=${SIGNOFF_RUN:-make-signoff}
 logs=build/signoff-logs
 mkdir -p "$logs"
 
