@@ -26,9 +26,20 @@ the center exactly as S13 and C9, and its top came out equal to R2's (the
 same placement database and final netlist), so the figures below are R3's
 and R2's alike. The RTL is frozen at commit `e842cea`, which removed the
 center's unread registers from the RTL of commit `40ca8ae`, with
-equivalence proven by `make equivalence`. The commits after `506c62d`
-change only tests and documents: the proof of the colouring mutant in
-`make equivalence`, and these records.
+equivalence proven by `make equivalence`.
+
+Release 1.0's top is not the one that every clean build of its commit
+makes: its global placement followed the size of the environment and the
+length of the checkout's path. Main now holds the changes for release
+1.0.1, which is not yet declared. Its `make signoff` makes another top than
+R3's, and the figures under Targets stay R3's until a `make signoff` of the
+release commit has passed. Release 1.0 itself is rebuilt from a clone of
+its commit, with the caveat above. The releases are listed below.
+
+| Release | Commit | Run | What changed and why |
+|---|---|---|---|
+| 1.0 | `506c62d` | R3 | first release, every level signed off |
+| 1.0.1 (on main, not declared) | . | . | port registers kept by name, so that every clean build makes one top; clock tree path arcs of the Liberty views from each level's own timing, checked against the tap report and flat timing; hand-off manifest names the runs from stamps of the layout steps; flat timing and the read-back fail on an unannotated driver outside the classes that have no wire |
 
 ## Targets
 
