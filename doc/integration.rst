@@ -149,9 +149,10 @@ driver on it, so that they leave out the chip's own driver. The tap report
 and flat timing count from the clock edge at the input of the sign-off's
 ``BUFx4_ASAP7_75t_R`` on ``clk``, so they hold its delay to the pin's load
 (5.5 ps at SS, 3.0 ps at FF) and its slew. With that delay taken off, their
-figures lie up to 8.8 ps after the arcs, from the slew (Section 9). The SRAMs' clock pins are not counted,
-as in the sign-off's clock latency, and are reached up to 6.1 ps before the
-earliest flip-flop (the slice's falling edge at SS).
+figures lie up to 8.8 ps after the arcs, from the slew (Section 9). The
+SRAMs' clock pins are not counted, as in the sign-off's clock latency, and
+are reached up to 6.1 ps before the earliest flip-flop (the slice's falling
+edge at SS).
 
 4 Port budgets
 ==============
