@@ -136,13 +136,30 @@ Closed:
   (`scripts/own_checks.sh`), each seen to fail on its bad input
 - power at SS and TT for every level (`signoff/*_ss.toml`,
   `scripts/power_macros.py`)
+- one top from every clean build: the port registers are kept by name, since
+  a sort of their handles followed the heap layout. Global placement from
+  one floorplan database gave one result in six trials at three path
+  lengths, with ASLR on and off and in a cleared environment, where
+  release 1.0's flow gave four ([routing record, Section 17](runs/routing.rst))
+- the clock tree path arcs of every Liberty view, written from the level's
+  own timing of the routed layout, and held by the read-back check to the
+  tap report and flat timing of the same corner within 10 ps, seen to fail
+  on views that carry another corner's arcs
+  ([integration datasheet, Sections 3 and 9](doc/integration.rst))
+- the hand-off manifest names each level's run from the stamp that its last
+  layout step writes, and stops when a stamp is missing or stale
 
 Open (`signoff/pending` is empty):
 
-- the top's global placement is not repeatable, on one thread as on eight
-  (four results in nine trials from one database on one machine), so a
-  rebuild may make a top of its own, whose figures may leave the 2% of the
-  record. R1 and R2 made different tops, and R3 made R2's again
+- release 1.0.1 is not declared: `make signoff` of its commit has not yet
+  run end to end
+- two buffers of the center (`place4751` and `place4752`) drive nets with no
+  load, left by scan stitching after timing-driven placement. They serve no
+  function. Removing them would change C9, so they stay, and flat timing
+  names them as a class with no wire
+- the arc check's 10 ps tolerance leaves 1.2 ps on R3 (8.8 ps at SS from the
+  slew of the driven clock pins), and at TT a partition's arcs are held to
+  the tap report's mean insertion only
 - the DRT-1231 restart has not been exercised at the top: the route and
   slew ECO of R2 and R3 routed clean at their first attempt
 - the colouring mutant's proof starts from a permutation at the 16-port
