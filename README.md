@@ -214,4 +214,7 @@ bench's shell check, the slice through global placement, `signoff run
 --early` at each level and the floorplan check. On commit `0dc8d04` it gave
 12 passed, 0 failed in 18.6 minutes (1,118 s over its steps) on this
 machine while R3 shared it, and on commit `671d7ec` 12 passed in 15.5
-minutes (931 s).
+minutes (931 s). On commit `fb16768` it gave 12 passed, 0 failed in 23.8
+minutes while the two clean builds R4 and R5 shared the machine, over the
+20-minute aim. Its steps are those of the earlier commits, so the time is
+taken to come from the load.
