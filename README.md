@@ -216,5 +216,5 @@ bench's shell check, the slice through global placement, `signoff run
 machine while R3 shared it, and on commit `671d7ec` 12 passed in 15.5
 minutes (931 s). On commit `fb16768` it gave 12 passed, 0 failed in 23.8
 minutes while the two clean builds R4 and R5 shared the machine, over the
-20-minute aim. Its steps are those of the earlier commits, so the time is
-taken to come from the load.
+20-minute aim. No CI step changed since `671d7ec`, and the time was not
+measured again on a quiet machine.
