@@ -32,14 +32,19 @@ Release 1.0's top is not the one that every clean build of its commit
 makes: its global placement followed the size of the environment and the
 length of the checkout's path. Main now holds the changes for release
 1.0.1, which is not yet declared. Its `make signoff` makes another top than
-R3's, and the figures under Targets stay R3's until a `make signoff` of the
-release commit has passed. Release 1.0 itself is rebuilt from a clone of
-its commit, with the caveat above. The releases are listed below.
+R3's. Run R4, `make signoff` on a clean clone of commit `7e773ee` (the
+layout flow of main), gave `SIGNOFF PASS` at the slice, the center and
+this top (setup +12.8 ps, hold +8.3 ps), and R5, a second clean clone of
+that commit at another path, built the same databases
+([routing record, Section 17](runs/routing.rst)). The figures under Targets
+stay R3's until a `make signoff` of the release commit has passed. Release
+1.0 itself is rebuilt from a clone of its commit, with the caveat above. The
+releases are listed below.
 
 | Release | Commit | Run | What changed and why |
 |---|---|---|---|
 | 1.0 | `506c62d` | R3 | first release, every level signed off |
-| 1.0.1 (on main, not declared) | . | . | port registers kept by name, so that every clean build makes one top; clock tree path arcs of the Liberty views from each level's own timing, checked against the tap report and flat timing; hand-off manifest names the runs from stamps of the layout steps; flat timing and the read-back fail on an unannotated driver outside the classes that have no wire |
+| 1.0.1 (on main, not declared) | . | R4 and R5 (layout flow only) | port registers kept by name, so that every clean build makes one top; clock tree path arcs of the Liberty views from each level's own timing, checked against the tap report and flat timing; hand-off manifest names the runs from stamps of the layout steps; flat timing and the read-back fail on an unannotated driver outside the classes that have no wire |
 
 ## Targets
 
@@ -152,7 +157,10 @@ Closed:
 Open (`signoff/pending` is empty):
 
 - release 1.0.1 is not declared: `make signoff` of its commit has not yet
-  run end to end
+  run end to end. R4 ran the layout flow of main with the scripts of
+  release 1.0 after it, so its hand-off views lack the new clock arcs and
+  stamps. Main's flat timing and `make handoff` were run on R4's layouts
+  (stamps written by hand) outside `make signoff`
 - two buffers of the center (`place4751` and `place4752`) drive nets with no
   load, left by scan stitching after timing-driven placement. They serve no
   function. Removing them would change C9, so they stay, and flat timing
