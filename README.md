@@ -165,9 +165,11 @@ Open (`signoff/pending` is empty):
   load, left by scan stitching after timing-driven placement. They serve no
   function. Removing them would change C9, so they stay, and flat timing
   names them as a class with no wire
-- the arc check's 10 ps tolerance leaves 1.2 ps on R3 (8.8 ps at SS from the
-  slew of the driven clock pins), and at TT a partition's arcs are held to
-  the tap report's mean insertion only
+- the arc check's 10 ps tolerance leaves 1.2 ps on R3 and 0.4 ps on R4
+  (8.8 and 9.6 ps at SS, from the slew of the driven clock pins), so a
+  rebuilt top may fail it. At TT a partition's arcs are held to the tap
+  report's mean insertion only, and the top's minimum to the tap report as
+  an upper bound
 - the DRT-1231 restart has not been exercised at the top: the route and
   slew ECO of R2 and R3 routed clean at their first attempt
 - the colouring mutant's proof starts from a permutation at the 16-port
