@@ -87,4 +87,5 @@ R4     vlsu_center  GDS          +10.2       0        +4.7      0         0     
 R4     vlsu         GDS          +12.8       .        +8.3      0         0      2,766.8      port registers by name; signed off
 R5     vlsu_slice   GDS          +57.7       0        +6.5      0         0      3,220.6      layouts only, other path; equal to R4
 R5     vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      layouts only, other path; equal to R4
+R5     vlsu         GDS          +12.8       .        +8.3      0         0      2,766.8      layouts only, other path; equal to R4
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

@@ -145,7 +145,10 @@ Closed:
   a sort of their handles followed the heap layout. Global placement from
   one floorplan database gave one result in six trials at three path
   lengths, with ASLR on and off and in a cleared environment, where
-  release 1.0's flow gave four ([routing record, Section 17](runs/routing.rst))
+  release 1.0's flow gave four, and two clean clones of `7e773ee` at
+  different paths (R4 and R5) gave equal `3_place.odb`, `6_final.odb`,
+  `6_final.v` and `6_final.def` at every level
+  ([routing record, Section 17](runs/routing.rst))
 - the clock tree path arcs of every Liberty view, written from the level's
   own timing of the routed layout, and held by the read-back check to the
   tap report and flat timing of the same corner within 10 ps, seen to fail
