@@ -56,7 +56,7 @@ top-floorplan: top-synth
 # port_registers.tcl sorted register handles, whose text holds their heap
 # address. The registers are now kept by name, and the step gives one result
 # with ASLR on or off, in make's environment or a cleared one, and at
-# checkouts of three path lengths (run record R4).
+# checkouts of three path lengths (routing record, Section 17).
 top-place: top-floorplan
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) NUM_CORES=1 \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
