@@ -16,12 +16,14 @@ partition (``u_center``), the top's logic and 32 ``fakeram7_256x32``
 SRAMs inside the slices. The ports, the handshake and the ordering rules are
 those of the Minla-VLSU interface.
 
-The layouts are those of run R3, the release run of release 1.0 (commit
-``506c62d``), whose slice and center equal those of runs S13 and C9 and
-whose top equals that of run R2. Every level is signed off, at the release
+The layouts are those of run R6, the release run of release 1.0.1 (commit
+``bea178d``). The slice and the center equal those of release 1.0 (run R3)
+and of runs S13 and C9. The top differs from that of release 1.0 only by
+the order in which global placement takes the port registers, so its
+placement and routing are new. Every level is signed off, at the release
 bars too, and every own target is met, and the open items are listed in
 Section 10. Each figure names the run that made it. The views of Section 9
-are written by ``make handoff`` from R3's routed databases.
+are written by ``make handoff`` from R6's routed databases.
 
 2 Outline and pins
 ==================
@@ -30,9 +32,9 @@ are written by ``make handoff`` from R3's routed databases.
 -----------
 
 The macro's outline and layers are listed in Table 1. The partitions lie
-inside the outline as placed in R3, unchanged from T14.
+inside the outline as placed in R6, unchanged from T14.
 
-Table 1. Outline (R3)
+Table 1. Outline (R6)
 
 =============================  ==============================================
 Item                           Value
@@ -59,7 +61,7 @@ their layers. The pins are 0.192 um deep. North pins take M5 on every sixth
 track and M7 on every fourth, merged by position, so each keeps free tracks
 of its own layer on both sides.
 
-Table 2. Pins by edge (R3)
+Table 2. Pins by edge (R6)
 
 =======  =====  =====  ===============  =======================================
 Edge     Pins   Layer  Pin width (um)   Span (um)
@@ -73,7 +75,7 @@ The north pins run in lane order, as listed in Table 3. Each lane group holds
 the lane's ``req_index``, ``req_wdata`` and ``req_mask`` bits and its
 ``rsp_data`` and ``rsp_fault`` bits.
 
-Table 3. North pin groups, west to east (R3)
+Table 3. North pin groups, west to east (R6)
 
 ===========  ==================================================  ===================
 Group        Pins                                                x (um)
@@ -258,7 +260,7 @@ whole outline. The top's grid is listed in Table 8. The partitions carry
 a grid on M1, M2, M5 and M6 with supply pins on M6, which the top's
 M7 straps take up to the mesh.
 
-Table 8. Top supply grid (R3)
+Table 8. Top supply grid (R6)
 
 =====  ==========================  ============  ==============
 Layer  Use                         Width (um)    Pitch (um)
