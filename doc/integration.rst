@@ -95,10 +95,10 @@ in mode ``shift``, with 30 ps setup and 8 ps hold uncertainty and a 5% OCV
 derate on cells and nets. The pin enters at the south-west corner on M6.
 Inside, an H-tree runs east through the south margin and north up the middle
 column to a root just north of the center. The trunk from below the center
-to the root runs straight up an M7 column over the center (88.9 um, R3).
+to the root runs straight up an M7 column over the center (87.9 um, R6).
 One tap feeds each partition. The top's port registers sit beside their
 north pins on a port tap of their own, and the other top registers on a tap
-beside the root. R3 has no lower tap, since those two taps carry all 3,613
+beside the root. R6 has no lower tap, since those two taps carry all 3,613
 of the top's registers.
 
 The chip's tree must deliver ``clk`` to the pin early by the macro's
@@ -114,29 +114,29 @@ Table 4. Insertion delay and skew (ps)
 ==============================================  ================  ================  ================  ====================
 Figure                                          SS                TT                FF                Run
 ==============================================  ================  ================  ================  ====================
-partition registers, mean behind each tap       525.2 to 527.8    400.7 to 405.7    328.4 to 337.8    tap report on R3
-upper tap registers (2,020), mean               +12.2             -2.1              -10.2             tap report on R3
-upper tap registers, least to greatest          527.5 to 556.7    392.3 to 415.0    316.0 to 335.1    tap report on R3
-port tap registers (1,593), mean                +10.3             -0.3              -7.1              tap report on R3
-port tap registers, least to greatest           525.4 to 553.9    394.0 to 416.8    317.5 to 339.4    tap report on R3
-spread of the five partition taps               2.7               5.0               9.4               tap report on R3
-spread of the five partition taps, flat         4.2               .                 8.4               flat timing on R3
-latest flip-flop from the pin                   556.7             .                 350.7             flat timing on R3
-skew over all flip-flops                        46.7              .                 34.8              flat timing on R3
-skew of the port registers                      16.3              13.4              13.2              sign-off on R3
-``min_clock_tree_path`` of the top's view       433.2 / 466.5     333.2 / 351.2     270.8 / 279.9     make handoff on R3
-``max_clock_tree_path`` of the top's view       545.6 / 589.4     409.8 / 433.2     344.5 / 360.8     make handoff on R3
-``min_clock_tree_path`` of the slice's view     216.2 / 241.2     167.7 / 179.9     140.2 / 145.2     make handoff on R3
-``max_clock_tree_path`` of the slice's view     282.3 / 308.6     219.7 / 233.9     186.7 / 195.4     make handoff on R3
-``min_clock_tree_path`` of the center's view    121.9 / 130.8     93.7 / 97.8       77.9 / 80.2       make handoff on R3
-``max_clock_tree_path`` of the center's view    171.9 / 181.9     136.1 / 143.1     116.9 / 122.7     make handoff on R3
+partition registers, mean behind each tap       516.0 to 519.0    393.8 to 398.4    323.0 to 330.9    tap report on R6
+upper tap registers (2,020), mean               +13.4             -0.1              -8.4              tap report on R6
+upper tap registers, least to greatest          517.6 to 547.8    385.8 to 409.3    311.2 to 331.2    tap report on R6
+port tap registers (1,593), mean                +9.7              +0.5              -5.9              tap report on R6
+port tap registers, least to greatest           514.6 to 547.2    387.5 to 410.0    312.9 to 334.6    tap report on R6
+spread of the five partition taps               3.0               4.6               8.0               tap report on R6
+spread of the five partition taps, flat         6.7               .                 6.7               flat timing on R6
+latest flip-flop from the pin                   547.8             .                 343.5             flat timing on R6
+skew over all flip-flops                        47.4              .                 32.3              flat timing on R6
+skew of the port registers                      18.1              12.1              12.0              sign-off on R6
+``min_clock_tree_path`` of the top's view       424.9 / 454.6     327.9 / 344.2     266.8 / 275.2     make handoff on R6
+``max_clock_tree_path`` of the top's view       536.6 / 580.9     402.9 / 425.4     337.6 / 353.0     make handoff on R6
+``min_clock_tree_path`` of the slice's view     216.2 / 241.2     167.7 / 179.9     140.2 / 145.2     make handoff on R6
+``max_clock_tree_path`` of the slice's view     282.3 / 308.6     219.7 / 233.9     186.7 / 195.4     make handoff on R6
+``min_clock_tree_path`` of the center's view    121.9 / 130.8     93.7 / 97.8       77.9 / 80.2       make handoff on R6
+``max_clock_tree_path`` of the center's view    171.9 / 181.9     136.1 / 143.1     116.9 / 122.7     make handoff on R6
 ==============================================  ================  ================  ================  ====================
 
 A dot marks a figure that was not measured, since flat timing runs at SS and
 FF only. The tap report takes each partition's mean insertion whatever the
 slew at its clock pin, which flat timing does not, so their spreads differ.
 The port skew is the same in modes ``func`` and ``shift``. The clock slew at
-the registers is at most 56.1 ps at TT (sign-off on R3).
+the registers is at most 31.4 ps at TT (sign-off on R6).
 
 The Liberty view of each level carries on ``clk`` a ``min_clock_tree_path``
 and a ``max_clock_tree_path`` arc at its corner, given in the last rows of
@@ -151,20 +151,20 @@ driver on it, so that they leave out the chip's own driver. The tap report
 and flat timing count from the clock edge at the input of the sign-off's
 ``BUFx4_ASAP7_75t_R`` on ``clk``, so they hold its delay to the pin's load
 (5.5 ps at SS, 3.0 ps at FF) and its slew. With that delay taken off, their
-figures lie up to 8.8 ps after the arcs, from the slew (Section 9). The
-SRAMs' clock pins are not counted, as in the sign-off's clock latency, and
-are reached up to 6.1 ps before the earliest flip-flop (the slice's falling
-edge at SS).
+figures lie up to 9.6 ps after the arcs, from the slew, and at most 0.4 ps
+before them (Section 9). The SRAMs' clock pins are not counted, as in the
+sign-off's clock latency, and are reached up to 6.1 ps before the earliest
+flip-flop (the slice's falling edge at SS).
 
 4 Port budgets
 ==============
 
 The port budgets of Table 5 are those that the macro is signed off with.
 They count from the mean clock arrival of the top's registers, which is
-502.6 ps at SS, 376.3 ps at TT and 304.3 ps at FF (sign-off on R3). The
+494.9 ps at SS, 371.7 ps at TT and 301.2 ps at FF (sign-off on R6). The
 hand-off constraints stand in for that mean with one reference register, the
-top's register nearest it at every corner, which in the views of R3 is
-``u_channel/spine_index[147]$_DFF_P_``. A maximum input delay is the time
+top's register nearest it at every corner, which in the views of R6 is
+``u_channel/spine_index[160]$_DFF_P_``. A maximum input delay is the time
 after that arrival at which the chip's data reaches the pin. A maximum output delay is the time
 that the chip needs after the pin, setup included. Each input is driven by
 a ``BUFx4_ASAP7_75t_R`` and each output carries 10 fF.
@@ -186,13 +186,13 @@ reset      ``rst_n``                                         in   470        non
 
 ``rst_n`` is bounded from the pin to the first synchronizer stage with the
 clock's latency left out, and has no hold relation (Section 5). The mode
-``shift`` keeps these budgets at its 10 ns period. In R3 every port meets
+``shift`` keeps these budgets at its 10 ns period. In R6 every port meets
 its budgets in both modes and at every corner. The worst setup slack of the
-top is +3.1 ps at SS and its worst hold slack +8.1 ps at FF (sign-off).
+top is +12.8 ps at SS and its worst hold slack +8.3 ps at FF (sign-off).
 
 The Liberty views count their arcs from the ``clk`` pin, so they hold the
 insertion delay. An input's setup is then negative and its hold large
-(``req_valid`` -183.4 ps and 364.5 ps at SS in the views of R3). Both
+(``req_valid`` -165.1 ps and 348.5 ps at SS in the views of R6). Both
 setup and hold are single values, valid for the input edge that the
 ``BUFx4_ASAP7_75t_R`` drive gives.
 
