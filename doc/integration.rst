@@ -205,7 +205,7 @@ register, so that all stages enter and leave reset on the same edge. It must
 stay low for at least six rising edges of ``clk``. A shorter reset from
 power-up leaves the networks' valid bits unknown for as many cycles as it
 falls short of six edges, which is two cycles after a reset of four edges.
-In four-state simulation of the routed netlists of R3, no
+In four-state simulation of the routed netlists of R6, no
 control output is unknown after a reset of six edges.
 
 A reset drops all accepted accesses that have not completed. A load in flight
@@ -243,14 +243,14 @@ Table 7. Scan chains
 ===============  ========  ==================  =============  =============
 Level            Chains    ``scan_in`` bits    Longest chain  Run
 ===============  ========  ==================  =============  =============
-``u_slice<s>``   18 each   ``[18s+17:18s]``    265            S13
-``u_center``     16        ``[87:72]``         174            C9
-top              16        ``[103:88]``        226            R3
+``u_slice<s>``   18 each   ``[18s+17:18s]``    265            R6
+``u_center``     16        ``[87:72]``         174            R6
+top              16        ``[103:88]``        226            R6
 ===============  ========  ==================  =============  =============
 
 ``scan_out`` bit ``n`` ends the chain that ``scan_in`` bit ``n`` starts.
 Each chain shifts at its traced length before and after a capture cycle in
-simulation of the routed netlists of R3.
+simulation of the routed netlists of R6.
 
 7 Supply
 ========
@@ -300,9 +300,9 @@ Table 10. Static IR drop at TT
 ==========  =====  ========  ========  =====
 Level       Limit  VDD       VSS       Run
 ==========  =====  ========  ========  =====
-top         2%     1.72%     1.51%     R3
-slice       1%     0.47%     0.40%     R3
-center      1%     0.65%     0.66%     R3
+top         2%     1.72%     1.51%     R6
+slice       1%     0.47%     0.40%     R6
+center      1%     0.65%     0.66%     R6
 ==========  =====  ========  ========  =====
 
 The slice's drop is an estimate, because its SRAM current comes from the
@@ -313,8 +313,8 @@ typical-only SRAM model.
 
 All power figures in this section come from the power check of ``signoff
 run`` on each level, in mode ``func`` on the workload test
-(``+test=workload``, 2,494 ns at 943 ps): the full sign-off runs of R3 at
-TT, and ``--only power`` runs of ``signoff/*_ss.toml`` at SS on R3. The
+(``+test=workload``, 2,494 ns at 943 ps): the full sign-off runs of R6 at
+TT, and ``--only power`` runs of ``signoff/*_ss.toml`` at SS on R6. The
 macro draws 135.3 mW at TT and 120.9 mW at SS, split as in Table 11. The SRAM
 has a typical-only Liberty model, so its share is the same at both corners
 and every figure that holds it is an estimate, with 0.074 mW added to each
@@ -326,15 +326,15 @@ Table 11. Power on the workload (mW)
 ================  ======  ==========  ==========  ===========  ===========  ===========  ================
 Part              Copies  Each, TT    Each, SS    Of it, SRAM  Total, TT    Total, SS    Run
 ================  ======  ==========  ==========  ===========  ===========  ===========  ================
-slice             4       24.17       22.34       12.80        96.69        89.37        R3
-center            1       20.28       16.58       0            20.28        16.58        R3
-top-level cells   1       18.30       14.98       0            18.30        14.98        R3
-macro             .       .           .           51.20        135.28       120.93       R3
+slice             4       24.17       22.34       12.80        96.69        89.37        R6
+center            1       20.28       16.58       0            20.28        16.58        R6
+top-level cells   1       18.32       14.98       0            18.32        14.98        R6
+macro             .       .           .           51.20        135.29       120.93       R6
 ================  ======  ==========  ==========  ===========  ===========  ===========  ================
 
 SS draws less than TT, since its supply is 0.63 V against 0.7 V, and only
 leakage rises (slice 1.06 to 1.32 mW, center 0.02 to 0.18 mW). Of the
-top-level cells, 2.93 mW at TT is clock power and 0.02 mW leakage. Glitch
+top-level cells, 2.91 mW at TT is clock power and 0.02 mW leakage. Glitch
 power is left out, because the activity comes from a simulation without cell
 delays.
 
