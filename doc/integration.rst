@@ -379,26 +379,28 @@ in ps and loads in fF.
 
 The read-back check of ``make handoff`` times the top twice at SS and FF in
 mode ``func``, once from the partitions' Liberty views and once from every
-level's netlist and SPEF. Table 13 gives its results on the views of R3.
+level's netlist and SPEF. Table 13 gives its results on the views of R6.
 
-Table 13. Worst slack of the top from the views and flat (ps, ``make handoff`` on R3)
+Table 13. Worst slack of the top from the views and flat (ps, ``make handoff`` on R6)
 
 ======  ======  ==========  ==========  ==============
 Corner  Check   Views       Flat        Views - flat
 ======  ======  ==========  ==========  ==============
-SS      setup   +19.6       +10.2       +9.4
-SS      hold    +27.3       +27.3       +0.0
-FF      setup   +137.3      +143.6      -6.3
-FF      hold    +8.1        +4.7        +3.4
+SS      setup   +28.4       +10.2       +18.2
+SS      hold    +28.6       +27.9       +0.7
+FF      setup   +154.4      +160.8      -6.4
+FF      hold    +8.3        +4.7        +3.6
 ======  ======  ==========  ==========  ==============
 
-The views are within 9.4 ps of flat timing. Their hold at FF is 3.4 ps
-better than flat, since a partition's view leaves out its own input wire
-behind the pin, and the top's hold repair keeps 8 ps against the views for
-that reason. Both loads read the hand-off SDC, whose reference register is
-the top's. The flat timing of the own checks reads the project's SDC, which
-picks its reference register in the flat design, and gives setup +10.2 ps
-at SS and hold +4.7 ps at FF on R3.
+The views are within 18.2 ps of flat timing. The worst flat setup path at
+SS and the worst flat hold path at FF lie inside the center, at +10.2 ps
+and +4.7 ps as in the center's sign-off. A view does not time a
+partition's internal paths, so the views' worst slacks there come from
+other paths. The top's hold repair keeps 8 ps against the views. Both loads
+read the hand-off SDC, whose reference register is the top's. The flat
+timing of the own checks reads the project's SDC, which picks its reference
+register in the flat design, and gives on R6 setup +10.2 ps at SS and
+hold +4.7 ps at FF.
 
 The check also compares each view's clock tree path arcs with figures of
 the same corner: with the tap report at SS, TT and FF (the top's latest
@@ -406,32 +408,39 @@ register, each partition's mean insertion between its two arcs), and with
 the flat timing of the read-back at SS and FF (the top's earliest and latest
 flip-flop, and each partition instance's, from its clock pin). TT has no
 flat run, so TT is compared with the tap report only. Each figure must lie
-within 10 ps, and each arc must fall from SS to TT to FF. On R3 the largest
-difference is 8.8 ps at SS and 5.0 ps at FF, the references always later,
-from the slew of the driven pins. On every run the check also reads copies
-of the views in which one view carries another corner's arcs, and each must
-fail.
+within 10 ps, and each arc must fall from SS to TT to FF. On R6 the largest
+difference is 9.6 ps at SS (the top's falling ``min_clock_tree_path``),
+0.4 ps inside the tolerance, and 4.5 ps at FF. The references lie after
+the arcs, from the slew of the driven pins, except for the earliest rising
+arrival in ``u_slice1`` and ``u_slice2`` at FF, which lies 0.1 and 0.4 ps
+before the slice's arc. On every run the check also reads copies of the
+views in which one view carries another corner's arcs, and each must fail.
 
 A few drivers have no parasitics in either load, because their layout has
-no wire: 185 in the views and 1,121 flat on R3. Each is the open output of
+no wire: 190 in the views and 1,126 flat on R6. Each is the open output of
 one of the tree builder's dummy clock loads or one of two center buffers
 whose net has no load. The check fails on any other unannotated driver.
 
 10 Open items
 =============
 
-Every level is signed off on the layouts of R3 (each ``SIGNOFF PASS``, and
+Every level is signed off on the layouts of R6 (each ``SIGNOFF PASS``, and
 ``SIGNOFF PASS`` in ``signoff run --release``), and every own target is met.
-The items of Table 14 are still open.
+Since release 1.0.1 the top's port registers are placed in the order of
+their names, so every clean build makes the same top. Two clean builds of
+the same layout flow at different paths (runs R4 and R5) gave equal
+databases, netlists and DEF files at every level. The items of Table 14
+are still open.
 
-Table 14. Open items (R3)
+Table 14. Open items (R6)
 
 ===========================  ==================================================
 Item                         State
 ===========================  ==================================================
-repeatable top               the top's global placement gives another result
-                             on some runs, so a rebuild may make a top of its
-                             own (R1 and R2 differed, R3 repeated R2)
+arc check tolerance          the largest difference between a clock tree path
+                             arc and its reference, 9.6 ps at SS, leaves
+                             0.4 ps of the 10 ps tolerance of the read-back
+                             check, so a changed top may fail it (Section 9)
 routing completion           the proof that the one surviving mutant (a
                              colouring compare) changes no setting starts from
                              a lane to bank permutation; that the completion
