@@ -651,9 +651,8 @@ about 16 um. Chip integration must provide feed points at least this dense.
 ``scripts/power_sources.py`` writes them for the sign-off's drop analysis.
 
 On the sustained workload the block draws the power of Table 9, measured by
-sign-off on the routed layouts of run R3 (equal to R2). The SRAM share rests
-on the typical-only SRAM model at both corners, so every figure is an
-estimate.
+sign-off on the routed layouts of run R6. The SRAM share rests on the
+typical-only SRAM model at both corners, so every figure is an estimate.
 
 Table 9. Power on the workload (mW)
 
@@ -662,8 +661,8 @@ Level       TT         SS
 ==========  =========  =========
 slice       24.17      22.34
 center      20.28      16.58
-top cells   18.30      14.98
-block       135.28     120.93
+top cells   18.32      14.98
+block       135.29     120.93
 ==========  =========  =========
 
 9 Port budgets
