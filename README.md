@@ -12,46 +12,39 @@ partition, one center partition and a top level. The specification is
 [doc/interface.rst](doc/interface.rst), and the review findings are in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed top level, run R3](doc/images/vlsu_final.png)
+![Routed top level, run R6](doc/images/vlsu_final.png)
 
-**Release 1.0 is commit `506c62d`, signed off end to end by run R3.** R3 is
-`make signoff` on a clean clone of that commit with `build/` empty. It
-rebuilt every level from the RTL to GDS, gave `SIGNOFF PASS` at the slice,
-the center and the top, passed the power at SS, the scan flush, the
-four-state check, the own target checks and the hand-off views, and then
-gave `SIGNOFF PASS` in `signoff run --release` at each level, with every
-step passed and `signoff/pending` empty. The design is therefore **signed
-off**, with the open items listed under Status. R3 rebuilt the slice and
-the center exactly as S13 and C9, and its top came out equal to R2's (the
-same placement database and final netlist), so the figures below are R3's
-and R2's alike. The RTL is frozen at commit `e842cea`, which removed the
-center's unread registers from the RTL of commit `40ca8ae`, with
-equivalence proven by `make equivalence`.
+**Release 1.0.1 is commit `bea178d`, signed off end to end by run R6.** R6
+is `make signoff` on a clean clone of that commit at a path other than the
+working checkout's, with `build/` empty. It rebuilt every level from the RTL
+to GDS, gave `SIGNOFF PASS` at the slice, the center and the top, passed
+the power at SS, the scan flush, the four-state check, the own target
+checks and the hand-off views with their read-back check, and then gave
+`SIGNOFF PASS` in `signoff run --release` at each level, with every step
+passed and `signoff/pending` empty. The design is therefore **signed off**,
+with the open items listed under Status. R6's layouts are equal to those of
+R4 and R5, two earlier clean builds of the same layout flow at other paths,
+at every level to the final database, netlist and DEF
+([routing record, Section 17](runs/routing.rst)). The slice and the center
+are those of release 1.0 (S13 and C9). The RTL is frozen at commit
+`e842cea`, which removed the center's unread registers from the RTL of
+commit `40ca8ae`, with equivalence proven by `make equivalence`.
 
-Release 1.0's top is not the one that every clean build of its commit
-makes: its global placement followed the size of the environment and the
-length of the checkout's path. Main now holds the changes for release
-1.0.1, which is not yet declared. Its `make signoff` makes another top than
-R3's. Run R4, `make signoff` on a clean clone of commit `7e773ee` (the
-layout flow of main), gave `SIGNOFF PASS` at the slice, the center and
-this top (setup +12.8 ps, hold +8.3 ps), and R5, a second clean clone of
-that commit at another path, built the same databases
-([routing record, Section 17](runs/routing.rst)). The figures under Targets
-stay R3's until a `make signoff` of the release commit has passed. Release
-1.0 itself is rebuilt from a clone of its commit, with the caveat above. The
-releases are listed below.
+The releases are listed below. Release 1.0 is rebuilt from a clone of its
+commit, but its top depends on the environment's size and the checkout's
+path, so a rebuild may make another top than R3's.
 
 | Release | Commit | Run | What changed and why |
 |---|---|---|---|
 | 1.0 | `506c62d` | R3 | first release, every level signed off |
-| 1.0.1 (on main, not declared) | . | R4 and R5 (layout flow only) | port registers kept by name, so that every clean build makes one top; clock tree path arcs of the Liberty views from each level's own timing, checked against the tap report and flat timing; hand-off manifest names the runs from stamps of the layout steps; flat timing and the read-back fail on an unannotated driver outside the classes that have no wire |
+| 1.0.1 | `bea178d` | R6 | the top's port registers are kept by name, since a sort of their handles followed the heap layout and a clean build could make another top; the Liberty views carry clock tree path arcs from each level's own timing, held to the tap report and flat timing by the read-back check; the hand-off manifest names the runs from stamps of the layout steps; flat timing and the read-back fail on an unannotated driver outside the classes that have no wire. The RTL, the floorplan and every target are unchanged, and only the top's layout is new |
 
 ## Targets
 
-The measured figures below come from R3 (run record in
-[routing record, Section 16](runs/routing.rst)), and equal R2's. Partition
+The measured figures below come from R6, the release run of 1.0.1 (run
+record in [routing record, Section 17](runs/routing.rst)). Partition
 figures are `signoff run`'s on the extracted layouts, and the top's come
-from `signoff run` on R3's top and from flat timing across both levels
+from `signoff run` on R6's top and from flat timing across both levels
 (`scripts/own_checks.sh`) on the extracted layouts of all three levels.
 SRAM paths and power are estimates, since the macro's timing and power
 views are typical only. The run records are listed in
@@ -59,25 +52,25 @@ views are typical only. The run records are listed in
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, setup | 943 ps | slice +134.1 ps, center +10.2 ps, top +3.1 ps. Flat timing +10.2 ps | `signoff run` at each level of R3, flat timing on R3 |
-| Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +6.5 ps, center +4.7 ps, top +8.1 ps in both modes. Flat timing +27.3 ps at SS and +4.7 ps at FF in both modes. Slice-center crossings +51.0 ps and +24.6 ps at FF | `signoff run` at each level of R3, flat timing on R3 |
-| Request inputs, `req_ready`, responses | 380, 470, 425 ps | met. Port-register skew 16.3 ps, with the registers beside their pins (within 21.0 um) | `signoff run` on R3's top |
+| Clock at SS, 0.63 V, 100 C, setup | 943 ps | slice +134.1 ps, center +10.2 ps, top +12.8 ps. Flat timing +10.2 ps | `signoff run` at each level of R6, flat timing on R6 |
+| Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +6.5 ps, center +4.7 ps, top +8.3 ps in both modes. Flat timing +27.9 ps at SS and +4.7 ps at FF in both modes. Slice-center crossings +52.9 ps and +26.6 ps at FF | `signoff run` at each level of R6, flat timing on R6 |
+| Request inputs, `req_ready`, responses | 380, 470, 425 ps | met. Port-register skew 18.1 ps, with the registers beside their pins (within 21.3 um) | `signoff run` on R6's top |
 | Throughput | at least 67.8 GB/s | 67.869 GB/s over a 2,048-cycle window, `req_ready` never low | bench `+test=workload` |
 | Load latency | at most 20 cycles | 17 cycles | bench `+test=workload` |
 | Stream at replay depth 2 and 8 | no fall of `req_ready` | passes at both | `make depth` |
 | Coverage (sign-off bar) | 90% of lines and branches | passes at every level | `signoff run` at each level |
-| Utilization | slice 53%, center 50% | 53.2% and 50.4% at floorplan, 56.4% and 55.2% routed | `scripts/own_checks.sh` on R3 |
-| Channels between partitions | at most 12 um | 11.66 and 11.77 um vertical, 2.21 um horizontal | `scripts/own_checks.sh` on R3 |
-| Insertion delay | at most 600 ps from the corner port to any flop | 556.7 ps at SS, 350.7 ps at FF | flat timing on R3 |
-| Skew | at most 100 ps | 46.7 ps at SS and 34.8 ps at FF over every flop | flat timing on R3 |
-| Tap spread | at most 12 ps | 4.2 ps at SS and 8.4 ps at FF in flat timing. The tap report, which takes each partition's mean insertion whatever the slew at its pin, gives 2.7, 5.0 and 9.4 ps at SS, TT and FF | flat timing and `make -f flow/vlsu/top.mk top-taps` on R3 |
-| Hold buffers | under 10% of cell area | slice 1.0%, center 1.1%, top 8.2% | `scripts/own_checks.sh` on R3 |
-| SLVT cells | at most 35% | slice 0.20%, center 0.18%, top 0.85% | `scripts/own_checks.sh` on R3 |
-| Power on the workload | estimate | 135.3 mW at TT, 120.9 mW at SS (top's own cells 18.3 and 15.0 mW) | `signoff run` on R3 at TT, `--only power` with `signoff/*_ss.toml` at SS |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.47%, center 0.66%, top 1.72% | `signoff run` at each level of R3 |
-| Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of its own of at most 226; every chain shifts at its traced length before and after a capture cycle | `scripts/own_checks.sh` on R3, `scripts/scan_flush.sh full` on R3's routed netlists |
-| No control output unknown after reset | four-state simulation | passes at every level with a reset of the minimum 6 edges | `scripts/xcheck.sh` on R3's routed netlists |
-| Placed cells | about 110,000 | 112,893: 4 × 17,148 (slice), 28,031 (center) and 16,270 (top) | `placed_cells` of `signoff run` at each level of R3 |
+| Utilization | slice 53%, center 50% | 53.2% and 50.4% at floorplan, 56.4% and 55.2% routed | `scripts/own_checks.sh` on R6 |
+| Channels between partitions | at most 12 um | 11.66 and 11.77 um vertical, 2.21 um horizontal | `scripts/own_checks.sh` on R6 |
+| Insertion delay | at most 600 ps from the corner port to any flop | 547.8 ps at SS, 343.5 ps at FF | flat timing on R6 |
+| Skew | at most 100 ps | 47.4 ps at SS and 32.3 ps at FF over every flop | flat timing on R6 |
+| Tap spread | at most 12 ps | 6.7 ps at SS and at FF in flat timing. The tap report, which takes each partition's mean insertion whatever the slew at its pin, gives 3.0, 4.6 and 8.0 ps at SS, TT and FF | flat timing and `make -f flow/vlsu/top.mk top-taps` on R6 |
+| Hold buffers | under 10% of cell area | slice 1.0%, center 1.1%, top 8.1% | `scripts/own_checks.sh` on R6 |
+| SLVT cells | at most 35% | slice 0.20%, center 0.18%, top 0.83% | `scripts/own_checks.sh` on R6 |
+| Power on the workload | estimate | 135.3 mW at TT, 120.9 mW at SS (top's own cells 18.3 and 15.0 mW) | `signoff run` on R6 at TT, `--only power` with `signoff/*_ss.toml` at SS |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.47%, center 0.66%, top 1.72% | `signoff run` at each level of R6 |
+| Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of its own of at most 226; every chain shifts at its traced length before and after a capture cycle | `scripts/own_checks.sh` on R6, `scripts/scan_flush.sh full` on R6's routed netlists |
+| No control output unknown after reset | four-state simulation | passes at every level with a reset of the minimum 6 edges | `scripts/xcheck.sh` on R6's routed netlists |
+| Placed cells | about 110,000 | 112,927: 4 × 17,148 (slice), 28,031 (center) and 16,304 (top) | `placed_cells` of `signoff run` at each level of R6 |
 
 ## Status
 
@@ -101,11 +94,11 @@ Closed:
   holds both lanes of one switch, and that with this rule the mutant changes
   no setting at any of its five compares, each step with a bad input that
   fails ([specification, Section 4.3](doc/plan.rst))
-- `make signoff` end to end from a clean clone (R3, commit `506c62d`):
-  every level rebuilt and signed off (`SIGNOFF PASS`, the slice and the
-  center equal to S13 and C9 and the top equal to R2's, each within the
-  record of `runs/signoff.csv`), every own check passed, and `signoff run
-  --release` passing at every level: release 1.0
+- `make signoff` end to end from a clean clone: release 1.0 (R3, commit
+  `506c62d`) and release 1.0.1 (R6, commit `bea178d`), every level rebuilt
+  and signed off (`SIGNOFF PASS`, each within the record of
+  `runs/signoff.csv`), every own check passed, the hand-off views read back,
+  and `signoff run --release` passing at every level
 - sign-off runs side by side in `make signoff`, then the hand-off views
   and, with every step passed and nothing pending, `signoff run --release`
   at each level in folders of its own
@@ -123,7 +116,7 @@ Closed:
 - at the top: every register that a `req_` input feeds or that drives `rsp_`
   or `req_ready` (1,593) placed under its pins and checked within 30 um
   (`make -f flow/vlsu/top.mk top-check`), on a port tap of its own
-- the hold-buffer share at the top (8.2%, with the kit's hold cells) and hold
+- the hold-buffer share at the top (8.1%, with the kit's hold cells) and hold
   in shift (a delay line at the head of the `scan_en` tree)
 - the routed ECO stages at the top (`top-route-eco`, `top-slew-eco`, see
   [routing record, Section 13](runs/routing.rst)): the long nets between the
@@ -135,7 +128,7 @@ Closed:
   and R3 the route ECO's tap balance alone gave a flat tap spread of 4.2 ps
   at SS and 8.4 ps at FF
 - flat timing with the sign-off modes' constraints, passing setup and hold
-  at SS and FF in both modes on R3, with every unannotated driver in a
+  at SS and FF in both modes on R6, with every unannotated driver in a
   class that has no wire (run record "Unannotated drivers in flat timing")
 - the own target checks and flat timing across both levels
   (`scripts/own_checks.sh`), each seen to fail on its bad input
@@ -145,9 +138,10 @@ Closed:
   a sort of their handles followed the heap layout. Global placement from
   one floorplan database gave one result in six trials at three path
   lengths, with ASLR on and off and in a cleared environment, where
-  release 1.0's flow gave four, and two clean clones of `7e773ee` at
+  release 1.0's flow gave four, two clean clones of `7e773ee` at
   different paths (R4 and R5) gave equal `3_place.odb`, `6_final.odb`,
-  `6_final.v` and `6_final.def` at every level
+  `6_final.v` and `6_final.def` at every level, and R6, a clean clone of
+  `bea178d` at a third path, gave the same files again
   ([routing record, Section 17](runs/routing.rst))
 - the clock tree path arcs of every Liberty view, written from the level's
   own timing of the routed layout, and held by the read-back check to the
@@ -159,22 +153,17 @@ Closed:
 
 Open (`signoff/pending` is empty):
 
-- release 1.0.1 is not declared: `make signoff` of its commit has not yet
-  run end to end. R4 ran the layout flow of main with the scripts of
-  release 1.0 after it, so its hand-off views lack the new clock arcs and
-  stamps. Main's flat timing and `make handoff` were run on R4's layouts
-  (stamps written by hand) outside `make signoff`
 - two buffers of the center (`place4751` and `place4752`) drive nets with no
   load, left by scan stitching after timing-driven placement. They serve no
   function. Removing them would change C9, so they stay, and flat timing
   names them as a class with no wire
-- the arc check's 10 ps tolerance leaves 1.2 ps on R3 and 0.4 ps on R4
-  (8.8 and 9.6 ps at SS, from the slew of the driven clock pins), so a
-  rebuilt top may fail it. At TT a partition's arcs are held to the tap
+- the arc check's 10 ps tolerance leaves 0.4 ps on R6 (9.6 ps at SS, the
+  top's falling `min_clock_tree_path`, from the slew of the driven clock
+  pins; 1.2 ps on R3), so a changed top may fail it. At TT a partition's arcs are held to the tap
   report's mean insertion only, and the top's minimum to the tap report as
   an upper bound
 - the DRT-1231 restart has not been exercised at the top: the route and
-  slew ECO of R2 and R3 routed clean at their first attempt
+  slew ECO of R2, R3, R4 and R6 routed clean at their first attempt
 - the colouring mutant's proof starts from a permutation at the 16-port
   level's inputs. That the completion pairs every lane with one bank for
   every conflict-free grant is not proven (undecided after 25 minutes of
@@ -224,10 +213,9 @@ The main commands are listed below.
 CI runs `signoff run --only lock,design,bench,coverage,mutants` at each level,
 lint, the unit benches, the stream at replay depths 2 and 8, the center
 bench's shell check, the slice through global placement, `signoff run
---early` at each level and the floorplan check. On commit `0dc8d04` it gave
-12 passed, 0 failed in 18.6 minutes (1,118 s over its steps) on this
-machine while R3 shared it, and on commit `671d7ec` 12 passed in 15.5
-minutes (931 s). On commit `fb16768` it gave 12 passed, 0 failed in 23.8
-minutes while the two clean builds R4 and R5 shared the machine, over the
-20-minute aim. No CI step changed since `671d7ec`, and the time was not
-measured again on a quiet machine.
+--early` at each level and the floorplan check. The function runs, the own
+simulations and the flow run as three parallel groups, and the top's early
+run waits for both partitions. On commit `355d696` it gave 12 passed,
+0 failed in 12.6 minutes of wall time (753 s) on this machine while R6's
+partitions shared it. Run one step after another, as before that commit, it
+took 23.8 minutes on commit `fb16768` under a similar load.
