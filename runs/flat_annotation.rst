@@ -85,3 +85,11 @@ buffers take other names fails the check until the class is updated. The
 TT extraction was not read, since flat timing runs at SS and FF, but its
 file is the same as the other two. Partially annotated drivers are
 reported (none on R3) and not checked.
+
+A clean build of release 1.0's commit on another machine reported 1,128
+unannotated drivers flat and 192 in the views load of its read-back. Its
+files were not at hand, so those drivers were not looked up. Both counts
+are 7 above R3's, and the views load holds only the top's own drivers, so
+the difference lies in that build's top, whose tree was built on another
+placement. The top's dummy clock loads follow its tree (185 on R3, 190 on
+R4 and R6), which fits that difference, but it was not shown.
