@@ -162,6 +162,10 @@ Open (`signoff/pending` is empty):
   pins; 1.2 ps on R3), so a changed top may fail it. At TT a partition's arcs are held to the tap
   report's mean insertion only, and the top's minimum to the tap report as
   an upper bound
+- a clean build of release 1.0's commit on another machine reported 1,128
+  unannotated drivers flat and 192 in the views. Its files were not at
+  hand, so the 7 above R3's, which lie in its top, are not classified
+  (run record "Unannotated drivers in flat timing")
 - the DRT-1231 restart has not been exercised at the top: the route and
   slew ECO of R2, R3, R4 and R6 routed clean at their first attempt
 - the colouring mutant's proof starts from a permutation at the 16-port
