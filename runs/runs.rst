@@ -16,7 +16,7 @@ count at the end of detailed routing. A dot marks a figure that the run did
 not produce. The records are ``placement.rst`` (S1 to S5, C1 to C5),
 ``floorplan.rst`` (outlines and pins), ``top_placement.rst`` (T1 to T5),
 ``routing.rst`` (from S6, C6 and T6, with the end-to-end runs E1, R1,
-R2, R3, R4 and R5), ``replay_depth.rst`` and the record "Unannotated drivers in
+R2, R3, R4, R5 and R6), ``replay_depth.rst`` and the record "Unannotated drivers in
 flat timing" (R3).
 
 Table 1. Runs
@@ -88,4 +88,7 @@ R4     vlsu         GDS          +12.8       .        +8.3      0         0     
 R5     vlsu_slice   GDS          +57.7       0        +6.5      0         0      3,220.6      layouts only, other path; equal to R4
 R5     vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      layouts only, other path; equal to R4
 R5     vlsu         GDS          +12.8       .        +8.3      0         0      2,766.8      layouts only, other path; equal to R4
+R6     vlsu_slice   GDS          +57.7       0        +6.5      0         0      3,220.6      make signoff, clean clone; equal to R4
+R6     vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      make signoff, clean clone; equal to R4
+R6     vlsu         GDS          +12.8       .        +8.3      0         0      2,766.8      equal to R4's top; release 1.0.1
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================
