@@ -3,19 +3,19 @@ vlsu,bench_load_latency_cycles,17
 vlsu,bench_stream_end_ns,2455.57
 vlsu,bench_stream_gbps,67.869
 vlsu,bench_stream_start_ns,524.308
-vlsu,cell_area_um2,2764.82
+vlsu,cell_area_um2,2766.82
 vlsu,core_area_um2,73419.1
 vlsu,die_area_um2,73846.9
 vlsu,excepted_endpoints,4
 vlsu,exceptions,3
-vlsu,hold_slack_ns,0.008115
+vlsu,hold_slack_ns,0.008284
 vlsu,max_delays_ns,0.47
 vlsu,period_ns,0.943
-vlsu,power_mw,135.277
-vlsu,setup_slack_ns,0.003099
+vlsu,power_mw,135.289
+vlsu,setup_slack_ns,0.012794
 vlsu,synth_cells,9104
 vlsu,timed_endpoints,26833
-vlsu,wire_length_um,472003
+vlsu,wire_length_um,470740
 vlsu_center,bench_load_latency_cycles,17
 vlsu_center,bench_stream_end_ns,2455.57
 vlsu_center,bench_stream_gbps,67.869
