@@ -26,7 +26,10 @@ with the open items listed under Status. R6's layouts are equal to those of
 R4 and R5, two earlier clean builds of the same layout flow at other paths,
 at every level to the final database, netlist and DEF
 ([routing record, Section 17](runs/routing.rst)). The slice and the center
-are those of release 1.0 (S13 and C9). The RTL is frozen at commit
+are those of release 1.0 (S13 and C9). R6 ended with `make signoff: every
+step passed` after 6 h 5 min. Its top's figures were then written into
+`runs/signoff.csv` by `signoff run --record` on R6's build (commit
+`013ad33`), in place of R2's. The RTL is frozen at commit
 `e842cea`, which removed the center's unread registers from the RTL of
 commit `40ca8ae`, with equivalence proven by `make equivalence`.
 
