@@ -29,7 +29,9 @@ at every level to the final database, netlist and DEF
 are those of release 1.0 (S13 and C9). R6 ended with `make signoff: every
 step passed` after 6 h 5 min. Its top's figures were then written into
 `runs/signoff.csv` by `signoff run --record` on R6's build (commit
-`013ad33`), in place of R2's. The RTL is frozen at commit
+`013ad33`), in place of R2's. The commits on main after `bea178d` change
+only the documents, the run records, the CI script and that record. The RTL
+is frozen at commit
 `e842cea`, which removed the center's unread registers from the RTL of
 commit `40ca8ae`, with equivalence proven by `make equivalence`.
 
