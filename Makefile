@@ -103,3 +103,6 @@ clean:
 include flow/ci.mk
 
 include flow/handoff.mk
+
+# Release 1.1 ECO
+include eco/eco.mk
