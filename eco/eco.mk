@@ -22,3 +22,15 @@ eco-copy:
 # Every standard bench run on the patched copy
 eco-bench: eco-copy
 	$(ECO_SRC)/tests/run_bench.sh 8 $(abspath $(BUILD))/eco/test/depth8-all
+
+# ----------------------------------------------------------------------------
+# Patched slice synthesis with the frozen settings
+# ----------------------------------------------------------------------------
+
+ECO_FLOW := $(abspath $(BUILD))/eco/flow
+
+.PHONY: eco-synth
+
+eco-synth: eco-copy
+	$(MAKE) -f flow/flow.mk slice-synth BUILD_DIR=$(ECO_FLOW) \
+	  FLOW_ARGS='RTL_DIR=$(abspath $(ECO_SRC))/rtl'
