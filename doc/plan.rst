@@ -42,6 +42,12 @@ from the RTL, as the floorplan step already removed them from every layout,
 and ``make equivalence`` proves the new center equal to the frozen one at
 every port.
 
+Release 1.1 is made as an ECO on the layouts of release 1.0.1, and its one
+RTL change, the sign extension of the index (Section 2.2), is kept as a
+patch in ``eco/`` that ``make eco-copy`` applies to a copy under
+``build/``. The frozen RTL of release 1.0.1 stays in ``rtl/`` and still
+builds.
+
 2 Operation
 ===========
 
@@ -70,13 +76,22 @@ Table 1. Opcodes
 Lane ``i`` (0 to 15) forms a 32-bit element address, modulo 2^32:
 
 * strided: ``A(i) = base + i * stride``, with ``stride`` signed
-* indexed: ``A(i) = base + index[i]``, with ``index[i]`` unsigned, 16 bits
+* indexed: ``A(i) = base + sext(index[i])``, with ``index[i]`` a signed
+  16-bit offset (-32,768 to +32,767) sign-extended to 32 bits
+
+These are the rules of release 1.1. Release 1.0.1 took the index as
+unsigned and zero-extended it, so indices 16'h8000 to 16'hFFFF, which
+reached ``base + 32,768`` to ``base + 65,535`` there, reach
+``base - 32,768`` to ``base - 1`` in release 1.1. Every other index
+addresses as before.
 
 The window holds 8,192 elements starting at the configured window base
 ``W``, whose low 13 bits are zero. A lane is *in the window* when
 ``A(i)[31:13] == W[31:13]``. A lane is *performed* when its mask bit is set
 and it is in the window. A lane whose mask bit is set and that is outside the
-window is *faulted*. A lane whose mask bit is clear is neither.
+window is *faulted*. A lane whose mask bit is clear is neither. A negative
+index can take a lane below ``W``, and such a lane is faulted like any other
+lane outside the window.
 
 For a performed lane the element offset is ``a = A(i)[12:0]``, and
 
@@ -293,7 +308,8 @@ Edge   Partition   Registered at this edge
 =====  ==========  ===========================================================
 0      top         channel register, drives ``spine_``
 1      slice       spine input register
-2      slice       lane addresses in carry-save form, bits 5:0 resolved
+2      slice       lane addresses in carry-save form, with the index
+                   operand sign-extended to 32 bits, bits 5:0 resolved
 3      slice       bits 12:6, window check, bank and word, queue write,
                    configuration update, ``bank_`` outputs
 4      top         head access of the scoreboard (performed vector, conflict
