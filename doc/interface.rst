@@ -25,7 +25,7 @@ Port               Dir  Width  Function
 ``req_opcode``     in   3      operation (Table 3)
 ``req_base``       in   32     element address of lane 0, or configuration
 ``req_stride``     in   32     signed stride in elements, or configuration
-``req_index``      in   256    sixteen unsigned 16-bit offsets from the base
+``req_index``      in   256    sixteen signed 16-bit offsets from the base
 ``req_wdata``      in   512    store data
 ``req_mask``       in   16     lane enables
 ``rsp_valid``      out  1      one pulse for each load, in acceptance order
@@ -60,20 +60,28 @@ top-level register nearest the mean arrival of the top's own registers.
 3 Operations
 ============
 
-The opcodes are listed in Table 3. Addresses, the window, the skew function
-and the bank and word mapping are defined in the specification, Section 2.
+The opcodes are listed in Table 3 with the element address that lane ``i``
+forms, modulo 2^32. An indexed access sign-extends each 16-bit index to
+32 bits (``sext``), so a lane reaches from ``base - 32,768`` to
+``base + 32,767``. Addresses, the window, the skew function and the bank
+and word mapping are defined in the specification, Section 2.
 
 Table 3. Opcodes
 
-==============  =====================  ========  =========
-``req_opcode``  Operation              Credit    Response
-==============  =====================  ========  =========
-3'b000          strided load           yes       yes
-3'b001          indexed load           yes       yes
-3'b010          strided store          yes       no
-3'b011          indexed store          yes       no
-3'b1xx          configuration packet   no        no
-==============  =====================  ========  =========
+==============  =====================  ==========================  ========  =========
+``req_opcode``  Operation              Address of lane ``i``       Credit    Response
+==============  =====================  ==========================  ========  =========
+3'b000          strided load           ``base + i * stride``       yes       yes
+3'b001          indexed load           ``base + sext(index[i])``   yes       yes
+3'b010          strided store          ``base + i * stride``       yes       no
+3'b011          indexed store          ``base + sext(index[i])``   yes       no
+3'b1xx          configuration packet   none                        no        no
+==============  =====================  ==========================  ========  =========
+
+A lane that a negative index takes below the window base is faulted like
+any other lane outside the window. Release 1.0.1 took the index as unsigned,
+and the one outcome that differs from it is given in the Minla-VLSU
+integration datasheet, Section 10.
 
 4 Registers
 ===========
@@ -159,7 +167,7 @@ Port                   Dir  Width  Function
 ``spine_opcode``       in   3      its opcode
 ``spine_base``         in   32     its base
 ``spine_stride``       in   32     its stride
-``spine_index``        in   64     indices of lanes 4s to 4s+3
+``spine_index``        in   64     signed indices of lanes 4s to 4s+3
 ``spine_wdata``        in   128    store data of lanes 4s to 4s+3
 ``spine_mask``         in   4      mask bits of lanes 4s to 4s+3
 ``bank_num``           out  16     bank of each local lane (edge 3), 4 bits each
