@@ -22,8 +22,10 @@ and of runs S13 and C9. The top differs from that of release 1.0 only by
 the order in which global placement takes the port registers, so its
 placement and routing are new. Every level is signed off, at the release
 bars too, and every own target is met, and the open items are listed in
-Section 10. Each figure names the run that made it. The views of Section 9
-are written by ``make handoff`` from R6's routed databases.
+Section 11. Each figure names the run that made it. The views of Section 9
+are written by ``make handoff`` from R6's routed databases. Release 1.1,
+which takes the index of an indexed access as a signed offset, is made as
+an ECO on these layouts (Section 10).
 
 2 Outline and pins
 ==================
@@ -421,7 +423,52 @@ no wire: 190 in the views and 1,126 flat on R6. Each is the open output of
 one of the tree builder's dummy clock loads or one of two center buffers
 whose net has no load. The check fails on any other unannotated driver.
 
-10 Open items
+10 Release 1.1
+==============
+
+Release 1.1 changes one rule of the interface. Each 16-bit index of an
+indexed access is a signed offset, sign-extended to 32 bits before the add,
+so lane ``i`` addresses ``base + sext(index[i])``, modulo 2^32, with the
+index from -32,768 to +32,767 (Minla-VLSU interface, Section 3). Strided
+accesses, configuration packets, the window rule, the bank and word
+mapping, the ordering rules, the load latency of 17 cycles and the
+throughput are those of release 1.0.1.
+
+The release is made as an ECO on the layouts of R6. Only the slice's address
+unit changes, at edge 2, where the index operand of lane ``4s + j`` becomes
+``{{16{index[15]}}, index}`` in place of ``{16'd0, index}``. No register,
+port, pin, memory, clock or scan path is added or removed. The top and the
+center are unchanged, and so is the slice's abstract. The macro therefore
+keeps its ports, its outline and pins (Section 2), its abstract and its port
+budgets (Section 4), and no pin of the views and no timing arc of the top is
+expected to change.
+
+One outcome changes. Indices 16'h8000 to 16'hFFFF reached ``base + 32,768``
+to ``base + 65,535`` in release 1.0.1, and reach ``base - 32,768`` to
+``base - 1`` in release 1.1. Indices 16'h0000 to 16'h7FFF address as before.
+A lane that falls below the window base is faulted like any other lane
+outside the window. Software that used indices of 32,768 or more must
+rebase. Adding 32,768 to the base and inverting bit 15 of every index gives
+release 1.0.1's addresses for every index.
+
+Table 14 follows one lane of an indexed access through both releases, with
+the window base at 0x0001_0000 (elements 0x0001_0000 to 0x0001_1FFF), the
+base at 0x0001_0020 and the lane's index 16'hFFF0, which is -16 in
+release 1.1.
+
+Table 14. One indexed lane in both releases
+
+=======  =============  ============  ===========================
+Release  Index operand  Address       Outcome
+=======  =============  ============  ===========================
+1.0.1    0x0000_FFF0    0x0002_0010   outside the window, faulted
+1.1      0xFFFF_FFF0    0x0001_0010   in the window, performed
+=======  =============  ============  ===========================
+
+No layout of release 1.1 has been built or signed off yet, so every figure
+in this datasheet is release 1.0.1's, from R6.
+
+11 Open items
 =============
 
 Every level is signed off on the layouts of R6 (each ``SIGNOFF PASS``, and
@@ -429,10 +476,10 @@ Every level is signed off on the layouts of R6 (each ``SIGNOFF PASS``, and
 Since release 1.0.1 the top's port registers are placed in the order of
 their names, so every clean build makes the same top. Two clean builds of
 the same layout flow at different paths (runs R4 and R5) gave equal
-databases, netlists and DEF files at every level. The items of Table 14
+databases, netlists and DEF files at every level. The items of Table 15
 are still open.
 
-Table 14. Open items (R6)
+Table 15. Open items (R6)
 
 ===========================  ==================================================
 Item                         State
