@@ -349,3 +349,79 @@ Table 2. Findings on the later changes
      - ``signoff run`` on run T19 (``SIGNOFF PASS``), flat timing and the
        tap report on T19, and the hand-off read-back (views within 7 ps of
        flat timing).
+
+3 Release 1.1 plan
+==================
+
+The plan of release 1.1, an ECO on the layouts of release 1.0.1 that takes
+the index of an indexed access as a signed offset, was reviewed like the
+first plan, against the requirements and the plan only. Its findings are
+listed in Table 3. No run of release 1.1 has been made yet, so each cover
+is the test or run that the plan adds for it.
+
+Table 3. Findings on the release 1.1 plan
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - ECO-1
+     - The ECO leaves the top's database as it is. A top ECO configuration
+       whose frozen start is the released top's database then names the
+       final layout itself as the start, and the frozen check cannot run.
+     - high
+     - The top's frozen start is the released top's final DEF.
+     - The top's ECO sign-off run (``signoff/vlsu_eco.toml``) with its
+       frozen check passing, and its figures (cells added, removed,
+       resized and moved, nets rerouted) all zero in the ECO run record.
+   * - ECO-2
+     - A top sign-off that keeps the released macro paths and RTL list
+       passes on release 1.0.1's slice. The levels check finds the old
+       slice run by its GDS, the top's bench simulates the unsigned slice
+       against the unsigned model, and DRC and LVS read the old GDS. With
+       the window at 0x0001_0000, base 0x0001_0020 and index 16'hFFF0,
+       release 1.1 performs the lane at 0x0001_0010, where the old bench
+       expects a fault. Reading the new slice GDS into the released top's
+       GDS overlays both slices in one cell.
+     - high
+     - The top's ECO configuration names the patched RTL, model and bench,
+       the ECO slice's GDS, LEF and Liberty, and the report of the slice's
+       ECO run. The top's GDS is streamed again from its DEF with the new
+       slice GDS alone.
+     - A signed-index case in the top's bench run that fails on the
+       unpatched RTL, and the levels check of the top's ECO run naming
+       the slice's ECO run.
+   * - ECO-3
+     - The bench's placed-access generator sets ``base = W - lift``, with a
+       lift of up to 57,344, and ``index = lift + offset``. With signed
+       indices every lane whose ``lift + offset`` is 32,768 or more falls
+       below the window. About 32% of these accesses then fault in every
+       lane, and about 37% of their lanes fault. The model agrees, so
+       nothing fails, but the one-bank, replay, longest-loop, mid-store
+       reset, mixed and start tests lose about a third of their work, and
+       the workload's power reads about 15% low.
+     - high
+     - The bench patch keeps every generator in the signed range (a lift
+       of at most 24,576), adds cases with the base above the window and
+       negative indices into it, keeps separate cases below the window,
+       and compares the workload's performed-lane count with release
+       1.0.1's.
+     - The workload's performed-lane figure equal to release 1.0.1's, the
+       new directed cases, and the sign-bit mutant (the index zero-extended
+       again) killed.
+   * - ECO-4
+     - The stream-out writes the date into every GDS, so a rebuilt GDS
+       never equals R6's. A comparison of GDS hashes would fail on every
+       start and tell nothing, and a result that is only recorded stops
+       nothing, so in either case a start that is not release 1.0.1's
+       would go unnoticed.
+     - medium
+     - The final database, netlist and DEF of each level are compared with
+       the hashes recorded for R6, and the ECO stops on a mismatch.
+     - The start comparison in make (``make eco-start``), seen to stop
+       once on a changed database.
