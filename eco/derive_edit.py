@@ -450,6 +450,7 @@ def main():
         lanes.setdefault(key, []).append(int(match.group(3)) + 6 if match else register)
 
     edit = {
+        "unit": arguments.unit,
         "changed_registers": changed,
         "added": added,
         "reconnect": reconnect,

@@ -34,3 +34,104 @@ ECO_FLOW := $(abspath $(BUILD))/eco/flow
 eco-synth: eco-copy
 	$(MAKE) -f flow/flow.mk slice-synth BUILD_DIR=$(ECO_FLOW) \
 	  FLOW_ARGS='RTL_DIR=$(abspath $(ECO_SRC))/rtl'
+
+# ----------------------------------------------------------------------------
+# Start: the rebuilt release 1.0.1 against R6's hashes
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-start eco-start-bad
+
+eco-start:
+	eco/start_check.sh $(BUILD_DIR)
+
+# A copy of the flow folder whose slice database has one cell moved by a
+# site must stop the ECO
+ECO_BAD_START := $(abspath $(BUILD))/eco/bad_start
+
+eco-start-bad:
+	rm -rf $(ECO_BAD_START)
+	set -e; while read -r hash path; do \
+	  case "$$hash" in ''|'#'*) continue ;; esac; \
+	  mkdir -p $(ECO_BAD_START)/$$(dirname $$path); \
+	  ln -s $(BUILD_DIR)/$$path $(ECO_BAD_START)/$$path; \
+	done < eco/release_1.0.1.sha1
+	rm $(ECO_BAD_START)/vlsu_slice/results/asap7/vlsu_slice/base/6_final.odb
+	ECO_GOOD_DB=$(BUILD_DIR)/vlsu_slice/results/asap7/vlsu_slice/base/6_final.odb \
+	ECO_BAD_DB=$(ECO_BAD_START)/vlsu_slice/results/asap7/vlsu_slice/base/6_final.odb \
+	  openroad -exit -no_init -no_splash tests/cases/eco/move_one_cell.tcl
+	! eco/start_check.sh $(ECO_BAD_START)
+
+# ----------------------------------------------------------------------------
+# Slice ECO stages
+# ----------------------------------------------------------------------------
+
+ECO_SLICE_WORK = $(ECO_FLOW)/vlsu_slice
+ECO_SLICE      = $(ECO_SLICE_WORK)/results/asap7/vlsu_slice/eco
+ECO_START      = $(BUILD_DIR)/vlsu_slice/results/asap7/vlsu_slice/base
+ECO_LIBERTY    = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_TT_*.lib*)
+# The ECO runs at its own pinned thread count
+eco_slice_orfs = $(call orfs,vlsu_slice,$(DONT_USE_PLACE)) WORK_HOME=$(ECO_SLICE_WORK) FLOW_VARIANT=eco NUM_CORES=4
+
+.PHONY: eco-slice eco-slice-edit eco-slice-route eco-slice-final
+
+eco-slice: eco-slice-edit eco-slice-route eco-slice-final
+
+# The edit is derived from the start's netlist and the patched synthesis
+eco-slice-edit: eco-start eco-synth
+	mkdir -p $(ECO_SLICE)
+	python3 eco/derive_edit.py --routed $(ECO_START)/6_final.v \
+	  --patched $(ECO_SLICE_WORK)/results/asap7/vlsu_slice/base/1_2_yosys.v \
+	  --liberty $(ECO_LIBERTY) --out $(ECO_SLICE)/edit.json > $(ECO_SLICE)/edit_summary.json
+	cp $(ECO_START)/6_final.odb $(ECO_SLICE)/eco_0_start.odb
+	cp $(ECO_START)/6_final.sdc $(ECO_SLICE)/eco_0_start.sdc
+	ECO_EDIT=$(ECO_SLICE)/edit.json $(eco_slice_orfs) run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/slice_edit.tcl RUN_LOG_NAME_STEM=eco_1_edit
+
+eco-slice-route:
+	$(eco_slice_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/slice_route.tcl RUN_LOG_NAME_STEM=eco_2_route
+
+# Final report, extraction and GDS of the ECO database
+eco-slice-final:
+	cp $(ECO_SLICE)/eco_4_route.odb $(ECO_SLICE)/6_1_fill.odb
+	cp $(ECO_SLICE)/eco_0_start.sdc $(ECO_SLICE)/5_route.sdc
+	cp $(ECO_SLICE)/eco_0_start.sdc $(ECO_SLICE)/6_1_fill.sdc
+	$(eco_slice_orfs) do-6_final.sdc do-6_report do-gds
+	printf 'run %s\ncommit %s\ntree %s\ndatabase %s\n' "$${SIGNOFF_RUN:-unnamed}" \
+	  "$$(git rev-parse HEAD 2> /dev/null || echo unknown)" \
+	  "$$(git status --porcelain --untracked-files=no 2> /dev/null | grep -q . && echo dirty || echo clean)" \
+	  "$$(sha256sum $(ECO_SLICE)/6_final.odb | cut -d ' ' -f 1)" > $(ECO_SLICE_WORK)/run.stamp
+
+# ----------------------------------------------------------------------------
+# Slice views and top GDS
+# ----------------------------------------------------------------------------
+
+ECO_BLOCKS   = $(ECO_FLOW)/blocks
+ECO_TOP_WORK = $(ECO_FLOW)/vlsu
+ECO_TOP      = $(ECO_TOP_WORK)/results/asap7/vlsu/base
+RELEASE_TOP  = $(BUILD_DIR)/vlsu/results/asap7/vlsu/base
+
+.PHONY: eco-views eco-top-gds
+
+# The slice's views from the ECO database, one session a corner, beside the
+# release 1.0.1 center's. The LEF must equal release 1.0.1's, since the top
+# is frozen.
+eco-views:
+	mkdir -p $(ECO_BLOCKS)/logs
+	set -e; for corner in slow typical fast; do \
+	  BLOCK=vlsu_slice ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE_DB=$(ECO_SLICE)/6_final.odb \
+	  BLOCK_DIR=$(ECO_BLOCKS) PROJECT_ROOT=$(PROJECT_ROOT) FLOW_DIR=$(PROJECT_ROOT)/flow \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -exit -no_init -no_splash -threads 4 flow/vlsu/abstract.tcl \
+	      > $(ECO_BLOCKS)/logs/vlsu_slice_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_BLOCKS)/logs/vlsu_slice_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD_DIR)/blocks/vlsu_center.lef $(BUILD_DIR)/blocks/vlsu_center_*.lib $(ECO_BLOCKS)/
+	cmp $(ECO_BLOCKS)/vlsu_slice.lef $(BUILD_DIR)/blocks/vlsu_slice.lef
+
+# The released top's DEF streamed again with the ECO slice's GDS alone
+eco-top-gds:
+	mkdir -p $(ECO_TOP)
+	cp $(RELEASE_TOP)/6_final.def $(ECO_TOP)/6_final.def
+	$(call orfs,vlsu,$(DONT_USE_PLACE)) WORK_HOME=$(ECO_TOP_WORK) BLOCK_DIR=$(ECO_BLOCKS) \
+	  ADDITIONAL_GDS='$(ECO_SLICE)/6_final.gds $(BUILD_DIR)/vlsu_center/results/asap7/vlsu_center/base/6_final.gds' \
+	  do-gds

@@ -485,7 +485,20 @@
    // Run
    // ==========================================================================
  
-@@ -1558,6 +1985,9 @@
+@@ -1553,11 +1980,21 @@
+       "conflict": test_conflict();
+       "loops":    test_loops();
+       "config":   test_config();
+-      "fault":    test_fault();
++      // The signed-index cases of release 1.1 follow the frozen fault case,
++      // so that the standard runs stay at twelve.
++      "fault": begin
++        test_fault();
++        test_signed_window();
++        test_signed_wrap();
++        test_signed_order();
++      end
+       "replay":   test_replay();
        "reset":    test_reset();
        "mixed":    test_mixed();
        "start":    test_start();

@@ -39,6 +39,18 @@ function_group() {
   done
 }
 
+# Release 1.1: the same function sign-off on the patched copy, and the
+# slice unit bench of that copy
+eco_group() {
+  step eco-copy make eco-copy || return
+  local level
+  for level in vlsu_slice_eco vlsu_eco; do
+    step "function-$level" signoff run "signoff/$level.toml" \
+      --only lock,design,bench,coverage,mutants --out "$log_dir/signoff-$level"
+  done
+  step eco-unit build/eco/src/tests/unit/run_slice.sh
+}
+
 # Own simulations
 simulation_group() {
   step lint make lint
@@ -64,6 +76,7 @@ flow_group() {
 }
 
 steps=(function-vlsu_slice function-vlsu_center function-vlsu
+  eco-copy function-vlsu_slice_eco function-vlsu_eco eco-unit
   lint unit depth center-shell
   flow-slice early-vlsu_slice floorplan early-vlsu_center early-vlsu)
 
@@ -71,6 +84,8 @@ start=$SECONDS
 function_group &
 groups=($!)
 simulation_group &
+groups+=($!)
+eco_group &
 groups+=($!)
 flow_group &
 groups+=($!)

@@ -1,0 +1,154 @@
+# ============================================================================
+# slice_route.tcl : ECO placement and routing of the touched nets
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_1_edit.odb eco_0_start.sdc
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(RESULTS_DIR)/eco_0_start.odb
+set start_block [[$start_db getChip] getBlock]
+
+# Start cells by name, with their masters and places
+set start_cells [dict create]
+foreach inst [$start_block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Pins of every signal net, to find the nets that the edit touched
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set start_pins [net_pins $start_block]
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Fill is taken out and put back where no new cell lands, under its own
+# name, so that only the fill beside the new cells changes.
+set fill [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict set fill [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# Only new cells move
+set new_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend new_cells $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The new fill takes the old fill's names where it lies as before, so that
+# only the fill beside the new cells counts as changed.
+filler_placement $::env(FILL_CELLS)
+set old_fill [dict create]
+dict for {name item} $fill {
+  lassign $item master x y orient
+  dict set old_fill [list [$master getName] $x $y $orient] $name
+}
+set fill_insts {}
+set index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    $inst rename eco_fill_[incr index]
+    lappend fill_insts $inst
+  }
+}
+set fill_kept 0
+set fill_new 0
+foreach inst $fill_insts {
+  set key [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $old_fill $key]} {
+    $inst rename [dict get $old_fill $key]
+    incr fill_kept
+  } else {
+    incr fill_new
+  }
+}
+set fill_taken [expr {[dict size $fill] - $fill_kept}]
+global_connect
+check_placement -verbose
+
+# No start cell may move
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    continue
+  }
+  lassign [dict get $start_cells $name] master x y orient
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    puts "ECO place: $name moved"
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "ECO place: $moved start cells moved"
+}
+puts "ECO place: [llength $new_cells] new cells placed, $fill_taken fill cells taken out, $fill_new put in, $fill_kept kept, no start cell moved"
+write_db $::env(RESULTS_DIR)/eco_2_place.odb
+
+# ----------------------------------------------------------------------------
+# Global route of the touched nets
+# ----------------------------------------------------------------------------
+
+set touched {}
+dict for {name names} [net_pins $block] {
+  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $names} {
+    lappend touched $name
+  }
+}
+set touched [lsort $touched]
+foreach name $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO route: [llength $touched] nets with new pins or cells"
+set stream [open $::env(REPORTS_DIR)/eco_touched_nets.txt w]
+puts $stream [join $touched "\n"]
+close $stream
+
+global_route -end_incremental -verbose
+write_db $::env(RESULTS_DIR)/eco_3_grt.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter 30 -verbose 1
+global_connect
+write_db $::env(RESULTS_DIR)/eco_4_route.odb

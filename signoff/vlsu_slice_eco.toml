@@ -1,0 +1,58 @@
+# ============================================================================
+# vlsu_slice_eco.toml : sign-off of the release 1.1 slice ECO
+# ============================================================================
+
+include = "signoff/vlsu_slice.limits.toml"
+name    = "vlsu_slice_eco"
+design  = "designs/vlsu_slice_eco.json"
+
+# The patched RTL synthesized with the frozen settings, and the ECO layout
+[files]
+synth = "build/eco/flow/vlsu_slice/results/asap7/vlsu_slice/base/1_2_yosys.v"
+odb   = "build/eco/flow/vlsu_slice/results/asap7/vlsu_slice/eco/6_final.odb"
+gds   = "build/eco/flow/vlsu_slice/results/asap7/vlsu_slice/eco/6_final.gds"
+
+# The start is the rebuilt release 1.0.1 slice, whose hashes make checks
+# against R6 before the ECO runs
+[frozen]
+start  = "build/flow/vlsu_slice/results/asap7/vlsu_slice/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.1 changes only the address unit's edge 2 logic; the slice's abstract and tree stay those of release 1.0.1"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vlsu_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vlsu_slice.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Port budgets of the Minla-VLSU specification, Section 9
+[[timing.port]]
+name      = "*"
+input_ns  = [0.03, 0.25]
+output_ns = [-0.03, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name     = ["rst_n", "slice_id*", "spine_*", "scan_en", "scan_in*"]
+input_ns = [0.03, 0.30]
+
+[[timing.port]]
+name      = ["fwd_lane_*", "ret_bank_*"]
+output_ns = [-0.03, 0.55]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched by the flow after placement"
+
+# Remainder of 1.5 mW per accessed SRAM beyond its Liberty clock energy,
+# derived in the Minla-VLSU specification, Section 8
+[power]
+macro_mw.fakeram7_256x32 = 0.074
