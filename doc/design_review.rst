@@ -356,8 +356,8 @@ Table 2. Findings on the later changes
 The plan of release 1.1, an ECO on the layouts of release 1.0.1 that takes
 the index of an indexed access as a signed offset, was reviewed like the
 first plan, against the requirements and the plan only. Its findings are
-listed in Table 3. No run of release 1.1 has been made yet, so each cover
-is the test or run that the plan adds for it.
+listed in Table 3. The first four were found with the plan, the others in
+its review. Each cover is the test or run that the plan adds for it.
 
 Table 3. Findings on the release 1.1 plan
 
@@ -425,3 +425,90 @@ Table 3. Findings on the release 1.1 plan
        the hashes recorded for R6, and the ECO stops on a mismatch.
      - The start comparison in make (``make eco-start``), seen to stop
        once on a changed database.
+   * - ECO-5
+     - The top's ECO configuration names the ECO slice's GDS, LEF and
+       Liberty but not its netlist, and the top's database is unchanged. The
+       top's netlist checks, the flat timing, the scan flush and the
+       hand-off netlist and SPEF could then read release 1.0.1's slice. With
+       the window at 0x0001_0000, base 0x0001_0064 and index 16'hFFFF,
+       release 1.1 performs the lane at 0x0001_0063 and release 1.0.1
+       faults it.
+     - high
+     - The top's ECO configuration also names the ECO slice's netlist. The
+       own checks, the power runs and the hand-off of release 1.1 run in a
+       tree (``eco/release_tree.sh``) whose slice is the ECO slice, with
+       its sign-off extraction, and whose sources are the patched copy.
+     - The top's ECO run, and the own checks and ``make handoff`` in the
+       release tree, whose manifest names the slice's ECO run.
+   * - ECO-6
+     - A signed-off layout is filled, so the routed slice has no free site.
+       New cells can be placed only where fill is taken out, and fill that
+       is put back under new names counts as removed and added start cells.
+     - medium
+     - The ECO takes out the fill, places the new cells with every start
+       cell locked, fills again, and gives each new fill cell that lies
+       exactly where an old one lay the old one's name. The fill counts are
+       written down beside the logic counts, and the goals bound both.
+     - The slice's ECO run, with its frozen figures and the fill counts in
+       the ECO run record.
+   * - ECO-7
+     - The sign bit of each lane feeds every operand bit from 16 to 31, and
+       a repair buffer added after the estimate was set would break the
+       goal on the added cells.
+     - medium
+     - The estimate is the edit that the derivation gives, with the
+       repair that the touched nets need stated as an allowance of its own
+       before the run. Repair adds cells in free sites and resizes no
+       register.
+     - The slice's ECO run, its timing at edge 2 in the ECO run record,
+       and its goals.
+   * - ECO-8
+     - The top's levels check also needs a run of the center, which the
+       plan's two ECO configurations do not give, and a release build that
+       runs release 1.0.1's sign-off again at every level takes longer than
+       a session.
+     - medium
+     - ``make signoff`` signs off the center with its release 1.0.1
+       configuration (its layout proven equal to R6's) and the two ECO
+       levels, and leaves out release 1.0.1's own slice, top and release
+       runs, which the hash comparison makes redundant.
+     - ``make signoff`` of release 1.1 and its step times in the ECO run
+       record.
+   * - ECO-9
+     - The top's frozen check compares its DEF with the database written
+       from it and passes whatever GDS the stream read. A top GDS streamed
+       with release 1.0.1's slice would pass that check.
+     - medium
+     - The top's GDS is streamed only by ``make eco-top-gds``, with the ECO
+       slice's GDS as the one slice source. A geometric comparison of the
+       slice cell in the top's GDS with the ECO slice's GDS is not made yet.
+     - ``make eco-top-gds`` and the top's ECO run. The geometric comparison
+       is listed as open.
+   * - ECO-10
+     - The window test is made modulo 2^32. With the window at
+       0xFFFF_E000, base 0x0000_0010 and index 16'hFFE0, the lane reaches
+       0xFFFF_FFF0 and is performed, although a negative index took it
+       below its base. A rule that says a negative index below the window
+       faults would be wrong here.
+     - medium
+     - The specification, the interface and the integration datasheet say
+       that addresses wrap modulo 2^32 and give this case.
+     - The bench case ``signed_wrap``, with windows at the top and the
+       bottom of the address space.
+   * - ECO-11
+     - CI runs the function checks of every level. The ECO levels' sources
+       exist only once ``make`` has applied the patches, so a CI that does
+       not apply them first fails.
+     - medium
+     - CI applies the patches (``make eco-copy``) before the ECO levels'
+       function checks and the patched slice unit bench.
+     - The CI run of the landing that adds the ECO configurations.
+   * - ECO-12
+     - The start comparison covers the databases, netlists and DEFs, but
+       not the tools, the kit or the thread counts that made them. Another
+       machine with another kit checkout could pass it and still stream
+       another GDS.
+     - low
+     - The ECO run record names the tool versions and the machine of each
+       rebuild. The kit's and the macros' files are not hashed.
+     - The rebuild on this machine against R6, in the routing record.

@@ -447,7 +447,9 @@ One outcome changes. Indices 16'h8000 to 16'hFFFF reached ``base + 32,768``
 to ``base + 65,535`` in release 1.0.1, and reach ``base - 32,768`` to
 ``base - 1`` in release 1.1. Indices 16'h0000 to 16'h7FFF address as before.
 A lane that falls below the window base is faulted like any other lane
-outside the window. Software that used indices of 32,768 or more must
+outside the window. Addresses wrap modulo 2^32, so with the window at
+0xFFFF_E000 a lane from base 0x0000_0010 with index 16'hFFE0 reaches
+0xFFFF_FFF0 and is performed, where release 1.0.1 faulted it. Software that used indices of 32,768 or more must
 rebase. Adding 32,768 to the base and inverting bit 15 of every index gives
 release 1.0.1's addresses for every index.
 

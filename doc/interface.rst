@@ -78,8 +78,10 @@ Table 3. Opcodes
 3'b1xx          configuration packet   none                        no        no
 ==============  =====================  ==========================  ========  =========
 
-A lane that a negative index takes below the window base is faulted like
-any other lane outside the window. Release 1.0.1 took the index as unsigned,
+Addresses are taken modulo 2^32. A lane that a negative index takes below
+the window base is faulted like any other lane outside the window, and a
+lane that wraps past 0 into a window at the top of the address space is
+performed. Release 1.0.1 took the index as unsigned,
 and the one outcome that differs from it is given in the Minla-VLSU
 integration datasheet, Section 10.
 

@@ -89,9 +89,12 @@ The window holds 8,192 elements starting at the configured window base
 ``W``, whose low 13 bits are zero. A lane is *in the window* when
 ``A(i)[31:13] == W[31:13]``. A lane is *performed* when its mask bit is set
 and it is in the window. A lane whose mask bit is set and that is outside the
-window is *faulted*. A lane whose mask bit is clear is neither. A negative
-index can take a lane below ``W``, and such a lane is faulted like any other
-lane outside the window.
+window is *faulted*. A lane whose mask bit is clear is neither. The window
+test is made on the address modulo 2^32. A negative index that takes a lane
+below ``W`` therefore faults it, but with the window at the top of the
+address space a negative index from a base near 0 can wrap into the window
+(``W`` = 0xFFFF_E000, base 0x0000_0010 and index 16'hFFE0 reach
+0xFFFF_FFF0, which is performed).
 
 For a performed lane the element offset is ``a = A(i)[12:0]``, and
 

@@ -77,7 +77,8 @@ eco_slice_orfs = $(call orfs,vlsu_slice,$(DONT_USE_PLACE)) WORK_HOME=$(ECO_SLICE
 eco-slice: eco-slice-edit eco-slice-route eco-slice-final
 
 # The edit is derived from the start's netlist and the patched synthesis
-eco-slice-edit: eco-start eco-synth
+eco-slice-edit: eco-synth
+	eco/start_check.sh $(BUILD_DIR) vlsu_slice
 	mkdir -p $(ECO_SLICE)
 	python3 eco/derive_edit.py --routed $(ECO_START)/6_final.v \
 	  --patched $(ECO_SLICE_WORK)/results/asap7/vlsu_slice/base/1_2_yosys.v \
@@ -110,12 +111,11 @@ ECO_TOP_WORK = $(ECO_FLOW)/vlsu
 ECO_TOP      = $(ECO_TOP_WORK)/results/asap7/vlsu/base
 RELEASE_TOP  = $(BUILD_DIR)/vlsu/results/asap7/vlsu/base
 
-.PHONY: eco-views eco-top-gds
+.PHONY: eco-slice-views eco-top-gds
 
-# The slice's views from the ECO database, one session a corner, beside the
-# release 1.0.1 center's. The LEF must equal release 1.0.1's, since the top
-# is frozen.
-eco-views:
+# The slice's views from the ECO database, one session a corner. The LEF
+# must equal release 1.0.1's, since the top is frozen.
+eco-slice-views:
 	mkdir -p $(ECO_BLOCKS)/logs
 	set -e; for corner in slow typical fast; do \
 	  BLOCK=vlsu_slice ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE_DB=$(ECO_SLICE)/6_final.odb \
@@ -125,11 +125,13 @@ eco-views:
 	      > $(ECO_BLOCKS)/logs/vlsu_slice_$$corner.log 2>&1 \
 	    || { tail -20 $(ECO_BLOCKS)/logs/vlsu_slice_$$corner.log; exit 1; }; \
 	done
-	cp $(BUILD_DIR)/blocks/vlsu_center.lef $(BUILD_DIR)/blocks/vlsu_center_*.lib $(ECO_BLOCKS)/
 	cmp $(ECO_BLOCKS)/vlsu_slice.lef $(BUILD_DIR)/blocks/vlsu_slice.lef
 
-# The released top's DEF streamed again with the ECO slice's GDS alone
+# The released top's DEF streamed again with the ECO slice's GDS alone,
+# beside release 1.0.1's center views
 eco-top-gds:
+	eco/start_check.sh $(BUILD_DIR) vlsu_center vlsu
+	cp $(BUILD_DIR)/blocks/vlsu_center.lef $(BUILD_DIR)/blocks/vlsu_center_*.lib $(ECO_BLOCKS)/
 	mkdir -p $(ECO_TOP)
 	cp $(RELEASE_TOP)/6_final.def $(ECO_TOP)/6_final.def
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) WORK_HOME=$(ECO_TOP_WORK) BLOCK_DIR=$(ECO_BLOCKS) \

@@ -2,11 +2,13 @@
 # ============================================================================
 # start_check.sh : rebuilt release 1.0.1 against the R6 hashes
 # ============================================================================
-# usage: eco/start_check.sh [FLOW_DIR]   (default build/flow)
+# usage: eco/start_check.sh [FLOW_DIR [LEVEL...]]   (default build/flow, every level)
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 flow_dir=${1:-build/flow}
+shift $(( $# > 0 ? 1 : 0 ))
+levels=("$@")
 list=eco/release_1.0.1.sha1
 
 # GDS files are left out because the stream-out writes the date into them.
@@ -14,6 +16,9 @@ checked=0
 failed=0
 while read -r hash path; do
   case "$hash" in ''|'#'*) continue ;; esac
+  if [ ${#levels[@]} -gt 0 ] && [[ ! " ${levels[*]} " =~ " ${path%%/*} " ]]; then
+    continue
+  fi
   checked=$((checked + 1))
   if [ ! -f "$flow_dir/$path" ]; then
     echo "FAIL start: $path is missing"
@@ -29,8 +34,9 @@ while read -r hash path; do
   fi
 done < "$list"
 
-if [ "$checked" -ne 9 ]; then
-  echo "FAIL start: $list holds $checked hashes, not 9"
+expected=$(( ${#levels[@]} > 0 ? 3 * ${#levels[@]} : 9 ))
+if [ "$checked" -ne "$expected" ]; then
+  echo "FAIL start: $list holds $checked hashes for ${levels[*]:-every level}, not $expected"
   exit 1
 fi
 if [ "$failed" -ne 0 ]; then

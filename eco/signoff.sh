@@ -1,0 +1,156 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh : release 1.1 rebuilt from release 1.0.1 and signed off
+# ============================================================================
+# usage: eco/signoff.sh
+# SIGNOFF_RUN names the run in each level's stamp.
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+logs=build/signoff-logs
+mkdir -p "$logs"
+
+steps=()
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  rm -f "$logs/$name.status"
+  "$@" > "$logs/$name.log" 2>&1
+  local status=$?
+  echo "$status" > "$logs/$name.status"
+  if [ "$status" -eq 0 ]; then
+    echo "== $name: passed in $((SECONDS - start)) s"
+  else
+    echo "== $name: FAILED in $((SECONDS - start)) s, see $logs/$name.log"
+    tail -5 "$logs/$name.log" | sed 's/^/   /'
+  fi
+  return "$status"
+}
+
+# A step is named before it starts, so that a branch stopped early still
+# counts it as failed
+named() {
+  steps+=("$@")
+}
+
+passed() {
+  [ "$(cat "$logs/$1.status" 2>/dev/null)" = 0 ]
+}
+
+verdict_of() {
+  grep -h "^SIGNOFF" "$logs/$1.log" 2>/dev/null | tail -1 | sed 's/^/   /'
+}
+
+pending_for() {
+  grep -hE "^$1:" signoff/pending 2>/dev/null
+}
+
+# ----------------------------------------------------------------------------
+# Release 1.0.1, rebuilt by the frozen flow
+# ----------------------------------------------------------------------------
+
+partitions() {
+  make -f flow/flow.mk slice-gds > "$logs/slice-gds.log" 2>&1 &
+  local slice=$!
+  make -f flow/flow.mk center-gds > "$logs/center-gds.log" 2>&1 &
+  local center=$!
+  wait $slice
+  local slice_status=$?
+  wait $center
+  local center_status=$?
+  [ $slice_status -eq 0 ] && [ $center_status -eq 0 ]
+}
+
+# The top's rebuild is the longest step. The slice ECO and its sign-off,
+# and the center's sign-off, run beside it.
+top_branch() {
+  step top-abstract make -f flow/vlsu/top.mk top-abstract &&
+    step top-gds make -f flow/vlsu/top.mk top-gds
+}
+
+# The slice ECO's release run needs nothing from the top, so it runs here;
+# release 1.1 is declared only if every other step passes too.
+slice_branch() {
+  step eco-slice make eco-slice &&
+    step eco-slice-views make eco-slice-views &&
+    step signoff-vlsu_slice_eco signoff run signoff/vlsu_slice_eco.toml --out build/signoff/vlsu_slice_eco
+  verdict_of signoff-vlsu_slice_eco
+  if passed signoff-vlsu_slice_eco && [ -z "$(pending_for vlsu_slice_eco)" ]; then
+    step release-vlsu_slice_eco signoff run signoff/vlsu_slice_eco.toml --release \
+      --out build/signoff-release/vlsu_slice_eco
+    verdict_of release-vlsu_slice_eco
+  fi
+}
+
+center_branch() {
+  step signoff-vlsu_center signoff run signoff/vlsu_center.toml --out build/signoff/vlsu_center
+  verdict_of signoff-vlsu_center
+}
+
+# Power at the slow corner of release 1.1, in its own tree
+power_slow() {
+  local level
+  cd build/eco/release || return 1
+  for level in vlsu_slice vlsu_center; do
+    signoff run "signoff/${level}_ss.toml" --only power --out "build/power/${level}_ss" || return 1
+  done
+  python3 scripts/power_macros.py &&
+    signoff run signoff/vlsu_ss.toml --only power --out build/power/vlsu_ss
+}
+
+in_tree() {
+  (cd build/eco/release && "$@")
+}
+
+named partitions top-abstract top-gds eco-slice eco-slice-views signoff-vlsu_slice_eco \
+  release-vlsu_slice_eco signoff-vlsu_center eco-start eco-top eco-release-tree signoff-vlsu_eco \
+  power-slow scan-flush xcheck own-checks handoff release-vlsu_eco
+
+if step partitions partitions; then
+  top_branch &
+  top=$!
+  slice_branch &
+  slice=$!
+  center_branch &
+  center=$!
+  wait $top $slice $center
+
+  # The ECO goes on only from release 1.0.1's exact layouts. The top's
+  # sign-off and the checks on the release tree run side by side, then the
+  # top's release run beside the flat timing and the hand-off.
+  if passed top-gds && passed signoff-vlsu_slice_eco && passed signoff-vlsu_center &&
+     step eco-start make eco-start && step eco-top make eco-top-gds &&
+     step eco-release-tree eco/release_tree.sh; then
+    step signoff-vlsu_eco signoff run signoff/vlsu_eco.toml --out build/signoff/vlsu_eco &
+    step power-slow power_slow &
+    step scan-flush in_tree scripts/scan_flush.sh full &
+    step xcheck in_tree scripts/xcheck.sh &
+    wait
+    verdict_of signoff-vlsu_eco
+    if passed signoff-vlsu_eco && [ -z "$(pending_for vlsu_eco)" ]; then
+      step release-vlsu_eco signoff run signoff/vlsu_eco.toml --release \
+        --out build/signoff-release/vlsu_eco &
+    fi
+    step own-checks in_tree scripts/own_checks.sh && step handoff in_tree make handoff
+    wait
+    verdict_of release-vlsu_eco
+  fi
+fi
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+# Release 1.0.1's own release runs are left out: its layouts are proven
+# equal to R6's by the start check, and R6 passed them. Release 1.1 is
+# declared only when every step and both release runs passed.
+failed=()
+for name in "${steps[@]}"; do
+  passed "$name" || failed+=("$name")
+done
+if [ ${#failed[@]} -ne 0 ]; then
+  echo "make signoff: failed or not run: ${failed[*]}"
+  exit 1
+fi
+echo "make signoff: every step passed"
