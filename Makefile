@@ -12,7 +12,7 @@ LEVELS       := vlsu_slice vlsu_center vlsu
 RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all test lint unit bench depth model ci signoff signoff-build signoff-checks \
-  signoff-function scan-flush xcheck equivalence clean handoff center-shell
+  signoff-function scan-flush xcheck equivalence clean handoff center-shell signoff-eco
 
 all: test
 
@@ -62,6 +62,10 @@ model:
 # release runs. SIGNOFF_RUN names the run in the views' manifest.
 signoff:
 	scripts/signoff.sh all
+
+# Release 1.1: release 1.0.1 rebuilt, the signed-index ECO and its sign-off
+signoff-eco:
+	eco/signoff.sh
 
 signoff-build:
 	scripts/signoff.sh build

@@ -72,7 +72,7 @@ ECO_LIBERTY    = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_
 # The ECO runs at its own pinned thread count
 eco_slice_orfs = $(call orfs,vlsu_slice,$(DONT_USE_PLACE)) WORK_HOME=$(ECO_SLICE_WORK) FLOW_VARIANT=eco NUM_CORES=4
 
-.PHONY: eco-slice eco-slice-edit eco-slice-route eco-slice-final
+.PHONY: eco-slice eco-slice-edit eco-slice-route eco-slice-reroute eco-slice-final
 
 eco-slice: eco-slice-edit eco-slice-route eco-slice-final
 
@@ -88,8 +88,28 @@ eco-slice-edit: eco-synth
 	ECO_EDIT=$(ECO_SLICE)/edit.json $(eco_slice_orfs) run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/slice_edit.tcl RUN_LOG_NAME_STEM=eco_1_edit
 
+# A detailed router that stops with DRT-1231 starts again from the global
+# route's database, up to three times, see slice_reroute.tcl. Any other
+# failure stops the stage.
+ECO_SLICE_LOGS = $(ECO_SLICE_WORK)/logs/asap7/vlsu_slice/eco
+ECO_ATTEMPTS   = 3
+
 eco-slice-route:
-	$(eco_slice_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/slice_route.tcl RUN_LOG_NAME_STEM=eco_2_route
+	rm -f $(ECO_SLICE_LOGS)/eco_2_route_again*.log
+	$(eco_slice_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/slice_route.tcl RUN_LOG_NAME_STEM=eco_2_route \
+	  || $(MAKE) --no-print-directory eco-slice-reroute
+
+eco-slice-reroute:
+	set -e; grep -q "DRT-1231" $(ECO_SLICE_LOGS)/eco_2_route.log; \
+	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  failed="$(ECO_SLICE_LOGS)/eco_2_route.log $$(find $(ECO_SLICE_LOGS) -name 'eco_2_route_again*.log' | sort | tr '\n' ' ')"; \
+	  if ECO_FAILED_LOGS="$$failed" ECO_ATTEMPT=$$attempt ECO_LAST_ATTEMPT=$(ECO_ATTEMPTS) \
+	     $(eco_slice_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/slice_reroute.tcl \
+	       RUN_LOG_NAME_STEM=eco_2_route_again$$attempt; then \
+	    exit 0; \
+	  fi; \
+	  grep -q "DRT-1231" $(ECO_SLICE_LOGS)/eco_2_route_again$$attempt.log; \
+	done; exit 1
 
 # Final report, extraction and GDS of the ECO database
 eco-slice-final:
@@ -137,3 +157,20 @@ eco-top-gds:
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) WORK_HOME=$(ECO_TOP_WORK) BLOCK_DIR=$(ECO_BLOCKS) \
 	  ADDITIONAL_GDS='$(ECO_SLICE)/6_final.gds $(BUILD_DIR)/vlsu_center/results/asap7/vlsu_center/base/6_final.gds' \
 	  do-gds
+
+# The partition cells of the streamed top GDS against the partitions' own
+# GDS, then release 1.0.1's top GDS, which must fail against the ECO slice
+.PHONY: eco-gds-check
+eco-gds-check:
+	$(PYTHON_EXE) eco/gds_compare.py $(ECO_TOP)/6_final.gds $(ECO_SLICE)/6_final.gds
+	$(PYTHON_EXE) eco/gds_compare.py $(ECO_TOP)/6_final.gds \
+	  $(BUILD_DIR)/vlsu_center/results/asap7/vlsu_center/base/6_final.gds
+	! $(PYTHON_EXE) eco/gds_compare.py $(RELEASE_TOP)/6_final.gds $(ECO_SLICE)/6_final.gds
+
+# Edge 2 of the address unit, on release 1.0.1's slice and on the ECO slice
+.PHONY: eco-edge2
+eco-edge2:
+	EDGE2_DB=eco_0_start.odb EDGE2_SPEF=$(ECO_START)/6_final.spef \
+	  $(eco_slice_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/edge2_timing.tcl RUN_LOG_NAME_STEM=eco_edge2_start
+	EDGE2_DB=6_final.odb EDGE2_SPEF=$(ECO_SLICE)/6_final.spef \
+	  $(eco_slice_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/edge2_timing.tcl RUN_LOG_NAME_STEM=eco_edge2

@@ -120,7 +120,7 @@ if step partitions partitions; then
   # sign-off and the checks on the release tree run side by side, then the
   # top's release run beside the flat timing and the hand-off.
   if passed top-gds && passed signoff-vlsu_slice_eco && passed signoff-vlsu_center &&
-     step eco-start make eco-start && step eco-top make eco-top-gds &&
+     step eco-start make eco-start && step eco-top make eco-top-gds eco-gds-check &&
      step eco-release-tree eco/release_tree.sh; then
     step signoff-vlsu_eco signoff run signoff/vlsu_eco.toml --out build/signoff/vlsu_eco &
     step power-slow power_slow &

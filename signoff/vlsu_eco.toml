@@ -87,3 +87,24 @@ reason = "asynchronous reset pin, synchronized by vlsu_sync; shift mode times th
 patch = "tests/faults/eco_unsigned_index.patch"
 build = "make eco-copy"
 fails = "bench"
+
+# The top's layout is release 1.0.1's: nothing may change
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 0

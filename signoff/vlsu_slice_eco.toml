@@ -56,3 +56,23 @@ reason = "scan flip-flops are swapped in and stitched by the flow after placemen
 # derived in the Minla-VLSU specification, Section 8
 [power]
 macro_mw.fakeram7_256x32 = 0.074
+
+# ECO goals, from the edit derived before the first ECO run (ECO run
+# record, Section 1.3). Fill is not counted. The nets are the 505 that
+# go with the removed cells, the 151 start nets that gain or lose pins and
+# the 548 new ones, with 96 more for neighbours that the router moves.
+[[goal]]
+figure = "cells_added"
+max    = 548
+
+[[goal]]
+figure = "cells_removed"
+max    = 505
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1300

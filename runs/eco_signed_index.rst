@@ -1,0 +1,100 @@
+.. ==========================================================================
+.. eco_signed_index.rst : release 1.1 signed-index ECO on the slice
+.. ==========================================================================
+
+==================================
+Signed index offsets by ECO (1.1)
+==================================
+
+Release 1.1 takes the index of an indexed access as a signed offset. The
+index operand of lane ``4s+j`` was ``{16'd0, index}`` in release 1.0.1 and
+is ``{{16{index[15]}}, index}`` in release 1.1 (``eco/rtl.patch``). The
+change is made on the routed slice of release 1.0.1 by a netlist edit,
+placement of the new cells in free sites and routing of the touched nets.
+The top and the center keep release 1.0.1's layouts. This record gives the
+derivation of the edit before its first run, then the runs.
+
+1 Derivation of the edit
+========================
+
+1.1 Registers that change
+-------------------------
+
+The patched RTL was synthesized with the frozen settings (``make
+eco-synth``). Its netlist equals release 1.0.1's synthesis in every module
+but ``vlsu_address``, after the source attributes are removed, and that
+module grew from 3,633 to 3,741 cells. ``eco/derive_edit.py`` simulates the
+routed slice netlist of release 1.0.1 (R6) and the patched synthesis on the
+same 65,536 random states of every register, with the unit's ports taken
+from the nets that feed them in the slice. The next state of 124 registers
+differs, and of no other. Table 1 lists them by lane.
+
+Table 1. Registers whose next state changes
+
+============  ================================  ===============================
+Lane          ``address_sum`` (bits)            ``address_carry`` (bits)
+============  ================================  ===============================
+0 to 3        16 to 31 (16 each)                17 to 31 (15 each)
+============  ================================  ===============================
+
+The carry into bit 16 comes from bit 15, where the index operand is the same
+in both releases, so ``address_carry`` bit 16 keeps its function.
+
+1.2 How synthesis left the operand
+----------------------------------
+
+In release 1.0.1 bits 16 to 31 of the index operand are constant zero, so
+synthesis dropped them. At those bits each lane's first carry-save level adds
+the base to the stride terms only, and these reach the level as NOR2 cells of
+the inverted select and stride register outputs (``request_use_slice``,
+``request_use_stride``, ``request_stride``). No net of the routed slice
+carries the index operand's upper bits. ABC also merged the three (lane 0),
+four (lanes 1 and 2) or five (lane 3) carry-save inputs of each bit into
+trees of XNOR2 and MAJ cells, some of them shared between lanes (the XOR of
+the two slice terms at bit 16 feeds lanes 0 and 1, for example).
+
+Nets with the function of each lane's first carry-save level were looked
+for by simulation. They exist for lanes 0 and 1 at bits 16 to 30, inverted
+for lane 2, and for lane 3 not at bits 17 to 28, where synthesis summed the
+stride terms first. The cones of the 124 registers hold 637 cells in the
+routed slice (117 for lane 0, 216 each for lanes 1 and 2, 364 for lane 3,
+137 of them in more than one lane's cone).
+
+1.3 The edit
+------------
+
+An edit at the first carry-save level would add the sign bit into each
+lane's operand. A sum bit then becomes the old one XOR the sign bit only
+where the sign bit and the stride terms are never both set. The selects
+make that so in every reachable state, but the equivalence check compares
+next-state functions for every register state, so the edit must give the
+patched synthesis's function exactly. A search for one or two new cells per
+register over the sign bit, the base bits and the nets of each register's
+cone found such an edit for lane 0 only.
+
+The edit is therefore taken from the patched synthesis. For each of the 124
+registers, ``derive_edit.py`` walks the new cone from the register's D pin.
+A net whose values equal those of a net of the routed slice is taken from
+the routed slice (the one with the fewest loads), so only cells whose output
+exists nowhere in the routed slice are copied. Each changed register's D pin
+moves to the copied cone's output, and every routed cell that then drives
+nothing is removed. The edit is checked by simulation as it is made, and by
+the equivalence check of the slice's ECO sign-off. None of the 124 new
+functions exists in the routed slice, so no edit can have fewer than 124 new
+cells. Table 2 gives the edit's size.
+
+Table 2. Size of the edit (``derive_edit.py``, before the first run)
+
+======================  =========  ==========
+Figure                  Count      Note
+======================  =========  ==========
+registers changed       124
+cells added             548        lane 0: 62, lane 1: 110, lane 2: 138, lane 3: 232, shared: 6
+cells removed           505
+nets with new pins      699        from the first placement, before routing
+======================  =========  ==========
+
+The added cells are 221 XNOR2, 102 MAJ, 34 INV, 31 NAND2, 29 AO21, 23
+OAI21, 15 AO221, 15 OA21, 14 AO32, 14 OR3, 14 OA211 and 36 others (7 of
+them buffers), mapped by synthesis to RVT and LVT cells. Their names are
+``u_address/eco_cell_N`` and their nets ``u_address/eco_net_N``.
