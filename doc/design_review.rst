@@ -480,10 +480,11 @@ Table 3. Findings on the release 1.1 plan
        with release 1.0.1's slice would pass that check.
      - medium
      - The top's GDS is streamed only by ``make eco-top-gds``, with the ECO
-       slice's GDS as the one slice source. A geometric comparison of the
-       slice cell in the top's GDS with the ECO slice's GDS is not made yet.
-     - ``make eco-top-gds`` and the top's ECO run. The geometric comparison
-       is listed as open.
+       slice's GDS as the one slice source. ``eco/gds_compare.py`` then
+       compares the slice and center cells of the streamed GDS with the
+       partitions' own GDS, instance by instance and layer by layer.
+     - ``make eco-gds-check``, which also fails on release 1.0.1's top GDS
+       against the ECO slice.
    * - ECO-10
      - The window test is made modulo 2^32. With the window at
        0xFFFF_E000, base 0x0000_0010 and index 16'hFFE0, the lane reaches

@@ -95,11 +95,11 @@ ECO_SLICE_LOGS = $(ECO_SLICE_WORK)/logs/asap7/vlsu_slice/eco
 ECO_ATTEMPTS   = 3
 
 eco-slice-route:
-	rm -f $(ECO_SLICE_LOGS)/eco_2_route_again*.log
 	$(eco_slice_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/slice_route.tcl RUN_LOG_NAME_STEM=eco_2_route \
 	  || $(MAKE) --no-print-directory eco-slice-reroute
 
 eco-slice-reroute:
+	rm -f $(ECO_SLICE_LOGS)/eco_2_route_again*.log
 	set -e; grep -q "DRT-1231" $(ECO_SLICE_LOGS)/eco_2_route.log; \
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	  failed="$(ECO_SLICE_LOGS)/eco_2_route.log $$(find $(ECO_SLICE_LOGS) -name 'eco_2_route_again*.log' | sort | tr '\n' ' ')"; \

@@ -73,6 +73,11 @@ foreach net $nets {
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# Access points for every pin, so that a net that the router rips up
+# beside the new cells can be routed again (DRT-1231 otherwise, on scan
+# enable pins of untouched flip-flops)
+pin_access
+
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log \

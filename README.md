@@ -44,6 +44,23 @@ path, so a rebuild may make another top than R3's.
 | 1.0 | `506c62d` | R3 | first release, every level signed off |
 | 1.0.1 | `bea178d` | R6 | the top's port registers are kept by name, since a sort of their handles followed the heap layout and a clean build could make another top; the Liberty views carry clock tree path arcs from each level's own timing, held to the tap report and flat timing by the read-back check; the hand-off manifest names the runs from stamps of the layout steps; flat timing and the read-back fail on an unannotated driver outside the classes that have no wire. The RTL, the floorplan and every target are unchanged, and only the top's layout is new |
 
+**Release 1.1, signed index offsets, is in progress and not declared.** It
+takes the index of an indexed access as a signed 16-bit offset
+(specification, Section 2.2), and is made as an ECO on release 1.0.1's
+layouts, as the requirements lay down for a change after sign-off. The
+frozen RTL, bench, model and flow of release 1.0.1 stay as they are, and
+`make signoff` still rebuilds release 1.0.1. The RTL, model and bench
+changes are patches in `eco/`, which `make eco-copy` applies to a copy under
+`build/eco/src`. `make signoff-eco` rebuilds release 1.0.1, compares its
+final databases, netlists and DEFs with R6's hashes (`eco/release_1.0.1.sha1`)
+and stops on a mismatch, edits the routed slice (`eco/derive_edit.py`,
+`eco/slice_edit.tcl`, `eco/slice_route.tcl`), streams the released top's DEF
+again with the ECO slice's GDS, and signs off the slice ECO
+(`signoff/vlsu_slice_eco.toml`) and the top ECO (`signoff/vlsu_eco.toml`)
+with the own checks and the hand-off of release 1.1 in a tree of its own
+(`eco/release_tree.sh`). The ECO and its state are recorded in
+[Signed index offsets by ECO](runs/eco_signed_index.rst).
+
 ## Targets
 
 The measured figures below come from R6, the release run of 1.0.1 (run
