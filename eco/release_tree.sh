@@ -38,12 +38,18 @@ done
 # Layouts: the ECO slice, release 1.0.1's center, the released top with the
 # GDS streamed again
 flow=$tree/build/flow
+
+# The slice's stages up to routing are release 1.0.1's, its final files the
+# ECO's
 mkdir -p "$flow/vlsu_slice"
 for kind in results logs reports objects; do
-  if [ -d "$eco_flow/vlsu_slice/$kind/asap7/vlsu_slice/eco" ]; then
-    mkdir -p "$flow/vlsu_slice/$kind/asap7/vlsu_slice"
-    ln -s "$eco_flow/vlsu_slice/$kind/asap7/vlsu_slice/eco" "$flow/vlsu_slice/$kind/asap7/vlsu_slice/base"
-  fi
+  release=$root/build/flow/vlsu_slice/$kind/asap7/vlsu_slice/base
+  eco=$eco_flow/vlsu_slice/$kind/asap7/vlsu_slice/eco
+  mkdir -p "$flow/vlsu_slice/$kind/asap7/vlsu_slice/base"
+  for entry in "$release"/* "$eco"/*; do
+    [ -e "$entry" ] || continue
+    ln -sfn "$entry" "$flow/vlsu_slice/$kind/asap7/vlsu_slice/base/$(basename "$entry")"
+  done
 done
 cp "$eco_flow/vlsu_slice/run.stamp" "$flow/vlsu_slice/run.stamp"
 ln -s "$root/build/flow/vlsu_center" "$flow/vlsu_center"
