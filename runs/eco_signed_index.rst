@@ -98,3 +98,52 @@ The added cells are 221 XNOR2, 102 MAJ, 34 INV, 31 NAND2, 29 AO21, 23
 OAI21, 15 AO221, 15 OA21, 14 AO32, 14 OR3, 14 OA211 and 36 others (7 of
 them buffers), mapped by synthesis to RVT and LVT cells. Their names are
 ``u_address/eco_cell_N`` and their nets ``u_address/eco_net_N``.
+
+2 Runs of the slice ECO
+=======================
+
+Every ECO run starts from R6's slice, whose final database, netlist and DEF
+equal the recorded hashes (``make eco-start``). The edit, the placement and
+the global route are the same in every run, and the runs differ in the
+detailed router. Table 3 lists them.
+
+2.1 Placement and global route
+------------------------------
+
+``eco/slice_edit.tcl`` reconnected the 124 registers, added the 548 cells,
+removed the 505 cells and their 505 nets (43,415 cells before, 43,458
+after), and put each new cell at the mean place of the placed cells it
+connects to. ``eco/slice_route.tcl`` then took out the fill, locked every
+start cell, legalized the new cells, filled again and gave back the old fill
+names where fill lies as before::
+
+   ECO place: 548 new cells placed, 1250 fill cells taken out, 966 put in, 23789 kept, no start cell moved
+   ECO route: 699 nets with new pins or cells
+   [INFO GRT-0009] rerouting 629 nets.
+   [INFO GRT-0018] Total wirelength: 6584 um
+
+The legalizer moved the new cells from their mean places by a median of
+0.70 um, 1.98 um at the 90th percentile and 3.65 um at most. The frozen
+check on the placed database (``signoff run --only frozen``) counted 548
+cells added, 505 removed, none resized and none moved.
+
+2.2 Detailed route
+------------------
+
+The first run (SE1, 4 threads) stopped 19 minutes into the detailed
+router's first pass::
+
+   [ERROR DRT-1231] Pin u_lane_net/fwd_lane_data\[83\]$_DFF_P_/SE does not have access point
+
+The flip-flop is far from every new cell, and its scan enable net was not
+touched. Started again from the global route's database with that net's
+wires taken off (``eco/slice_reroute.tcl``), the router went from 1,065
+violations after its first pass to 436 after the second, and then stopped
+on the scan enable pin of ``u_lane_queue/g_entry[2].data[23]``. Both pins
+have access points in the start database. In an ECO the router computes
+access points only for the pins of the nets that it must route (2,067 pins
+here), so an untouched net that it rips up beside the new cells cannot be
+routed again. Taking off the wires of each such net, as the restart does,
+would add nets one run at a time. The route now runs ``pin_access`` for the
+new cells and starts the router with ``-no_pin_access``, so that every pin
+takes its access points from the database.
