@@ -127,7 +127,21 @@ dict for {name names} [net_pins $block] {
     lappend touched $name
   }
 }
-set touched [lsort $touched]
+# The router of an ECO finds access points only for the pins of the nets
+# that it must route. When it rips up an untouched scan enable net beside
+# the new cells, it stops with DRT-1231 on one of that net's pins (two such
+# nets in runs SE1 and SE2). Every net of the scan_en tree's last level is
+# therefore routed again from the start.
+set scan_enable {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend scan_enable [[$iterm getNet] getName]
+  }
+}
+set scan_enable [lsort -unique $scan_enable]
+puts "ECO route: [llength $scan_enable] scan enable nets routed again"
+set touched [lsort -unique [concat $touched $scan_enable]]
 foreach name $touched {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {

@@ -142,8 +142,18 @@ violations after its first pass to 436 after the second, and then stopped
 on the scan enable pin of ``u_lane_queue/g_entry[2].data[23]``. Both pins
 have access points in the start database. In an ECO the router computes
 access points only for the pins of the nets that it must route (2,067 pins
-here), so an untouched net that it rips up beside the new cells cannot be
-routed again. Taking off the wires of each such net, as the restart does,
-would add nets one run at a time. The route now runs ``pin_access`` for the
-new cells and starts the router with ``-no_pin_access``, so that every pin
-takes its access points from the database.
+here), so an untouched net that it rips up cannot be routed again. Neither
+scan enable net has a wire over a new cell (``eco/crossing_nets.py`` finds
+774 nets with a wire on M1 to M3 over one, and not these), so the cause is
+not a short with the new cells.
+
+A run from the edit with ``pin_access`` before the router (SE2), and one
+that also started the router with ``-no_pin_access``, so that it takes the
+access points from the database (SE3), stopped at the same pin after the
+router's first pass. Taking off the wires of each such net one restart at a
+time costs a router pass of about 20 minutes each. The route now takes off
+the wires of every net of the scan enable tree's last level (121 nets,
+4,792 pins) with the touched nets, so that the router computes their access
+points and routes them again (SE4). This raised the estimate of nets routed
+again from 1,204 to 1,325 before SE4 was routed, and the goal from 1,300 to
+1,421.

@@ -59,8 +59,9 @@ macro_mw.fakeram7_256x32 = 0.074
 
 # ECO goals, from the edit derived before the first ECO run (ECO run
 # record, Section 1.3). Fill is not counted. The nets are the 505 that
-# go with the removed cells, the 151 start nets that gain or lose pins and
-# the 548 new ones, with 96 more for neighbours that the router moves.
+# go with the removed cells, the 151 start nets that gain or lose pins, the
+# 548 new ones and the 121 scan enable nets that the route takes up again
+# (Section 2.2), with 96 more for neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
 max    = 548
@@ -75,4 +76,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1300
+max    = 1421
