@@ -70,9 +70,9 @@ ECO_SLICE      = $(ECO_SLICE_WORK)/results/asap7/vlsu_slice/eco
 ECO_START      = $(BUILD_DIR)/vlsu_slice/results/asap7/vlsu_slice/base
 ECO_LIBERTY    = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_TT_*.lib*)
 # The ECO runs at its own pinned thread count
-eco_slice_orfs = $(call orfs,vlsu_slice,$(DONT_USE_PLACE)) WORK_HOME=$(ECO_SLICE_WORK) FLOW_VARIANT=eco NUM_CORES=4
+eco_slice_orfs = $(call orfs,vlsu_slice,$(DONT_USE_PLACE)) WORK_HOME=$(ECO_SLICE_WORK) FLOW_VARIANT=eco NUM_CORES=8
 
-.PHONY: eco-slice eco-slice-edit eco-slice-route eco-slice-reroute eco-slice-final
+.PHONY: eco-slice eco-slice-edit eco-slice-route eco-slice-droute eco-slice-reroute eco-slice-final
 
 eco-slice: eco-slice-edit eco-slice-route eco-slice-final
 
@@ -95,20 +95,24 @@ ECO_SLICE_LOGS = $(ECO_SLICE_WORK)/logs/asap7/vlsu_slice/eco
 ECO_ATTEMPTS   = 3
 
 eco-slice-route:
-	$(eco_slice_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/slice_route.tcl RUN_LOG_NAME_STEM=eco_2_route \
+	$(eco_slice_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/slice_route.tcl RUN_LOG_NAME_STEM=eco_2_route
+	$(MAKE) --no-print-directory eco-slice-droute
+
+eco-slice-droute:
+	$(eco_slice_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/slice_droute.tcl RUN_LOG_NAME_STEM=eco_3_droute \
 	  || $(MAKE) --no-print-directory eco-slice-reroute
 
 eco-slice-reroute:
-	rm -f $(ECO_SLICE_LOGS)/eco_2_route_again*.log
-	set -e; grep -q "DRT-1231" $(ECO_SLICE_LOGS)/eco_2_route.log; \
+	rm -f $(ECO_SLICE_LOGS)/eco_3_droute_again*.log
+	set -e; grep -q "DRT-1231" $(ECO_SLICE_LOGS)/eco_3_droute.log; \
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
-	  failed="$(ECO_SLICE_LOGS)/eco_2_route.log $$(find $(ECO_SLICE_LOGS) -name 'eco_2_route_again*.log' | sort | tr '\n' ' ')"; \
+	  failed="$(ECO_SLICE_LOGS)/eco_3_droute.log $$(find $(ECO_SLICE_LOGS) -name 'eco_3_droute_again*.log' | sort | tr '\n' ' ')"; \
 	  if ECO_FAILED_LOGS="$$failed" ECO_ATTEMPT=$$attempt ECO_LAST_ATTEMPT=$(ECO_ATTEMPTS) \
 	     $(eco_slice_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/slice_reroute.tcl \
-	       RUN_LOG_NAME_STEM=eco_2_route_again$$attempt; then \
+	       RUN_LOG_NAME_STEM=eco_3_droute_again$$attempt; then \
 	    exit 0; \
 	  fi; \
-	  grep -q "DRT-1231" $(ECO_SLICE_LOGS)/eco_2_route_again$$attempt.log; \
+	  grep -q "DRT-1231" $(ECO_SLICE_LOGS)/eco_3_droute_again$$attempt.log; \
 	done; exit 1
 
 # Final report, extraction and GDS of the ECO database
@@ -151,6 +155,7 @@ eco-slice-views:
 # beside release 1.0.1's center views
 eco-top-gds:
 	eco/start_check.sh $(BUILD_DIR) vlsu_center vlsu
+	mkdir -p $(ECO_TOP_WORK)/logs/asap7/vlsu/base
 	cp $(BUILD_DIR)/blocks/vlsu_center.lef $(BUILD_DIR)/blocks/vlsu_center_*.lib $(ECO_BLOCKS)/
 	mkdir -p $(ECO_TOP)
 	cp $(RELEASE_TOP)/6_final.def $(ECO_TOP)/6_final.def

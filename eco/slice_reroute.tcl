@@ -73,16 +73,9 @@ foreach net $nets {
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The router of an ECO finds access points only for the pins of the nets
-# it must route, and stops with DRT-1231 when it rips up an untouched net
-# beside them (scan enables of flip-flops that the edit did not touch).
-# The new cells get theirs here, and the router takes every pin's from the
-# database.
-pin_access
-
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 30 -no_pin_access -verbose 1
+  -droute_end_iter 30 -verbose 1
 global_connect
 write_db $::env(RESULTS_DIR)/eco_4_route.odb
