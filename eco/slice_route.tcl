@@ -63,6 +63,39 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Repair of the touched nets
+# ----------------------------------------------------------------------------
+
+# The edit hangs new loads on nets that it takes from the start, and run
+# SE4 left 80 pins over the 320 ps slew limit at SS on them. Only the nets
+# with new pins are repaired, and a start cell may change only to a cell of
+# its own footprint, so that none moves. Repair sees the wire of placement,
+# well short of the routed one, so the margin is 50%.
+set held_nets {}
+dict for {name names} [net_pins $block] {
+  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq $names} {
+    set net [$block findNet $name]
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+set cells_before_repair [llength [$block getInsts]]
+repair_design -slew_margin 50 -match_cell_footprint -verbose
+puts "ECO repair: [expr {[llength [$block getInsts]] - $cells_before_repair}] cells added on the touched nets"
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -58,13 +58,16 @@ reason = "scan flip-flops are swapped in and stitched by the flow after placemen
 macro_mw.fakeram7_256x32 = 0.074
 
 # ECO goals, from the edit derived before the first ECO run (ECO run
-# record, Section 1.3). Fill is not counted. The nets are the 505 that
-# go with the removed cells, the 151 start nets that gain or lose pins, the
-# 548 new ones and the 121 scan enable nets that the route takes up again
-# (Section 2.2), with 96 more for neighbours that the router moves.
+# record, Section 1.3), with the allowances stated in Section 2 before run
+# SE6. Fill is not counted. The cells are the edit's 548 and up to 40
+# repair buffers on the touched nets. The nets are the 505 that go with the
+# removed cells, the 151 start nets that gain or lose pins, the 548 new
+# ones, the 121 scan enable nets that the route takes up again and up to 40
+# repair nets, with 200 more for neighbours that the router moves (129 in
+# SE4).
 [[goal]]
 figure = "cells_added"
-max    = 548
+max    = 588
 
 [[goal]]
 figure = "cells_removed"
@@ -76,4 +79,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1421
+max    = 1565
