@@ -70,9 +70,10 @@ detailed_placement
 
 # The edit hangs new loads on nets that it takes from the start, and run
 # SE4 left 80 pins over the 320 ps slew limit at SS on them. Only the nets
-# with new pins are repaired, and a start cell may change only to a cell of
-# its own footprint, so that none moves. Repair sees the wire of placement,
-# well short of the routed one, so the margin is 50%.
+# with new pins are repaired, and only buffers may be used, so that no
+# start cell is resized: footprint-kept resizing still took flip-flops to
+# wider cells, and held cells stop buffering before their pins (RSZ-3006).
+# The margin is the slice flow's own (SLEW_MARGIN, 20%).
 set held_nets {}
 dict for {name names} [net_pins $block] {
   if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq $names} {
@@ -81,10 +82,12 @@ dict for {name names} [net_pins $block] {
     lappend held_nets $net
   }
 }
+set_dont_use [get_lib_cells *]
+unset_dont_use [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_* */BUFx6f_* */BUFx8_* */BUFx10_*}]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 set cells_before_repair [llength [$block getInsts]]
-repair_design -slew_margin 50 -match_cell_footprint -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 puts "ECO repair: [expr {[llength [$block getInsts]] - $cells_before_repair}] cells added on the touched nets"
 foreach net $held_nets {
   $net setDoNotTouch 0
