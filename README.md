@@ -235,13 +235,24 @@ The main commands are listed below.
 | `make -f flow/flow.mk slice-gds` | slice through synthesis, floorplan, placement, tree, routing, ECO and GDS (`center-gds` for the center) |
 | `make -f flow/vlsu/top.mk top-abstract top-gds` | partition views from the routed partitions, then the top to GDS (with the floorplan check after placement, and the routed ECO stages `top-route-eco` and `top-slew-eco`) and its tap arrival report |
 | `scripts/own_checks.sh all` | the targets that `signoff` does not measure, and flat timing across both levels at SS and FF in both modes |
+| `make signoff-eco` | release 1.1: release 1.0.1 rebuilt by the frozen flow, the start check, the slice ECO beside the top's rebuild, the top's GDS streamed again, `signoff run` on the slice ECO, the center and the top ECO, the own checks and the hand-off in the release tree, and `signoff run --release` on both ECO levels (`eco/signoff.sh`) |
+| `make eco-copy` | the RTL, model, bench and tests with the `eco/` patches applied, in `build/eco/src` (`make eco-bench` runs the bench there) |
+| `make eco-synth` | the patched slice synthesized with the frozen settings |
+| `make eco-start` | the final database, netlist and DEF of each level against R6's hashes; `make eco-start-bad` shows it stop on a changed database |
+| `make eco-slice` | the slice ECO: edit, placement and routing of the touched nets, final report and GDS (`eco-slice-edit`, `eco-slice-route`, `eco-slice-final`) |
+| `make eco-slice-views` | the ECO slice's LEF and Liberty views, the LEF compared with release 1.0.1's |
+| `make eco-top-gds eco-gds-check` | the released top's DEF streamed with the ECO slice's GDS, and the partition cells of that GDS compared with the partitions' own |
+| `make eco-edge2` | the address unit's edge 2 timing before and after the ECO |
 
 CI runs `signoff run --only lock,design,bench,coverage,mutants` at each level,
 lint, the unit benches, the stream at replay depths 2 and 8, the center
 bench's shell check, the slice through global placement, `signoff run
---early` at each level and the floorplan check. The function runs, the own
-simulations and the flow run as three parallel groups, and the top's early
-run waits for both partitions. On commit `355d696` it gave 12 passed,
-0 failed in 12.6 minutes of wall time (753 s) on this machine while R6's
-partitions shared it. Run one step after another, as before that commit, it
-took 23.8 minutes on commit `fb16768` under a similar load.
+--early` at each level and the floorplan check. For release 1.1 it applies
+the `eco/` patches (`make eco-copy`) and runs the same function checks with
+the slice and top ECO configurations, and the patched slice unit bench. The
+function runs, the ECO's function runs, the own simulations and the flow run
+as four parallel groups, and the top's early run waits for both partitions.
+On commit `0a7cd4e` it gave 16 passed, 0 failed in 19.1 minutes of wall time
+(1,146 s) from a clean clone with an empty `HOME`, while the R7 rebuild and
+an ECO route shared the machine. On commit `355d696`, before the ECO group,
+it gave 12 passed in 12.6 minutes under a lighter load.
