@@ -157,3 +157,80 @@ the wires of every net of the scan enable tree's last level (121 nets,
 points and routes them again (SE4). This raised the estimate of nets routed
 again from 1,204 to 1,325 before SE4 was routed, and the goal from 1,300 to
 1,421.
+
+SE4 routed with no DRT-1231. The router went from 3,712 violations after
+its first pass to 718, 559, 13, 2, 2 and none, in 47 minutes at 4
+threads. Its first detailed route was started with ``-no_pin_access``,
+which took every pin's access points from the database. The sign-off run
+of SE4 (``signoff/vlsu_slice_eco.toml``) then found 51 new nets open on M1
+(``u_address/eco_cell_0/Y on M1 ... does not reach u_address/eco_cell_1/A``
+and others), since the new cells' access points were not in the database
+for the router, and 80 pins over the 320 ps slew limit at SS, on start
+nets that the edit had given new loads (``u_address/_3312_/A1 0.3651 ns``).
+Its other checks passed, equivalence with the patched synthesis, the RTL
+check, the gate simulation, the bench, the frozen check (548 cells added,
+505 removed, none moved), setup (+24.6 ps) and hold (+6.8 ps) among them,
+and it routed 1,454 nets again against the goal of 1,421.
+
+The route therefore lets the router compute access points again, the
+detailed route became a stage of its own (``eco/slice_droute.tcl``) that
+starts from the global route's database, and the nets with new pins are
+repaired after the new cells are placed (``repair_design`` at the slice
+flow's own margin of 20%, with only buffers allowed, so that no start cell
+changes size). Footprint-kept resizing had taken flip-flops to wider cells
+that overlapped their neighbours, and held start cells stopped the
+buffering before their pins (RSZ-3006). In SE6 the repair found 2 slew
+violations on the placement's wire and put 6 buffers on 2 nets::
+
+   [INFO RSZ-0038] Inserted 6 buffers in 2 nets.
+   ECO place: 554 new cells placed, 1268 fill cells taken out, 974 put in, 23771 kept, no start cell moved
+   ECO route: 121 scan enable nets routed again
+   ECO route: 826 nets with new pins or cells
+
+Before SE6 the goals were set to 588 cells added (the edit's 548 and up
+to 40 repair buffers) and 1,565 nets routed again (1,325 and up to 40
+repair nets, with 200 for neighbours, where SE4 had 129).
+
+Table 3. Slice ECO runs
+
+====  ============================  =========================================
+Run   Detailed route                Result
+====  ============================  =========================================
+SE1   ECO router, 4 threads         DRT-1231 on a scan enable pin; restarts
+                                    with the named nets taken up stopped
+                                    on a second one
+SE2   ``pin_access`` first          DRT-1231 on the same pin
+SE3   ``-no_pin_access``            DRT-1231 on the same pin
+SE4   scan enable nets taken up,    routed clean in 47 min; 51 new nets
+      ``-no_pin_access``            open, 80 pins over the slew limit
+SE6   repair, router's own access   see Section 3
+      points, 8 threads
+====  ============================  =========================================
+
+3 Timing at edge 2
+==================
+
+``make eco-edge2`` times the 128 address registers of bits 16 to 31 at SS
+(setup) and FF (hold) on the flow's extraction. Table 4 compares release
+1.0.1's slice with SE4.
+
+Table 4. Edge 2 of the address unit (``eco/edge2_timing.tcl``)
+
+==========================  ==============  ==========
+Figure                      Release 1.0.1   SE4
+==========================  ==============  ==========
+setup slack at SS           +224.4 ps       +26.6 ps
+hold slack at FF            +25.9 ps        +50.3 ps
+==========================  ==============  ==========
+
+The worst path of SE4 runs from ``request_use_index`` through its
+placement buffer and a start OR2 cell, whose output the edit gave new
+loads (182.5 ps), then through five new cells to ``address_sum[3][18]``::
+
+   205.2  510.4 v u_address/request_use_index$_DFF_P_/QN (SDFHx3_ASAP7_75t_R)
+    93.7  604.1 v place2718/Y (BUFx5_ASAP7_75t_L)
+   182.5  786.6 v u_address/_5102_/Y (OR2x2_ASAP7_75t_R)
+   133.8  920.4 v u_address/eco_cell_307/Y (OA211x2_ASAP7_75t_R)
+          ...
+    26.6   slack (MET)
+

@@ -201,6 +201,44 @@ Open (`signoff/pending` is empty):
 - SRAM timing and power rest on the macro's typical-only views, so the SS
   power and the SRAM paths are estimates
 
+### Release 1.1 (in progress)
+
+Done on main, for release 1.1:
+
+- the specification, the interface and the integration datasheet state the
+  signed offset and the one changed outcome, and the review of the release
+  1.1 plan is Table 3 of the review (ECO-1 to ECO-12)
+- the RTL, model and bench patches in `eco/`. The bench keeps every
+  generator in the signed range, the workload performs 40,643 lanes as in
+  release 1.0.1, and the signed-index cases (`signed_window`, `signed_wrap`,
+  `signed_order`) run in the `fault` run. They fail on the unpatched RTL
+  (the sign-bit mutant), which the top ECO configuration lists as a fault
+- the function checks of both ECO configurations on the patched copy, in CI
+- the start check against R6's hashes, seen to stop on a changed database
+  (`make eco-start-bad`). R7, a clean rebuild of release 1.0.1 in this
+  session, equals R4 and R6 at every stage and level, and passes it
+  ([routing record, Section 17.3](runs/routing.rst))
+- the edit, derived before the first ECO run: 124 registers change, 548
+  cells are added and 505 removed ([Signed index offsets by ECO,
+  Section 1](runs/eco_signed_index.rst)). On run SE4 the slice ECO
+  configuration passed equivalence with the patched synthesis, the RTL
+  check, the gate simulation, the frozen check, timing and DRC. The ECO
+  slice's LEF equals release 1.0.1's, and the top's GDS streamed again from
+  its DEF holds exactly the ECO slice's and the center's cells
+  (`make eco-gds-check`, which fails on release 1.0.1's top GDS)
+
+Open for release 1.1:
+
+- the slice ECO with repair of the touched nets (run SE6). SE4 left 51 new
+  nets open and 80 pins over the slew limit, and routed 1,454 nets again
+  against a goal of 1,421 ([Signed index offsets by ECO,
+  Section 2](runs/eco_signed_index.rst))
+- the sign-off of the top ECO configuration, the own checks, the scan flush,
+  the four-state check, the power at SS and the hand-off in the release
+  tree, `make signoff-eco` from a clean clone, and the release runs
+- the geometric comparison and the start check cover the layouts, not the
+  kit's files or the tools (ECO-12)
+
 ## Tools
 
 The project needs these tools, installed on the machine:
