@@ -46,8 +46,34 @@ foreach inst [$block getInsts] {
     dict set fill [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
   }
 }
+# The incremental global router routes again only the nets that change
+# while it is open. A new net that no placement move touches would keep no
+# guide, and SE6 left 51 of them unrouted. Every net with new pins, and
+# every scan enable net (see below), therefore loses a pin before the
+# router opens and gets it back after.
+set scan_enable {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend scan_enable [[$iterm getNet] getName]
+  }
+}
+set scan_enable [lsort -unique $scan_enable]
+set reconnect {}
+dict for {name names} [net_pins $block] {
+  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $names || $name in $scan_enable} {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    lappend reconnect $iterm $net
+  }
+}
 remove_fillers
 global_route -start_incremental
+foreach {iterm net} $reconnect {
+  $iterm connect $net
+}
+puts "ECO route: [expr {[llength $reconnect] / 2}] nets marked for the global router"
 
 # Only new cells move
 set new_cells {}
@@ -168,14 +194,6 @@ dict for {name names} [net_pins $block] {
 # the new cells, it stops with DRT-1231 on one of that net's pins (two such
 # nets in runs SE1 and SE2). Every net of the scan_en tree's last level is
 # therefore routed again from the start.
-set scan_enable {}
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    lappend scan_enable [[$iterm getNet] getName]
-  }
-}
-set scan_enable [lsort -unique $scan_enable]
 puts "ECO route: [llength $scan_enable] scan enable nets routed again"
 set touched [lsort -unique [concat $touched $scan_enable]]
 foreach name $touched {
