@@ -203,25 +203,43 @@ SE2   ``pin_access`` first          DRT-1231 on the same pin
 SE3   ``-no_pin_access``            DRT-1231 on the same pin
 SE4   scan enable nets taken up,    routed clean in 47 min; 51 new nets
       ``-no_pin_access``            open, 80 pins over the slew limit
-SE6   repair, router's own access   see Section 3
-      points, 8 threads
+SE6   repair, router's own access   routed clean; 51 new nets open, no
+      points, 8 threads             slew miss
+SE7   every net with new pins       running when this record was written
+      marked for the global router
 ====  ============================  =========================================
+
+SE6 routed to no violation and its sign-off run passed 26 checks, the
+slew limits, the frozen check and the goals among them (554 cells added,
+505 removed, none resized or moved, 1,460 nets routed again). The same 51
+new nets were still open. They have no guide after the global route
+(``guides 0`` in ``eco_3_grt.odb``), and the global router's report reads
+``rerouting 629 nets`` of 699 with new pins in SE1. The incremental global
+router routes again only the nets that change while it is open, and a
+new net between two cells that the legalizer did not move is not among
+them, so the detailed router never saw it. SE7 therefore takes one pin off
+every net with new pins and every scan enable net before the router opens
+and puts it back after, as the top's route ECO does for the nets it routes
+again. Its global router then read ``rerouting 826 nets``, every net with
+new pins. SE7's detailed route and sign-off had not ended when this record
+was written.
 
 3 Timing at edge 2
 ==================
 
 ``make eco-edge2`` times the 128 address registers of bits 16 to 31 at SS
 (setup) and FF (hold) on the flow's extraction. Table 4 compares release
-1.0.1's slice with SE4.
+1.0.1's slice with SE4 and SE6. Both ECO runs leave nets open (Section 2),
+so their figures are not final.
 
 Table 4. Edge 2 of the address unit (``eco/edge2_timing.tcl``)
 
-==========================  ==============  ==========
-Figure                      Release 1.0.1   SE4
-==========================  ==============  ==========
-setup slack at SS           +224.4 ps       +26.6 ps
-hold slack at FF            +25.9 ps        +50.3 ps
-==========================  ==============  ==========
+==========================  ==============  ==========  ==========
+Figure                      Release 1.0.1   SE4         SE6
+==========================  ==============  ==========  ==========
+setup slack at SS           +224.4 ps       +26.6 ps    +65.8 ps
+hold slack at FF            +25.9 ps        +50.3 ps    +48.6 ps
+==========================  ==============  ==========  ==========
 
 The worst path of SE4 runs from ``request_use_index`` through its
 placement buffer and a start OR2 cell, whose output the edit gave new
@@ -233,4 +251,29 @@ loads (182.5 ps), then through five new cells to ``address_sum[3][18]``::
    133.8  920.4 v u_address/eco_cell_307/Y (OA211x2_ASAP7_75t_R)
           ...
     26.6   slack (MET)
+
+4 Top, run time and what is open
+================================
+
+The top's database is release 1.0.1's. ``make eco-top-gds`` streamed its
+DEF again with the ECO slice's GDS (SE6) and the center's, and ``make
+eco-gds-check`` found the slice and center cells of that GDS equal to the
+partitions' own, instance by instance and layer by layer, and release
+1.0.1's top GDS different from the ECO slice (37 to 375 shapes differ on
+each of six layers). The ECO slice's LEF equals release 1.0.1's byte for
+byte (``make eco-slice-views``), so the abstract does not change. The
+top's frozen check, run alone, passed all 8 items against the released
+DEF.
+
+The slice ECO of SE4 took 0.5 minutes for the edit, 4 for placement,
+repair and global route, 47 for the detailed route (4 threads) and 2 for
+the final report and GDS, against 73 minutes for the slice's whole build
+in R6 (4,362 s at 8 threads, 57 of them in the detailed route). The
+detailed router walks the whole slice even for an ECO.
+
+Not done yet: a slice ECO run that routes every net (SE7 was running),
+the sign-off runs of both ECO levels on it, the own checks, the scan flush,
+the four-state check, the power at SS and the hand-off of release 1.1 in
+the release tree (``eco/release_tree.sh``, not yet run), ``make
+signoff-eco`` from a clean clone and the release runs.
 

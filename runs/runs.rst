@@ -16,8 +16,9 @@ count at the end of detailed routing. A dot marks a figure that the run did
 not produce. The records are ``placement.rst`` (S1 to S5, C1 to C5),
 ``floorplan.rst`` (outlines and pins), ``top_placement.rst`` (T1 to T5),
 ``routing.rst`` (from S6, C6 and T6, with the end-to-end runs E1, R1,
-R2, R3, R4, R5 and R6), ``replay_depth.rst`` and the record "Unannotated drivers in
-flat timing" (R3).
+R2, R3, R4, R5, R6 and R7), ``replay_depth.rst``, the record "Unannotated
+drivers in flat timing" (R3) and "Signed index offsets by ECO" (SE1 to
+SE7, the slice ECO of release 1.1).
 
 Table 1. Runs
 
@@ -91,4 +92,12 @@ R5     vlsu         GDS          +12.8       .        +8.3      0         0     
 R6     vlsu_slice   GDS          +57.7       0        +6.5      0         0      3,220.6      make signoff, clean clone; equal to R4
 R6     vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      make signoff, clean clone; equal to R4
 R6     vlsu         GDS          +12.8       .        +8.3      0         0      2,766.8      equal to R4's top; release 1.0.1
+R7     vlsu_slice   GDS          +57.7       0        +6.5      0         0      3,220.6      layouts only, this session; equal to R6
+R7     vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      layouts only, this session; equal to R6
+R7     vlsu         GDS          +12.8       .        +8.3      0         0      2,766.8      layouts only, this session; equal to R6
+SE1    vlsu_slice   ECO route    .           .        .         .         .      .            signed index; DRT-1231 on a scan enable
+SE2    vlsu_slice   ECO route    .           .        .         .         .      .            pin_access first; DRT-1231 again
+SE3    vlsu_slice   ECO route    .           .        .         .         .      .            -no_pin_access; DRT-1231 again
+SE4    vlsu_slice   ECO GDS      +24.6       .        +6.8      .         0      .            scan enables again; 51 open, slew
+SE6    vlsu_slice   ECO GDS      +65.8       .        +6.7      .         0      3,229.0      repair; 51 new nets without guides
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

@@ -52,15 +52,15 @@ vlsu_slice_eco,bench_load_latency_cycles,17
 vlsu_slice_eco,bench_stream_end_ns,2455.57
 vlsu_slice_eco,bench_stream_gbps,67.869
 vlsu_slice_eco,bench_stream_start_ns,524.308
-vlsu_slice_eco,cell_area_um2,3227.98
+vlsu_slice_eco,cell_area_um2,3229.03
 vlsu_slice_eco,core_area_um2,10749.5
 vlsu_slice_eco,die_area_um2,11202.1
 vlsu_slice_eco,excepted_endpoints,0
 vlsu_slice_eco,exceptions,1
-vlsu_slice_eco,hold_slack_ns,0.006806
+vlsu_slice_eco,hold_slack_ns,0.006674
 vlsu_slice_eco,period_ns,0.943
-vlsu_slice_eco,power_mw,24.2951
-vlsu_slice_eco,setup_slack_ns,0.024588
+vlsu_slice_eco,power_mw,24.2987
+vlsu_slice_eco,setup_slack_ns,0.065797
 vlsu_slice_eco,synth_cells,15207
 vlsu_slice_eco,timed_endpoints,25526
-vlsu_slice_eco,wire_length_um,167661
+vlsu_slice_eco,wire_length_um,167686

@@ -220,18 +220,21 @@ Done on main, for release 1.1:
   ([routing record, Section 17.3](runs/routing.rst))
 - the edit, derived before the first ECO run: 124 registers change, 548
   cells are added and 505 removed ([Signed index offsets by ECO,
-  Section 1](runs/eco_signed_index.rst)). On run SE4 the slice ECO
-  configuration passed equivalence with the patched synthesis, the RTL
-  check, the gate simulation, the frozen check, timing and DRC. The ECO
+  Section 1](runs/eco_signed_index.rst)). On runs SE4 and SE6 the slice
+  ECO configuration passed equivalence with the patched synthesis, the RTL
+  check, the gate simulation, the frozen check, setup and hold and DRC. The ECO
   slice's LEF equals release 1.0.1's, and the top's GDS streamed again from
   its DEF holds exactly the ECO slice's and the center's cells
   (`make eco-gds-check`, which fails on release 1.0.1's top GDS)
 
 Open for release 1.1:
 
-- the slice ECO with repair of the touched nets (run SE6). SE4 left 51 new
-  nets open and 80 pins over the slew limit, and routed 1,454 nets again
-  against a goal of 1,421 ([Signed index offsets by ECO,
+- a slice ECO that routes every new net. SE6, with the touched nets
+  repaired, met the slew limits and the goals (554 cells added, 505
+  removed, none moved, 1,460 nets routed again) and passed 26 sign-off
+  checks, but left 51 new nets without global route guides and so open.
+  SE7 marks every net with new pins for the incremental global router and
+  was routing when this commit was made ([Signed index offsets by ECO,
   Section 2](runs/eco_signed_index.rst))
 - the sign-off of the top ECO configuration, the own checks, the scan flush,
   the four-state check, the power at SS and the hand-off in the release
