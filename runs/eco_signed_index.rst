@@ -265,6 +265,17 @@ byte (``make eco-slice-views``), so the abstract does not change. The
 top's frozen check, run alone, passed all 8 items against the released
 DEF.
 
+A whole run of the top's ECO configuration on SE6's slice
+(``signoff run signoff/vlsu_eco.toml``, 1,400 s, most of it in DRC) passed
+31 checks: the bench with the patched RTL, model and bench, equivalence,
+timing, DRC and LVS of the streamed GDS, the levels check on the slice's
+ECO run, the frozen check against the released DEF with its goals (cells
+added, removed, resized and moved and nets routed again all zero), and the
+fault that takes the sign extension out of the RTL patch, which made the
+top's bench fail. Only the record check failed, since ``runs/signoff.csv``
+had no row for the new level yet. SE6's slice still had its 51 open nets,
+so this run checks the configuration, not the release.
+
 The slice ECO of SE4 took 0.5 minutes for the edit, 4 for placement,
 repair and global route, 47 for the detailed route (4 threads) and 2 for
 the final report and GDS, against 73 minutes for the slice's whole build
