@@ -205,8 +205,8 @@ SE4   scan enable nets taken up,    routed clean in 47 min; 51 new nets
       ``-no_pin_access``            open, 80 pins over the slew limit
 SE6   repair, router's own access   routed clean; 51 new nets open, no
       points, 8 threads             slew miss
-SE7   every net with new pins       running when this record was written
-      marked for the global router
+SE7   every net with new pins       routed clean in 29 min (8 threads);
+      marked for the global router  ``SIGNOFF PASS``, 29 checks
 ====  ============================  =========================================
 
 SE6 routed to no violation and its sign-off run passed 26 checks, the
@@ -221,25 +221,51 @@ them, so the detailed router never saw it. SE7 therefore takes one pin off
 every net with new pins and every scan enable net before the router opens
 and puts it back after, as the top's route ECO does for the nets it routes
 again. Its global router then read ``rerouting 826 nets``, every net with
-new pins. SE7's detailed route and sign-off had not ended when this record
-was written.
+new pins, and its detailed router went from 3,692 violations after the
+first pass to 737, 593, 15, 2, 2 and none.
+
+SE7 (commit ``93d9285``, clean tree) gave ``SIGNOFF PASS vlsu_slice_eco: 29
+passed`` (``signoff run signoff/vlsu_slice_eco.toml --record``), with
+equivalence against the patched synthesis, the RTL check, the bench, the
+gate simulation, routing, LVS, DRC, timing and the frozen check among them.
+Table 5 gives its figures beside release 1.0.1's slice (R6), and they are
+recorded in ``runs/signoff.csv``.
+
+Table 5. Slice of release 1.1 (SE7) against release 1.0.1 (R6)
+
+============================  ==============  ==============
+Figure                        R6              SE7
+============================  ==============  ==============
+setup slack at SS             +134.1 ps       +64.4 ps
+hold slack                    +6.5 ps         +6.0 ps
+cells added, goal 588         .               554
+cells removed, goal 505       .               505
+cells resized                 .               0
+cells moved, goal 0           .               0
+nets routed again, goal 1565  .               1,521
+placed cells                  17,148          17,197
+static IR drop                0.47%           0.47%
+power at TT                   24.17 mW        24.30 mW
+LEF                           .               equal to R6's
+============================  ==============  ==============
+
 
 3 Timing at edge 2
 ==================
 
 ``make eco-edge2`` times the 128 address registers of bits 16 to 31 at SS
 (setup) and FF (hold) on the flow's extraction. Table 4 compares release
-1.0.1's slice with SE4 and SE6. Both ECO runs leave nets open (Section 2),
-so their figures are not final.
+1.0.1's slice with SE4, SE6 and SE7. SE4 and SE6 left nets open (Section
+2), so only SE7's figures stand.
 
 Table 4. Edge 2 of the address unit (``eco/edge2_timing.tcl``)
 
-==========================  ==============  ==========  ==========
-Figure                      Release 1.0.1   SE4         SE6
-==========================  ==============  ==========  ==========
-setup slack at SS           +224.4 ps       +26.6 ps    +65.8 ps
-hold slack at FF            +25.9 ps        +50.3 ps    +48.6 ps
-==========================  ==============  ==========  ==========
+==========================  ==============  ==========  ==========  ==========
+Figure                      Release 1.0.1   SE4         SE6         SE7
+==========================  ==============  ==========  ==========  ==========
+setup slack at SS           +224.4 ps       +26.6 ps    +65.8 ps    +64.4 ps
+hold slack at FF            +25.9 ps        +50.3 ps    +48.6 ps    +48.2 ps
+==========================  ==============  ==========  ==========  ==========
 
 The worst path of SE4 runs from ``request_use_index`` through its
 placement buffer and a start OR2 cell, whose output the edit gave new
@@ -276,15 +302,17 @@ top's bench fail. Only the record check failed, since ``runs/signoff.csv``
 had no row for the new level yet. SE6's slice still had its 51 open nets,
 so this run checks the configuration, not the release.
 
-The slice ECO of SE4 took 0.5 minutes for the edit, 4 for placement,
-repair and global route, 47 for the detailed route (4 threads) and 2 for
-the final report and GDS, against 73 minutes for the slice's whole build
-in R6 (4,362 s at 8 threads, 57 of them in the detailed route). The
-detailed router walks the whole slice even for an ECO.
+The slice ECO of SE7 took about 0.5 minutes for the edit, 4 for
+placement, repair and global route, 29 for the detailed route and 2 for
+the final report and GDS at 8 threads, against 73 minutes for the slice's
+whole build in R6 (4,362 s, 57 minutes of it in the detailed route). The
+detailed router walks the whole slice even for an ECO. SE7 shared the
+machine with a sign-off run.
 
-Not done yet: a slice ECO run that routes every net (SE7 was running),
-the sign-off runs of both ECO levels on it, the own checks, the scan flush,
-the four-state check, the power at SS and the hand-off of release 1.1 in
-the release tree (``eco/release_tree.sh``, not yet run), ``make
-signoff-eco`` from a clean clone and the release runs.
+On SE6's slice the release tree (``eco/release_tree.sh``) served the
+frozen scan flush (``scripts/scan_flush.sh full``, passed) and four-state
+check (``scripts/xcheck.sh``, passed) unchanged. Not done yet: the top's
+sign-off run on SE7 with its record, the own checks with flat timing, the
+power at SS and the hand-off of release 1.1 in the release tree, ``make
+signoff-eco`` from a clean clone, and the release runs.
 

@@ -100,4 +100,5 @@ SE2    vlsu_slice   ECO route    .           .        .         .         .     
 SE3    vlsu_slice   ECO route    .           .        .         .         .      .            -no_pin_access; DRT-1231 again
 SE4    vlsu_slice   ECO GDS      +24.6       .        +6.8      .         0      .            scan enables again; 51 open, slew
 SE6    vlsu_slice   ECO GDS      +65.8       .        +6.7      .         0      3,229.0      repair; 51 new nets without guides
+SE7    vlsu_slice   ECO GDS      +64.4       0        +6.0      0         0      3,229.0      every new net routed; signed off (1.1)
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

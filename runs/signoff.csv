@@ -57,10 +57,10 @@ vlsu_slice_eco,core_area_um2,10749.5
 vlsu_slice_eco,die_area_um2,11202.1
 vlsu_slice_eco,excepted_endpoints,0
 vlsu_slice_eco,exceptions,1
-vlsu_slice_eco,hold_slack_ns,0.006674
+vlsu_slice_eco,hold_slack_ns,0.006004
 vlsu_slice_eco,period_ns,0.943
-vlsu_slice_eco,power_mw,24.2987
-vlsu_slice_eco,setup_slack_ns,0.065797
+vlsu_slice_eco,power_mw,24.3004
+vlsu_slice_eco,setup_slack_ns,0.064421
 vlsu_slice_eco,synth_cells,15207
 vlsu_slice_eco,timed_endpoints,25526
-vlsu_slice_eco,wire_length_um,167686
+vlsu_slice_eco,wire_length_um,167839

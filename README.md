@@ -220,25 +220,27 @@ Done on main, for release 1.1:
   ([routing record, Section 17.3](runs/routing.rst))
 - the edit, derived before the first ECO run: 124 registers change, 548
   cells are added and 505 removed ([Signed index offsets by ECO,
-  Section 1](runs/eco_signed_index.rst)). On runs SE4 and SE6 the slice
-  ECO configuration passed equivalence with the patched synthesis, the RTL
-  check, the gate simulation, the frozen check, setup and hold and DRC. The ECO
+  Section 1](runs/eco_signed_index.rst)). The slice ECO of run SE7
+  (commit `93d9285`), with the touched nets repaired (6 buffers) and every
+  new net routed, gave `SIGNOFF PASS` (29 passed) with
+  `signoff/vlsu_slice_eco.toml`: 554 cells added, 505 removed, none resized
+  or moved, 1,521 nets routed again, all within the goals set before the
+  run, setup +64.4 ps at SS (R6: +134.1 ps), hold +6.0 ps, equivalence with
+  the patched synthesis proven. Six runs before it failed, on DRT-1231 and
+  on new nets left without global route guides ([Signed index offsets by
+  ECO, Section 2](runs/eco_signed_index.rst)) The ECO
   slice's LEF equals release 1.0.1's, and the top's GDS streamed again from
   its DEF holds exactly the ECO slice's and the center's cells
   (`make eco-gds-check`, which fails on release 1.0.1's top GDS)
 
 Open for release 1.1:
 
-- a slice ECO that routes every new net. SE6, with the touched nets
-  repaired, met the slew limits and the goals (554 cells added, 505
-  removed, none moved, 1,460 nets routed again) and passed 26 sign-off
-  checks, but left 51 new nets without global route guides and so open.
-  SE7 marks every net with new pins for the incremental global router and
-  was routing when this commit was made ([Signed index offsets by ECO,
-  Section 2](runs/eco_signed_index.rst))
-- the sign-off of the top ECO configuration, the own checks, the scan flush,
-  the four-state check, the power at SS and the hand-off in the release
-  tree, `make signoff-eco` from a clean clone, and the release runs
+- the top ECO configuration on SE7's slice (its whole run on SE6's slice
+  passed 31 checks, the fault without the sign extension failing the
+  top's bench among them, and lacked only its record row), the own checks
+  with flat timing, the power at SS and the hand-off of release 1.1 in the
+  release tree (the scan flush and the four-state check passed there),
+  `make signoff-eco` from a clean clone, and the release runs
 - the geometric comparison and the start check cover the layouts, not the
   kit's files or the tools (ECO-12)
 
