@@ -467,8 +467,11 @@ Release  Index operand  Address       Outcome
 1.1      0xFFFF_FFF0    0x0001_0010   in the window, performed
 =======  =============  ============  ===========================
 
-No layout of release 1.1 has been built or signed off yet, so every figure
-in this datasheet is release 1.0.1's, from R6.
+Release 1.1 is not declared yet. Its slice ECO (run SE7) is signed off at
+its own level, with setup +64.4 ps at SS and hold +6.0 ps, and its LEF
+equals release 1.0.1's. The top's sign-off on it and the hand-off views of
+release 1.1 are still to come, so every other figure in this datasheet is
+release 1.0.1's, from R6.
 
 11 Open items
 =============
