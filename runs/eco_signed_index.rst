@@ -309,9 +309,9 @@ whole build in R6 (4,362 s, 57 minutes of it in the detailed route). The
 detailed router walks the whole slice even for an ECO. SE7 shared the
 machine with a sign-off run.
 
-On SE6's slice the release tree (``eco/release_tree.sh``) served the
-frozen scan flush (``scripts/scan_flush.sh full``, passed) and four-state
-check (``scripts/xcheck.sh``, passed) unchanged. Not done yet: the top's
+The release tree (``eco/release_tree.sh``) served the frozen scan flush
+(``scripts/scan_flush.sh full``) and four-state check (``scripts/xcheck.sh``)
+unchanged, and both passed on SE6's slice and again on SE7's. Not done yet: the top's
 sign-off run on SE7 with its record, the own checks with flat timing, the
 power at SS and the hand-off of release 1.1 in the release tree, ``make
 signoff-eco`` from a clean clone, and the release runs.
