@@ -302,6 +302,17 @@ top's bench fail. Only the record check failed, since ``runs/signoff.csv``
 had no row for the new level yet. SE6's slice still had its 51 open nets,
 so this run checks the configuration, not the release.
 
+On SE7's slice, with the top's GDS streamed again from it, the top's ECO
+configuration gave ``SIGNOFF PASS vlsu_eco: 31 passed`` (``--record``, so
+its figures are in ``runs/signoff.csv``). The frozen check passed with every
+figure zero (cells added, removed, resized and moved, nets routed again),
+the levels check took the slice's ECO run, LVS and DRC passed on the new
+GDS, and the fault without the sign extension failed the top's bench.
+Setup is +12.6 ps at SS (R6: +12.8 ps) and hold +8.3 ps, since only the
+slice's Liberty views changed. Its power figure reads 38.6 mW against
+R6's 135.3 mW: the four slices' power is not counted in this run, and why
+is not yet found.
+
 The slice ECO of SE7 took about 0.5 minutes for the edit, 4 for
 placement, repair and global route, 29 for the detailed route and 2 for
 the final report and GDS at 8 threads, against 73 minutes for the slice's
@@ -312,7 +323,7 @@ machine with a sign-off run.
 The release tree (``eco/release_tree.sh``) served the frozen scan flush
 (``scripts/scan_flush.sh full``) and four-state check (``scripts/xcheck.sh``)
 unchanged, and both passed on SE6's slice and again on SE7's. Not done yet: the top's
-sign-off run on SE7 with its record, the own checks with flat timing, the
-power at SS and the hand-off of release 1.1 in the release tree, ``make
+the own checks with flat timing, the power at SS and the hand-off of
+release 1.1 in the release tree, the top's power figure, ``make
 signoff-eco`` from a clean clone, and the release runs.
 

@@ -32,6 +32,23 @@ vlsu_center,setup_slack_ns,0.010157
 vlsu_center,synth_cells,24795
 vlsu_center,timed_endpoints,16399
 vlsu_center,wire_length_um,271118
+vlsu_eco,bench_load_latency_cycles,17
+vlsu_eco,bench_stream_end_ns,2455.57
+vlsu_eco,bench_stream_gbps,67.869
+vlsu_eco,bench_stream_start_ns,524.308
+vlsu_eco,cell_area_um2,2766.82
+vlsu_eco,core_area_um2,73419.1
+vlsu_eco,die_area_um2,73846.9
+vlsu_eco,excepted_endpoints,4
+vlsu_eco,exceptions,3
+vlsu_eco,hold_slack_ns,0.008284
+vlsu_eco,max_delays_ns,0.47
+vlsu_eco,period_ns,0.943
+vlsu_eco,power_mw,38.5672
+vlsu_eco,setup_slack_ns,0.012627
+vlsu_eco,synth_cells,9104
+vlsu_eco,timed_endpoints,26833
+vlsu_eco,wire_length_um,470740
 vlsu_slice,bench_load_latency_cycles,17
 vlsu_slice,bench_stream_end_ns,2455.57
 vlsu_slice,bench_stream_gbps,67.869

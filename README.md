@@ -228,19 +228,24 @@ Done on main, for release 1.1:
   run, setup +64.4 ps at SS (R6: +134.1 ps), hold +6.0 ps, equivalence with
   the patched synthesis proven. Six runs before it failed, on DRT-1231 and
   on new nets left without global route guides ([Signed index offsets by
-  ECO, Section 2](runs/eco_signed_index.rst)) The ECO
+  ECO, Section 2](runs/eco_signed_index.rst))
+- the top ECO configuration on SE7's slice gave `SIGNOFF PASS` (31 passed):
+  the frozen check against the released DEF with every figure zero, the
+  levels check on the slice's ECO run, LVS and DRC on the GDS streamed
+  again, setup +12.6 ps and hold +8.3 ps, and the fault without the sign
+  extension failing the top's bench The ECO
   slice's LEF equals release 1.0.1's, and the top's GDS streamed again from
   its DEF holds exactly the ECO slice's and the center's cells
   (`make eco-gds-check`, which fails on release 1.0.1's top GDS)
 
 Open for release 1.1:
 
-- the top ECO configuration on SE7's slice (its whole run on SE6's slice
-  passed 31 checks, the fault without the sign extension failing the
-  top's bench among them, and lacked only its record row), the own checks
-  with flat timing, the power at SS and the hand-off of release 1.1 in the
-  release tree (the scan flush and the four-state check passed there),
-  `make signoff-eco` from a clean clone, and the release runs
+- the own checks with flat timing, the power at SS and the hand-off of
+  release 1.1 in the release tree (the scan flush and the four-state check
+  passed there), `make signoff-eco` from a clean clone, and the release
+  runs
+- the top ECO run's power reads 38.6 mW against R6's 135.3 mW, since the
+  four slices' power is not counted in it; the cause is not yet found
 - the geometric comparison and the start check cover the layouts, not the
   kit's files or the tools (ECO-12)
 
