@@ -322,8 +322,14 @@ machine with a sign-off run.
 
 The release tree (``eco/release_tree.sh``) served the frozen scan flush
 (``scripts/scan_flush.sh full``) and four-state check (``scripts/xcheck.sh``)
-unchanged, and both passed on SE6's slice and again on SE7's. Not done yet: the top's
-the own checks with flat timing, the power at SS and the hand-off of
-release 1.1 in the release tree, the top's power figure, ``make
-signoff-eco`` from a clean clone, and the release runs.
+unchanged, and both passed on SE6's slice and again on SE7's. The own
+target checks with flat timing across release 1.1's three levels
+(``scripts/own_checks.sh`` in the tree, on SE7 and the top run above)
+passed: flat setup +10.2 ps at SS, hold +27.9 ps at SS and +4.7 ps at FF,
+insertion delay 547.8 ps, skew 46.6 ps at SS and a flat tap spread of
+6.7 ps at SS and 7.2 ps at FF (R6: 47.4, 6.7 and 6.7 ps), with every
+unannotated driver in a class that has no wire. Not done yet: the top's
+the power at SS and the hand-off of release 1.1 in the release tree, the
+top's power figure, ``make signoff-eco`` from a clean clone, and the
+release runs.
 

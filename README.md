@@ -240,10 +240,11 @@ Done on main, for release 1.1:
 
 Open for release 1.1:
 
-- the own checks with flat timing, the power at SS and the hand-off of
-  release 1.1 in the release tree (the scan flush and the four-state check
-  passed there), `make signoff-eco` from a clean clone, and the release
-  runs
+- the power at SS and the hand-off of release 1.1 in the release tree
+  (the scan flush, the four-state check and the own target checks with
+  flat timing passed there: flat setup +10.2 ps, hold +27.9 ps at SS and
+  +4.7 ps at FF, tap spread 6.7 and 7.2 ps), `make signoff-eco` from a
+  clean clone, and the release runs
 - the top ECO run's power reads 38.6 mW against R6's 135.3 mW, since the
   four slices' power is not counted in it; the cause is not yet found
 - the geometric comparison and the start check cover the layouts, not the
