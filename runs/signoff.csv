@@ -44,7 +44,7 @@ vlsu_eco,exceptions,3
 vlsu_eco,hold_slack_ns,0.008284
 vlsu_eco,max_delays_ns,0.47
 vlsu_eco,period_ns,0.943
-vlsu_eco,power_mw,38.5672
+vlsu_eco,power_mw,135.769
 vlsu_eco,setup_slack_ns,0.012627
 vlsu_eco,synth_cells,9104
 vlsu_eco,timed_endpoints,26833

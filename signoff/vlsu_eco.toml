@@ -34,12 +34,14 @@ name = "fakeram7_256x32"
 
 # Hardened partitions, with abstract and views written by
 # flow/vlsu/abstract.tcl from each partition's routed database, one session
-# a corner. The slice is the ECO slice, with its own sign-off run.
+# a corner. The slice is the ECO slice, with its own sign-off run: the
+# levels check reads that run's report, and each slice counts with that
+# run's power. A netlist key here would make the slice a plain macro, which
+# the levels check skips and whose power is only its Liberty's (none).
 [[macro]]
 name    = "vlsu_slice"
 lef     = "build/eco/flow/blocks/vlsu_slice.lef"
 gds     = "build/eco/flow/vlsu_slice/results/asap7/vlsu_slice/eco/6_final.gds"
-netlist = "build/eco/flow/vlsu_slice/results/asap7/vlsu_slice/eco/6_final.v"
 report  = "build/signoff/vlsu_slice_eco/report.json"
 lib     = { slow = "build/eco/flow/blocks/vlsu_slice_slow.lib", typical = "build/eco/flow/blocks/vlsu_slice_typical.lib", fast = "build/eco/flow/blocks/vlsu_slice_fast.lib" }
 
