@@ -12,7 +12,8 @@ LEVELS       := vlsu_slice vlsu_center vlsu
 RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all test lint unit bench depth model ci signoff signoff-build signoff-checks \
-  signoff-function scan-flush xcheck equivalence clean handoff center-shell signoff-eco
+  signoff-function scan-flush xcheck equivalence clean handoff center-shell signoff-eco \
+  signoff-1.0.1
 
 all: test
 
@@ -56,16 +57,21 @@ model:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from the RTL to GDS, then sign-off at each level, the own
-# checks (scan flush, four-state reset, targets and flat timing), the
-# hand-off views and, with every step passed and nothing pending, the
-# release runs. SIGNOFF_RUN names the run in the views' manifest.
-signoff:
-	scripts/signoff.sh all
-
-# Release 1.1: release 1.0.1 rebuilt, the signed-index ECO and its sign-off
-signoff-eco:
+# Release 1.1: release 1.0.1 rebuilt by the frozen flow, the start check,
+# the signed-index ECO, sign-off of the slice ECO, the center and the top
+# ECO, the own checks and the hand-off of release 1.1 and, with every step
+# passed and nothing pending, the release runs of both ECO levels.
+# SIGNOFF_RUN names the run in each level's stamp.
+signoff signoff-eco:
 	eco/signoff.sh
+
+# Release 1.0.1 on its own: every level from the RTL to GDS, then sign-off
+# at each level, the own checks (scan flush, four-state reset, targets and
+# flat timing), the hand-off views and, with every step passed and nothing
+# pending, the release runs. SIGNOFF_RUN names the run in the views'
+# manifest.
+signoff-1.0.1:
+	scripts/signoff.sh all
 
 signoff-build:
 	scripts/signoff.sh build

@@ -294,9 +294,10 @@ DEF.
 A whole run of the top's ECO configuration on SE6's slice
 (``signoff run signoff/vlsu_eco.toml``, 1,400 s, most of it in DRC) passed
 31 checks: the bench with the patched RTL, model and bench, equivalence,
-timing, DRC and LVS of the streamed GDS, the levels check on the slice's
-ECO run, the frozen check against the released DEF with its goals (cells
-added, removed, resized and moved and nets routed again all zero), and the
+timing, DRC and LVS of the streamed GDS, the levels check (which held
+only the center, see below), the frozen check against the released DEF
+with its goals (cells added, removed, resized and moved and nets routed
+again all zero), and the
 fault that takes the sign extension out of the RTL patch, which made the
 top's bench fail. Only the record check failed, since ``runs/signoff.csv``
 had no row for the new level yet. SE6's slice still had its 51 open nets,
@@ -306,12 +307,24 @@ On SE7's slice, with the top's GDS streamed again from it, the top's ECO
 configuration gave ``SIGNOFF PASS vlsu_eco: 31 passed`` (``--record``, so
 its figures are in ``runs/signoff.csv``). The frozen check passed with every
 figure zero (cells added, removed, resized and moved, nets routed again),
-the levels check took the slice's ECO run, LVS and DRC passed on the new
-GDS, and the fault without the sign extension failed the top's bench.
-Setup is +12.6 ps at SS (R6: +12.8 ps) and hold +8.3 ps, since only the
-slice's Liberty views changed. Its power figure reads 38.6 mW against
-R6's 135.3 mW: the four slices' power is not counted in this run, and why
-is not yet found.
+LVS and DRC passed on the new GDS, and the fault without the sign extension
+failed the top's bench. Setup is +12.6 ps at SS (R6: +12.8 ps) and hold
++8.3 ps, since only the slice's Liberty views changed. Its power figure
+read 38.6 mW against R6's 135.3 mW, and its levels check held one item,
+the center: the slice's ``[[macro]]`` carried a ``netlist`` key beside its
+``report``, and with it ``signoff`` took the slice as a plain macro. The
+levels check then skipped it, and the power counted each slice with what
+its Liberty states, which is nothing. The slice's run was therefore not
+checked by that run, although the configuration named it.
+
+Without the ``netlist`` key (commit ``8d8bda8``), ``signoff run
+signoff/vlsu_eco.toml --only levels,macros,lvs,power`` on the same SE7
+slice and top GDS passed: the levels check holds both partitions
+(``build/signoff/vlsu_slice_eco/report.json says PASS`` and the center's),
+each slice counts with the 24.3 mW of its ECO run, the top's power is
+135.8 mW at TT (R6: 135.3 mW), the macro views of both partitions equal
+their LEFs, and LVS traces all 20,263 nets and 1,595 port labels. The
+power figure was recorded again with ``--only power,levels --record``.
 
 The slice ECO of SE7 took about 0.5 minutes for the edit, 4 for
 placement, repair and global route, 29 for the detailed route and 2 for
@@ -328,8 +341,7 @@ target checks with flat timing across release 1.1's three levels
 passed: flat setup +10.2 ps at SS, hold +27.9 ps at SS and +4.7 ps at FF,
 insertion delay 547.8 ps, skew 46.6 ps at SS and a flat tap spread of
 6.7 ps at SS and 7.2 ps at FF (R6: 47.4, 6.7 and 6.7 ps), with every
-unannotated driver in a class that has no wire. Not done yet: the top's
-the power at SS and the hand-off of release 1.1 in the release tree, the
-top's power figure, ``make signoff-eco`` from a clean clone, and the
-release runs.
+unannotated driver in a class that has no wire. Not done yet: the power
+at SS and the hand-off of release 1.1 in the release tree, ``make
+signoff-eco`` from a clean clone, and the release runs.
 

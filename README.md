@@ -49,9 +49,11 @@ takes the index of an indexed access as a signed 16-bit offset
 (specification, Section 2.2), and is made as an ECO on release 1.0.1's
 layouts, as the requirements lay down for a change after sign-off. The
 frozen RTL, bench, model and flow of release 1.0.1 stay as they are, and
-`make signoff` still rebuilds release 1.0.1. The RTL, model and bench
-changes are patches in `eco/`, which `make eco-copy` applies to a copy under
-`build/eco/src`. `make signoff-eco` rebuilds release 1.0.1, compares its
+`make signoff-1.0.1` still rebuilds and signs off release 1.0.1 on its own.
+The RTL, model and bench changes are patches in `eco/`, which `make
+eco-copy` applies to a copy under `build/eco/src`. `make signoff`
+(`eco/signoff.sh`, also named `make signoff-eco`) rebuilds release 1.0.1,
+compares its
 final databases, netlists and DEFs with R6's hashes (`eco/release_1.0.1.sha1`)
 and stops on a mismatch, edits the routed slice (`eco/derive_edit.py`,
 `eco/slice_edit.tcl`, `eco/slice_route.tcl`), streams the released top's DEF
@@ -275,7 +277,8 @@ The main commands are listed below.
 | `make test` | lint, unit testbenches, the top-level bench at replay depth 8, and the stream at depths 2 and 8 |
 | `make model` | the Rumur protocol models |
 | `make equivalence` | the center without its unread registers against the frozen RTL, and the proofs for the surviving reset mutants and the colouring mutant, each with its bad input |
-| `make signoff` | every level from the RTL to GDS, then `signoff run` at each level, the power at SS, the scan flush, the four-state check, the own target checks and the hand-off views, and, with every step passed and nothing pending, `signoff run --release` at each level (`SIGNOFF_RUN` names the run in the stamp that each level's last layout step writes, from which the views' manifest takes it) |
+| `make signoff` | release 1.1 (`eco/signoff.sh`): release 1.0.1 rebuilt by the frozen flow, the start check against R6's hashes, the slice ECO beside the top's rebuild, the top's GDS streamed again, `signoff run` on the slice ECO, the center and the top ECO, the power at SS, the scan flush, the four-state check, the own target checks and the hand-off in the release tree, and, with every step passed and nothing pending, `signoff run --release` on both ECO levels (`SIGNOFF_RUN` names the run in each level's stamp) |
+| `make signoff-1.0.1` | release 1.0.1 on its own (`scripts/signoff.sh all`): every level from the RTL to GDS, then `signoff run` at each level, the power at SS, the scan flush, the four-state check, the own target checks and the hand-off views, and, with every step passed and nothing pending, `signoff run --release` at each level (`SIGNOFF_RUN` names the run in the stamp that each level's last layout step writes, from which the views' manifest takes it) |
 | `make signoff-checks` | the same sign-off runs and own checks on the layouts already built |
 | `make handoff` | hand-off views of every level in `build/handoff` from the routed databases and the sign-off extraction, then their read-back check (`make handoff-check`) |
 | `make scan-flush` | shift simulation through every chain of the routed netlists, and its bad inputs |
@@ -284,7 +287,7 @@ The main commands are listed below.
 | `make -f flow/flow.mk slice-gds` | slice through synthesis, floorplan, placement, tree, routing, ECO and GDS (`center-gds` for the center) |
 | `make -f flow/vlsu/top.mk top-abstract top-gds` | partition views from the routed partitions, then the top to GDS (with the floorplan check after placement, and the routed ECO stages `top-route-eco` and `top-slew-eco`) and its tap arrival report |
 | `scripts/own_checks.sh all` | the targets that `signoff` does not measure, and flat timing across both levels at SS and FF in both modes |
-| `make signoff-eco` | release 1.1: release 1.0.1 rebuilt by the frozen flow, the start check, the slice ECO beside the top's rebuild, the top's GDS streamed again, `signoff run` on the slice ECO, the center and the top ECO, the own checks and the hand-off in the release tree, and `signoff run --release` on both ECO levels (`eco/signoff.sh`) |
+| `make signoff-eco` | the same as `make signoff` |
 | `make eco-copy` | the RTL, model, bench and tests with the `eco/` patches applied, in `build/eco/src` (`make eco-bench` runs the bench there) |
 | `make eco-synth` | the patched slice synthesized with the frozen settings |
 | `make eco-start` | the final database, netlist and DEF of each level against R6's hashes; `make eco-start-bad` shows it stop on a changed database |
