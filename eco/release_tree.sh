@@ -23,10 +23,23 @@ tree=$(cd "$tree" && pwd)
 for entry in "$root"/* "$root"/.ci; do
   name=$(basename "$entry")
   case $name in
-    build) ;;
+    build | signoff) ;;
     rtl | model | tb | tests) ln -s "$root/build/eco/src/$name" "$tree/$name" ;;
     *) ln -s "$entry" "$tree/$name" ;;
   esac
+done
+
+# Sign-off configurations: links to release 1.0.1's, except the partitions'
+# power at SS, which scripts/power_macros.py writes for release 1.1 here and
+# not over the committed file
+mkdir -p "$tree/signoff"
+for entry in "$root"/signoff/*; do
+  name=$(basename "$entry")
+  if [ "$name" = vlsu_power_ss.toml ]; then
+    cp "$entry" "$tree/signoff/$name"
+  else
+    ln -s "$entry" "$tree/signoff/$name"
+  fi
 done
 for name in rtl model tb tests; do
   if [ ! -d "$root/build/eco/src/$name" ]; then
