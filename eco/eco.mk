@@ -152,11 +152,13 @@ eco-slice-views:
 	cmp $(ECO_BLOCKS)/vlsu_slice.lef $(BUILD_DIR)/blocks/vlsu_slice.lef
 
 # The released top's DEF streamed again with the ECO slice's GDS alone,
-# beside release 1.0.1's center views
+# beside release 1.0.1's center views (LEF, Liberty and the insertion delays
+# that the tap report reads)
 eco-top-gds:
 	eco/start_check.sh $(BUILD_DIR) vlsu_center vlsu
 	mkdir -p $(ECO_TOP_WORK)/logs/asap7/vlsu/base
-	cp $(BUILD_DIR)/blocks/vlsu_center.lef $(BUILD_DIR)/blocks/vlsu_center_*.lib $(ECO_BLOCKS)/
+	cp $(BUILD_DIR)/blocks/vlsu_center.lef $(BUILD_DIR)/blocks/vlsu_center_*.lib \
+	  $(BUILD_DIR)/blocks/vlsu_center_*.insertion $(ECO_BLOCKS)/
 	mkdir -p $(ECO_TOP)
 	cp $(RELEASE_TOP)/6_final.def $(ECO_TOP)/6_final.def
 	$(call orfs,vlsu,$(DONT_USE_PLACE)) WORK_HOME=$(ECO_TOP_WORK) BLOCK_DIR=$(ECO_BLOCKS) \

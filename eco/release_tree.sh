@@ -23,11 +23,17 @@ tree=$(cd "$tree" && pwd)
 for entry in "$root"/* "$root"/.ci; do
   name=$(basename "$entry")
   case $name in
-    build | signoff) ;;
+    build | signoff | flow) ;;
     rtl | model | tb | tests) ln -s "$root/build/eco/src/$name" "$tree/$name" ;;
     *) ln -s "$entry" "$tree/$name" ;;
   esac
 done
+
+# The flow's scripts: a copy with eco/handoff.patch, so that the hand-off's
+# source check finds the slice ECO run's database under the path that run
+# read it by
+cp -r "$root/flow" "$tree/flow"
+patch -p1 --forward --no-backup-if-mismatch -s -d "$tree" < "$root/eco/handoff.patch"
 
 # Sign-off configurations: links to release 1.0.1's, except the partitions'
 # power at SS, which scripts/power_macros.py writes for release 1.1 here and

@@ -103,6 +103,24 @@ in_tree() {
   (cd build/eco/release && "$@")
 }
 
+# The hand-off of release 1.1 in its tree. The slice ECO run read its
+# database as build/eco/flow/.../eco/6_final.odb, and under the slice's own
+# path it names release 1.0.1's database, its frozen start. The source
+# check must refuse that pairing, then take the ECO's path
+# (eco/handoff.patch on the tree's copy of flow/).
+ECO_SLICE_DB=build/eco/flow/vlsu_slice/results/asap7/vlsu_slice/eco/6_final.odb
+handoff() (
+  # The manifest names the checkout's commit and state, wherever build/ is
+  export GIT_DIR=$PWD/.git GIT_WORK_TREE=$PWD
+  cd "${1:-build/eco/release}" || exit 1
+  if python3 flow/handoff/sources.py build/flow build/signoff vlsu_slice; then
+    echo "handoff: the source check took the slice ECO run as a run on release 1.0.1's slice"
+    exit 1
+  fi
+  echo "handoff: the source check refused the slice ECO run under release 1.0.1's path, as it must"
+  HANDOFF_SIGNOFF_DB="vlsu_slice=$ECO_SLICE_DB" make handoff
+)
+
 named partitions top-abstract top-gds eco-slice eco-slice-views signoff-vlsu_slice_eco \
   release-vlsu_slice_eco signoff-vlsu_center eco-start eco-top eco-release-tree signoff-vlsu_eco \
   power-slow scan-flush xcheck own-checks handoff release-vlsu_eco
@@ -132,7 +150,7 @@ if step partitions partitions; then
       step release-vlsu_eco signoff run signoff/vlsu_eco.toml --release \
         --out build/signoff-release/vlsu_eco &
     fi
-    step own-checks in_tree scripts/own_checks.sh && step handoff in_tree make handoff
+    step own-checks in_tree scripts/own_checks.sh && step handoff handoff
     wait
     verdict_of release-vlsu_eco
   fi
