@@ -181,3 +181,17 @@ eco-edge2:
 	  $(eco_slice_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/edge2_timing.tcl RUN_LOG_NAME_STEM=eco_edge2_start
 	EDGE2_DB=6_final.odb EDGE2_SPEF=$(ECO_SLICE)/6_final.spef \
 	  $(eco_slice_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/edge2_timing.tcl RUN_LOG_NAME_STEM=eco_edge2
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-slice-picture
+
+# The routed ECO slice with the cells that the start does not hold
+# highlighted, scaled into doc/images
+eco-slice-picture:
+	QT_QPA_PLATFORM=offscreen $(eco_slice_orfs) run OR_ARGS=-gui \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/slice_picture.tcl RUN_LOG_NAME_STEM=eco_picture
+	convert $(ECO_SLICE_WORK)/vlsu_slice_eco_final.png -resize 800x -colors 50 \
+	  $(PROJECT_ROOT)/doc/images/vlsu_slice_eco_final.png

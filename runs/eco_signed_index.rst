@@ -249,6 +249,16 @@ power at TT                   24.17 mW        24.30 mW
 LEF                           .               equal to R6's
 ============================  ==============  ==============
 
+Figure 1 shows SE7's routed slice with the 554 cells that the start does
+not hold highlighted (``make eco-slice-picture``, ``eco/slice_picture.tcl``;
+the 974 fill cells that the route put back under new names are left out).
+They lie in the address unit's corner, beside the registers of bits 16 to
+31 that they feed.
+
+.. figure:: ../doc/images/vlsu_slice_eco_final.png
+
+   Figure 1. Slice of release 1.1 (SE7) with the ECO's cells highlighted
+
 
 3 Timing at edge 2
 ==================
@@ -324,7 +334,10 @@ slice and top GDS passed: the levels check holds both partitions
 each slice counts with the 24.3 mW of its ECO run, the top's power is
 135.8 mW at TT (R6: 135.3 mW), the macro views of both partitions equal
 their LEFs, and LVS traces all 20,263 nets and 1,595 port labels. The
-power figure was recorded again with ``--only power,levels --record``.
+power figure was recorded again with ``--only power,levels --record``. A
+whole run of the configuration on the same layouts then gave ``SIGNOFF
+PASS vlsu_eco: 32 passed``, the record check among them (19 figures within
+the record).
 
 The slice ECO of SE7 took about 0.5 minutes for the edit, 4 for
 placement, repair and global route, 29 for the detailed route and 2 for
@@ -341,7 +354,36 @@ target checks with flat timing across release 1.1's three levels
 passed: flat setup +10.2 ps at SS, hold +27.9 ps at SS and +4.7 ps at FF,
 insertion delay 547.8 ps, skew 46.6 ps at SS and a flat tap spread of
 6.7 ps at SS and 7.2 ps at FF (R6: 47.4, 6.7 and 6.7 ps), with every
-unannotated driver in a class that has no wire. Not done yet: the power
-at SS and the hand-off of release 1.1 in the release tree, ``make
-signoff-eco`` from a clean clone, and the release runs.
+unannotated driver in a class that has no wire.
+
+Power at SS runs in the tree as in release 1.0.1: each partition's
+``--only power`` run with ``signoff/*_ss.toml``, then
+``scripts/power_macros.py`` and the top's. The tree's ``signoff/`` is a
+folder of links with the generated ``vlsu_power_ss.toml`` copied, so that
+the script writes release 1.1's partition figures there and not over
+release 1.0.1's committed file. On SE7 and the released top it gave
+22.45 mW for the slice (R6: 22.34 mW), 16.58 mW for the center (equal) and
+121.3 mW for the top (R6: 120.9 mW).
+
+The hand-off (``make handoff``) first failed in the tree: its source check
+binds each level's views to the sign-off run that extracted them by the
+database's digest under the path ``build/flow/LEVEL/.../base/6_final.odb``.
+The slice ECO run read its database as
+``build/eco/flow/vlsu_slice/results/asap7/vlsu_slice/eco/6_final.odb``, and
+under the slice's own path it records its frozen start, release 1.0.1's
+slice, so the check refused it, rightly. ``eco/handoff.patch``, applied by
+``eco/release_tree.sh`` to the tree's copy of ``flow/``, lets the check take
+a level's path from ``HANDOFF_SIGNOFF_DB``, and still compares the digest
+of the present database. The hand-off step of ``eco/signoff.sh`` runs the
+patched check without that setting first and requires it to fail, then
+makes the views with it. The tree's ECO views also lacked the center's
+insertion files, which the tap report reads; ``make eco-top-gds`` now
+copies them with the center's LEF and Liberty. With both, the hand-off of
+release 1.1 on SE7 and the released top passed with its read-back check:
+the views of every level written, the largest difference of a clock tree
+path arc from its reference 9.5 ps at SS (the top's falling minimum; 10 ps
+tolerance), every bad input rejected, in 7 minutes.
+
+Not done yet: ``make signoff`` (``eco/signoff.sh``) from a clean clone, and
+the release runs.
 

@@ -217,8 +217,8 @@ Done on main, for release 1.1:
   (the sign-bit mutant), which the top ECO configuration lists as a fault
 - the function checks of both ECO configurations on the patched copy, in CI
 - the start check against R6's hashes, seen to stop on a changed database
-  (`make eco-start-bad`). R7, a clean rebuild of release 1.0.1 in this
-  session, equals R4 and R6 at every stage and level, and passes it
+  (`make eco-start-bad`). R7, a clean rebuild of release 1.0.1 on this
+  machine, equals R4 and R6 at every stage and level, and passes it
   ([routing record, Section 17.3](runs/routing.rst))
 - the edit, derived before the first ECO run: 124 registers change, 548
   cells are added and 505 removed ([Signed index offsets by ECO,
@@ -231,24 +231,28 @@ Done on main, for release 1.1:
   the patched synthesis proven. Six runs before it failed, on DRT-1231 and
   on new nets left without global route guides ([Signed index offsets by
   ECO, Section 2](runs/eco_signed_index.rst))
-- the top ECO configuration on SE7's slice gave `SIGNOFF PASS` (31 passed):
-  the frozen check against the released DEF with every figure zero, the
-  levels check on the slice's ECO run, LVS and DRC on the GDS streamed
-  again, setup +12.6 ps and hold +8.3 ps, and the fault without the sign
-  extension failing the top's bench The ECO
+- the top ECO configuration on SE7's slice gave `SIGNOFF PASS` (32
+  passed, the record check among them): the frozen check against the
+  released DEF with every figure zero, the levels check on the slice's ECO
+  run and the center's, LVS and DRC on the GDS streamed again, setup
+  +12.6 ps and hold +8.3 ps, power 135.8 mW at TT, and the fault without
+  the sign extension failing the top's bench. Earlier runs of it held only
+  the center in the levels check and read 38.6 mW, since a `netlist` key
+  made the slice a plain macro to `signoff`; the key is gone. The ECO
   slice's LEF equals release 1.0.1's, and the top's GDS streamed again from
-  its DEF holds exactly the ECO slice's and the center's cells
-  (`make eco-gds-check`, which fails on release 1.0.1's top GDS)
+  its DEF holds exactly the ECO slice's and the center's cells (`make
+  eco-gds-check`, which fails on release 1.0.1's top GDS)
+- in the release tree on SE7: the scan flush, the four-state check, the own
+  target checks with flat timing (flat setup +10.2 ps, hold +27.9 ps at SS
+  and +4.7 ps at FF, tap spread 6.7 and 7.2 ps), the power at SS (121.3 mW,
+  R6 120.9 mW) and the hand-off with its read-back check, through
+  `eco/handoff.patch` on the tree's copy of the flow scripts ([Signed index
+  offsets by ECO, Section 4](runs/eco_signed_index.rst))
 
 Open for release 1.1:
 
-- the power at SS and the hand-off of release 1.1 in the release tree
-  (the scan flush, the four-state check and the own target checks with
-  flat timing passed there: flat setup +10.2 ps, hold +27.9 ps at SS and
-  +4.7 ps at FF, tap spread 6.7 and 7.2 ps), `make signoff-eco` from a
-  clean clone, and the release runs
-- the top ECO run's power reads 38.6 mW against R6's 135.3 mW, since the
-  four slices' power is not counted in it; the cause is not yet found
+- `make signoff` (release 1.1) from a clean clone, and the release runs of
+  both ECO levels
 - the geometric comparison and the start check cover the layouts, not the
   kit's files or the tools (ECO-12)
 
