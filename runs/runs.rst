@@ -92,9 +92,9 @@ R5     vlsu         GDS          +12.8       .        +8.3      0         0     
 R6     vlsu_slice   GDS          +57.7       0        +6.5      0         0      3,220.6      make signoff, clean clone; equal to R4
 R6     vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      make signoff, clean clone; equal to R4
 R6     vlsu         GDS          +12.8       .        +8.3      0         0      2,766.8      equal to R4's top; release 1.0.1
-R7     vlsu_slice   GDS          +57.7       0        +6.5      0         0      3,220.6      layouts only, this session; equal to R6
-R7     vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      layouts only, this session; equal to R6
-R7     vlsu         GDS          +12.8       .        +8.3      0         0      2,766.8      layouts only, this session; equal to R6
+R7     vlsu_slice   GDS          +57.7       0        +6.5      0         0      3,220.6      layouts only, clean rebuild; equal to R6
+R7     vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      layouts only, clean rebuild; equal to R6
+R7     vlsu         GDS          +12.8       .        +8.3      0         0      2,766.8      layouts only, clean rebuild; equal to R6
 SE1    vlsu_slice   ECO route    .           .        .         .         .      .            signed index; DRT-1231 on a scan enable
 SE2    vlsu_slice   ECO route    .           .        .         .         .      .            pin_access first; DRT-1231 again
 SE3    vlsu_slice   ECO route    .           .        .         .         .      .            -no_pin_access; DRT-1231 again
