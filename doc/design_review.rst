@@ -434,12 +434,19 @@ Table 3. Findings on the release 1.1 plan
        release 1.1 performs the lane at 0x0001_0063 and release 1.0.1
        faults it.
      - high
-     - The top's ECO configuration also names the ECO slice's netlist. The
-       own checks, the power runs and the hand-off of release 1.1 run in a
-       tree (``eco/release_tree.sh``) whose slice is the ECO slice, with
-       its sign-off extraction, and whose sources are the patched copy.
-     - The top's ECO run, and the own checks and ``make handoff`` in the
-       release tree, whose manifest names the slice's ECO run.
+     - The top's sign-off reads a hardened slice by its LEF, Liberty, GDS
+       and RTL, and the slice's run by the report that the configuration
+       names; a ``netlist`` key there made ``signoff`` take the slice as a
+       plain macro, which left it out of the levels check and counted no
+       power for it, so the key was taken out again. The netlists are read
+       where they matter: the own checks with flat timing, the scan flush,
+       the four-state check, the power runs and the hand-off of release
+       1.1 run in a tree (``eco/release_tree.sh``) whose slice is the ECO
+       slice, with its sign-off extraction, and whose sources are the
+       patched copy.
+     - The top's ECO run, whose levels check names the slice's ECO run, and
+       the own checks, the scan flush and ``make handoff`` in the release
+       tree, whose manifest names the slice's ECO run.
    * - ECO-6
      - A signed-off layout is filled, so the routed slice has no free site.
        New cells can be placed only where fill is taken out, and fill that
