@@ -7,7 +7,8 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-logs=build/signoff-logs
+# Absolute, since a step may run in another folder (the release tree)
+logs=$PWD/build/signoff-logs
 mkdir -p "$logs"
 
 steps=()
@@ -88,16 +89,16 @@ center_branch() {
   verdict_of signoff-vlsu_center
 }
 
-# Power at the slow corner of release 1.1, in its own tree
-power_slow() {
-  local level
-  cd build/eco/release || return 1
+# Power at the slow corner of release 1.1, in its own tree. The body is a
+# subshell, so that its change of folder ends with it.
+power_slow() (
+  cd build/eco/release || exit 1
   for level in vlsu_slice vlsu_center; do
-    signoff run "signoff/${level}_ss.toml" --only power --out "build/power/${level}_ss" || return 1
+    signoff run "signoff/${level}_ss.toml" --only power --out "build/power/${level}_ss" || exit 1
   done
   python3 scripts/power_macros.py &&
     signoff run signoff/vlsu_ss.toml --only power --out build/power/vlsu_ss
-}
+)
 
 in_tree() {
   (cd build/eco/release && "$@")
