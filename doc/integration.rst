@@ -467,11 +467,23 @@ Release  Index operand  Address       Outcome
 1.1      0xFFFF_FFF0    0x0001_0010   in the window, performed
 =======  =============  ============  ===========================
 
-Release 1.1 is not declared yet. Its slice ECO (run SE7) is signed off at
-its own level, with setup +64.4 ps at SS and hold +6.0 ps, and its LEF
-equals release 1.0.1's. The top's sign-off on it and the hand-off views of
-release 1.1 are still to come, so every other figure in this datasheet is
-release 1.0.1's, from R6.
+Release 1.1 is signed off at every level but not declared yet. In run R8
+(commit ``6bb5a19``), a clean build of release 1.0.1 equal to R6 at every
+level, the slice ECO gave ``SIGNOFF PASS`` at its level and at the release
+bars, with setup +64.4 ps at SS (release 1.0.1: +134.1 ps) and hold
++6.0 ps, 554 cells added, 505 removed and none moved, and a LEF equal to
+release 1.0.1's. The top, whose layout is release 1.0.1's, gave ``SIGNOFF
+PASS`` at its level and at the release bars with the ECO slice's views:
+setup +12.6 ps and hold +8.3 ps, power 135.8 mW at TT and 121.3 mW at SS.
+Flat timing across the three levels gave setup +10.2 ps at SS and hold
++27.9 ps at SS and +4.7 ps at FF, insertion delay 547.8 ps at SS and
+346.0 ps at FF, skew 46.6 and 34.9 ps and a tap spread of 6.7 and 7.2 ps.
+The hand-off views of release 1.1 were written and read back in R8. R8's
+``make signoff`` still ended with a failed verdict, since one passed step
+(the power at SS) could not write its status; the script is fixed, and
+release 1.1 is declared only when ``make signoff`` of the fixed commit
+passes from a clean clone. Until then every other figure in this datasheet
+is release 1.0.1's, from R6, and its views are release 1.0.1's.
 
 11 Open items
 =============

@@ -384,6 +384,75 @@ the views of every level written, the largest difference of a clock tree
 path arc from its reference 9.5 ps at SS (the top's falling minimum; 10 ps
 tolerance), every bad input rejected, in 7 minutes.
 
-Not done yet: ``make signoff`` (``eco/signoff.sh``) from a clean clone, and
-the release runs.
+
+5 Release run R8
+================
+
+R8 is ``make signoff`` of release 1.1 (``eco/signoff.sh``,
+``SIGNOFF_RUN=R8``) on a clean clone of commit ``6bb5a19`` under
+``/var/cache``, a path other than the working checkout's, with ``build/``
+empty. It started on 2026-12-27 at 17:56 UTC and ended at 21:42 UTC
+(3 h 46 min), on the machine of R7 (OpenROAD 26Q2, Yosys 0.69, KLayout
+0.30.8, Verilator 5.046, Icarus Verilog 13.0, ``signoff`` 1.6d), beside
+two CI runs and development runs during its first two hours. Table 6 lists
+its steps.
+
+Table 6. Steps of R8
+
+=========================  ========  ==================================================
+Step                       Time (s)  Result
+=========================  ========  ==================================================
+partitions                 3,063     slice and center to GDS by the frozen flow
+top-abstract               370       partition views
+top-gds                    7,723     top to GDS by the frozen flow
+signoff-vlsu_center        545       ``SIGNOFF PASS vlsu_center: 27 passed``
+eco-slice                  1,815     edit, placement and route, final report and GDS;
+                                     detailed route 21.9 min, no DRT-1231
+eco-slice-views            52        LEF equal to release 1.0.1's
+signoff-vlsu_slice_eco     236       ``SIGNOFF PASS vlsu_slice_eco: 29 passed``
+release-vlsu_slice_eco     288       ``SIGNOFF PASS`` at the release bars
+eco-start                  1         all 9 files equal release 1.0.1 (R6)
+eco-top                    60        top GDS streamed again; GDS check passed
+eco-release-tree           1         release tree written
+signoff-vlsu_eco           1,123     ``SIGNOFF PASS vlsu_eco: 31 passed``
+power-slow                 339       slice 22.45 mW, center 16.58 mW, top 121.3 mW at SS;
+                                     status not written (see below)
+scan-flush                 220       every chain shifts at its traced length
+xcheck                     42        no control output unknown after reset
+own-checks                 258       every own target met, flat timing passed
+handoff                    624       views of every level, read-back check passed
+release-vlsu_eco           1,201     ``SIGNOFF PASS`` at the release bars
+=========================  ========  ==================================================
+
+Every level of the rebuilt release 1.0.1 equals R6 at every file of the
+routing record's Table 18, and R8's ECO slice equals SE7's in its final
+database, netlist and DEF (sha1 ``3998dfc1``, ``46171206`` and
+``e8c6010d``), so the ECO repeats exactly from its start. Every figure
+of Table 5 and of Section 4 is therefore R8's as well: slice setup
++64.4 ps and hold +6.0 ps, top setup +12.6 ps and hold +8.3 ps, power
+135.8 mW at TT and 121.3 mW at SS, flat setup +10.2 ps, hold +27.9 ps at
+SS and +4.7 ps at FF, insertion delay 547.8 ps, skew 46.6 ps, tap spread
+6.7 and 7.2 ps, and a largest arc difference in the read-back of 9.5 ps
+of 10. The hand-off manifest names R8 for every level and the commit
+``6bb5a19`` with a clean working tree.
+
+Every step passed, but ``make signoff`` ended with ``make signoff: failed
+or not run: power-slow`` and exit 1. The step ran in the release tree
+(``cd build/eco/release``) in the shell that then wrote its status into
+``build/signoff-logs``, a path relative to the checkout, which did not
+exist in the tree; the step's log shows its three runs passed, but its
+status file was never written, and the verdict counts a step without one
+as failed. Commit ``62a0ce5`` makes the status folder absolute and runs
+the step in a subshell; a small harness that runs the step function with
+stubbed commands shows the old script counting the passed step as failed
+and the new one counting it as passed. Release 1.1 is not declared on R8,
+since its ``make signoff`` did not pass. R9, the same run on commit
+``62a0ce5``, was started on 2026-12-27 at 21:43 UTC and had not ended when
+this record was written.
+
+R8's clone had no lock folder beside it, so its runs report the lock check
+as not applicable. ``signoff lock`` on a clean clone of ``6bb5a19`` beside
+the working checkout gave ``LOCK PASS`` (0 of 27 locked files missing or
+changed), and ``signoff run --only lock`` passed with the slice ECO, the
+top ECO and the center configurations there.
 

@@ -12,26 +12,24 @@ partition, one center partition and a top level. The specification is
 [doc/interface.rst](doc/interface.rst), and the review findings are in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed top level, run R6](doc/images/vlsu_final.png)
+![Routed top level, run R6, which release 1.1 keeps](doc/images/vlsu_final.png)
 
-**Release 1.0.1 is commit `bea178d`, signed off end to end by run R6.** R6
-is `make signoff` on a clean clone of that commit at a path other than the
-working checkout's, with `build/` empty. It rebuilt every level from the RTL
-to GDS, gave `SIGNOFF PASS` at the slice, the center and the top, passed
-the power at SS, the scan flush, the four-state check, the own target
-checks and the hand-off views with their read-back check, and then gave
-`SIGNOFF PASS` in `signoff run --release` at each level, with every step
-passed and `signoff/pending` empty. The design is therefore **signed off**,
-with the open items listed under Status. R6's layouts are equal to those of
-R4 and R5, two earlier clean builds of the same layout flow at other paths,
-at every level to the final database, netlist and DEF
-([routing record, Section 17](runs/routing.rst)). The slice and the center
-are those of release 1.0 (S13 and C9). R6 ended with `make signoff: every
-step passed` after 6 h 5 min. Its top's figures were then written into
-`runs/signoff.csv` by `signoff run --record` on R6's build (commit
-`013ad33`), in place of R2's. The commits on main after `bea178d` change
-only the documents, the run records, the CI script and that record. The RTL
-is frozen at commit
+**Release 1.0.1 is commit `bea178d`, signed off end to end by run R6, and is
+the current release.** R6 is `make signoff` on a clean clone of that commit
+(today's `make signoff-1.0.1`) at a path other than the working
+checkout's, with `build/` empty. It rebuilt every level from the RTL to
+GDS, gave `SIGNOFF PASS` at the slice, the center and the top, passed the
+power at SS, the scan flush, the four-state check, the own target checks
+and the hand-off views with their read-back check, and then gave `SIGNOFF
+PASS` in `signoff run --release` at each level, with every step passed and
+`signoff/pending` empty. R6's layouts are equal to those of R4 and R5, two
+earlier clean builds of the same layout flow at other paths, and of R7 and
+R8, two later rebuilds, at every level to the final database, netlist and
+DEF ([routing record, Section 17](runs/routing.rst)). The slice and the
+center are those of release 1.0 (S13 and C9). R6 ended with `make signoff:
+every step passed` after 6 h 5 min. Its top's figures were then written
+into `runs/signoff.csv` by `signoff run --record` on R6's build (commit
+`013ad33`), in place of R2's. The RTL of release 1.0.1 is frozen at commit
 `e842cea`, which removed the center's unread registers from the RTL of
 commit `40ca8ae`, with equivalence proven by `make equivalence`.
 
@@ -44,57 +42,87 @@ path, so a rebuild may make another top than R3's.
 | 1.0 | `506c62d` | R3 | first release, every level signed off |
 | 1.0.1 | `bea178d` | R6 | the top's port registers are kept by name, since a sort of their handles followed the heap layout and a clean build could make another top; the Liberty views carry clock tree path arcs from each level's own timing, held to the tap report and flat timing by the read-back check; the hand-off manifest names the runs from stamps of the layout steps; flat timing and the read-back fail on an unannotated driver outside the classes that have no wire. The RTL, the floorplan and every target are unchanged, and only the top's layout is new |
 
-**Release 1.1, signed index offsets, is in progress and not declared.** It
-takes the index of an indexed access as a signed 16-bit offset
-(specification, Section 2.2), and is made as an ECO on release 1.0.1's
-layouts, as the requirements lay down for a change after sign-off. The
-frozen RTL, bench, model and flow of release 1.0.1 stay as they are, and
-`make signoff-1.0.1` still rebuilds and signs off release 1.0.1 on its own.
+**Release 1.1, signed index offsets, is signed off at every level but not
+yet declared.** It takes each index of an indexed access as a signed
+16-bit offset, `A(i) = base + sext(index[i])` modulo 2^32 (specification,
+Section 2.2): indices 16'h8000 to 16'hFFFF now reach base - 32,768 to
+base - 1 instead of base + 32,768 to base + 65,535. It is made as an ECO on
+release 1.0.1's layouts, as the requirements lay down for a change after
+sign-off: the slice gains 554 cells and loses 505 (none moved), 1,521 of
+its nets are routed again, its LEF is unchanged, and the top and the center
+are release 1.0.1's. `make signoff` now builds release 1.1
+(`eco/signoff.sh`, also `make signoff-eco`), and `make signoff-1.0.1`
+still rebuilds and signs off release 1.0.1 on its own.
+
+R8, `make signoff` on a clean clone of commit `6bb5a19` at a path other
+than the working checkout's with `build/` empty, rebuilt release 1.0.1 by
+its frozen flow and found every level's final database, netlist and DEF
+equal to R6's, edited and routed the slice again, streamed the released
+top's DEF with the ECO slice's GDS, gave `SIGNOFF PASS` at the slice ECO
+(`signoff/vlsu_slice_eco.toml`), the center and the top ECO
+(`signoff/vlsu_eco.toml`) and `SIGNOFF PASS` at the release bars at both
+ECO levels, and passed the power at SS, the scan flush, the four-state
+check, the own target checks with flat timing and the hand-off with its
+read-back check on release 1.1, in 3 h 46 min. Its verdict was still `make
+signoff: failed or not run: power-slow`: that step passed, but it ran in
+the release tree and could not write its status file into the relative
+log folder, so the verdict counted it as failed. Commit `62a0ce5` fixes the
+script, and release 1.1 is declared only once `make signoff` of that
+commit passes from a clean clone (run R9, started after R8). The commits
+on main after `62a0ce5` change only the documents, the run records and
+`doc/images`.
+
+The frozen RTL, bench, model and flow of release 1.0.1 stay as they are.
 The RTL, model and bench changes are patches in `eco/`, which `make
-eco-copy` applies to a copy under `build/eco/src`. `make signoff`
-(`eco/signoff.sh`, also named `make signoff-eco`) rebuilds release 1.0.1,
-compares its
-final databases, netlists and DEFs with R6's hashes (`eco/release_1.0.1.sha1`)
-and stops on a mismatch, edits the routed slice (`eco/derive_edit.py`,
-`eco/slice_edit.tcl`, `eco/slice_route.tcl`), streams the released top's DEF
-again with the ECO slice's GDS, and signs off the slice ECO
-(`signoff/vlsu_slice_eco.toml`) and the top ECO (`signoff/vlsu_eco.toml`)
-with the own checks and the hand-off of release 1.1 in a tree of its own
-(`eco/release_tree.sh`). The ECO and its state are recorded in
-[Signed index offsets by ECO](runs/eco_signed_index.rst).
+eco-copy` applies to a copy under `build/eco/src`. The slice edit is
+derived from the patched synthesis (`eco/derive_edit.py`), made on the
+routed slice (`eco/slice_edit.tcl`) and routed on the touched nets alone
+(`eco/slice_route.tcl`, `eco/slice_droute.tcl`). The own checks, the power
+at SS and the hand-off of release 1.1 run in a tree of their own
+(`eco/release_tree.sh`), whose sources are the patched copy and whose
+slice is the ECO slice, with `eco/handoff.patch` on its copy of the flow
+scripts. The ECO is recorded in [Signed index offsets by
+ECO](runs/eco_signed_index.rst).
+
+![Slice of release 1.1 with the ECO's 554 cells highlighted, run SE7 (equal to R8)](doc/images/vlsu_slice_eco_final.png)
 
 ## Targets
 
 The measured figures below come from R6, the release run of 1.0.1 (run
-record in [routing record, Section 17](runs/routing.rst)). Partition
-figures are `signoff run`'s on the extracted layouts, and the top's come
-from `signoff run` on R6's top and from flat timing across both levels
-(`scripts/own_checks.sh`) on the extracted layouts of all three levels.
+record in [routing record, Section 17](runs/routing.rst)), and from R8,
+the run of release 1.1 (run record in [Signed index offsets by ECO,
+Section 5](runs/eco_signed_index.rst)), whose every step passed although
+its verdict did not (see above). Partition figures are `signoff run`'s on
+the extracted layouts, and the top's come from `signoff run` on the top
+and from flat timing across both levels (`scripts/own_checks.sh`, for
+release 1.1 in its release tree) on the extracted layouts of all three
+levels. The sources name R6; R8 ran the same checks with the ECO
+configurations.
 SRAM paths and power are estimates, since the macro's timing and power
 views are typical only. The run records are listed in
 [Minla-VLSU runs](runs/runs.rst).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, setup | 943 ps | slice +134.1 ps, center +10.2 ps, top +12.8 ps. Flat timing +10.2 ps | `signoff run` at each level of R6, flat timing on R6 |
-| Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +6.5 ps, center +4.7 ps, top +8.3 ps in both modes. Flat timing +27.9 ps at SS and +4.7 ps at FF in both modes. Slice-center crossings +52.9 ps and +26.6 ps at FF | `signoff run` at each level of R6, flat timing on R6 |
-| Request inputs, `req_ready`, responses | 380, 470, 425 ps | met. Port-register skew 18.1 ps, with the registers beside their pins (within 21.3 um) | `signoff run` on R6's top |
-| Throughput | at least 67.8 GB/s | 67.869 GB/s over a 2,048-cycle window, `req_ready` never low | bench `+test=workload` |
-| Load latency | at most 20 cycles | 17 cycles | bench `+test=workload` |
-| Stream at replay depth 2 and 8 | no fall of `req_ready` | passes at both | `make depth` |
-| Coverage (sign-off bar) | 90% of lines and branches | passes at every level | `signoff run` at each level |
-| Utilization | slice 53%, center 50% | 53.2% and 50.4% at floorplan, 56.4% and 55.2% routed | `scripts/own_checks.sh` on R6 |
-| Channels between partitions | at most 12 um | 11.66 and 11.77 um vertical, 2.21 um horizontal | `scripts/own_checks.sh` on R6 |
-| Insertion delay | at most 600 ps from the corner port to any flop | 547.8 ps at SS, 343.5 ps at FF | flat timing on R6 |
-| Skew | at most 100 ps | 47.4 ps at SS and 32.3 ps at FF over every flop | flat timing on R6 |
-| Tap spread | at most 12 ps | 6.7 ps at SS and at FF in flat timing. The tap report, which takes each partition's mean insertion whatever the slew at its pin, gives 3.0, 4.6 and 8.0 ps at SS, TT and FF | flat timing and `make -f flow/vlsu/top.mk top-taps` on R6 |
-| Hold buffers | under 10% of cell area | slice 1.0%, center 1.1%, top 8.1% | `scripts/own_checks.sh` on R6 |
-| SLVT cells | at most 35% | slice 0.20%, center 0.18%, top 0.83% | `scripts/own_checks.sh` on R6 |
-| Power on the workload | estimate | 135.3 mW at TT, 120.9 mW at SS (top's own cells 18.3 and 15.0 mW) | `signoff run` on R6 at TT, `--only power` with `signoff/*_ss.toml` at SS |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.47%, center 0.66%, top 1.72% | `signoff run` at each level of R6 |
-| Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of its own of at most 226; every chain shifts at its traced length before and after a capture cycle | `scripts/own_checks.sh` on R6, `scripts/scan_flush.sh full` on R6's routed netlists |
-| No control output unknown after reset | four-state simulation | passes at every level with a reset of the minimum 6 edges | `scripts/xcheck.sh` on R6's routed netlists |
-| Placed cells | about 110,000 | 112,927: 4 × 17,148 (slice), 28,031 (center) and 16,304 (top) | `placed_cells` of `signoff run` at each level of R6 |
+| Target | Limit | Release 1.0.1 (R6) | Release 1.1 (R8) | Source |
+|---|---|---|---|---|
+| Clock at SS, 0.63 V, 100 C, setup | 943 ps | slice +134.1 ps, center +10.2 ps, top +12.8 ps. Flat timing +10.2 ps | slice +64.4 ps, center +10.2 ps, top +12.6 ps. Flat timing +10.2 ps | `signoff run` at each level of R6, flat timing on R6 |
+| Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +6.5 ps, center +4.7 ps, top +8.3 ps in both modes. Flat timing +27.9 ps at SS and +4.7 ps at FF in both modes. Slice-center crossings +52.9 ps and +26.6 ps at FF | slice +6.0 ps, center +4.7 ps, top +8.3 ps. Flat timing +27.9 ps at SS and +4.7 ps at FF. Crossings +53.4 and +25.9 ps at FF | `signoff run` at each level of R6, flat timing on R6 |
+| Request inputs, `req_ready`, responses | 380, 470, 425 ps | met. Port-register skew 18.1 ps, with the registers beside their pins (within 21.3 um) | met (release 1.0.1's top) | `signoff run` on R6's top |
+| Throughput | at least 67.8 GB/s | 67.869 GB/s over a 2,048-cycle window, `req_ready` never low | 67.869 GB/s, the workload performing 40,643 lanes as in 1.0.1 | bench `+test=workload` |
+| Load latency | at most 20 cycles | 17 cycles | 17 cycles | bench `+test=workload` |
+| Stream at replay depth 2 and 8 | no fall of `req_ready` | passes at both | passes at both on the patched copy (its `tests/run_bench.sh` at depths 2 and 8, run by hand on commit `62a0ce5`) | `make depth` |
+| Coverage (sign-off bar) | 90% of lines and branches | passes at every level | passes at both ECO levels | `signoff run` at each level |
+| Utilization | slice 53%, center 50% | 53.2% and 50.4% at floorplan, 56.4% and 55.2% routed | slice 56.5% routed; the rest as 1.0.1 | `scripts/own_checks.sh` on R6 |
+| Channels between partitions | at most 12 um | 11.66 and 11.77 um vertical, 2.21 um horizontal | as 1.0.1 | `scripts/own_checks.sh` on R6 |
+| Insertion delay | at most 600 ps from the corner port to any flop | 547.8 ps at SS, 343.5 ps at FF | 547.8 ps at SS, 346.0 ps at FF | flat timing on R6 |
+| Skew | at most 100 ps | 47.4 ps at SS and 32.3 ps at FF over every flop | 46.6 ps at SS and 34.9 ps at FF | flat timing on R6 |
+| Tap spread | at most 12 ps | 6.7 ps at SS and at FF in flat timing. The tap report, which takes each partition's mean insertion whatever the slew at its pin, gives 3.0, 4.6 and 8.0 ps at SS, TT and FF | 6.7 ps at SS and 7.2 ps at FF in flat timing; the read-back holds the views within 10 ps of the tap report and flat timing | flat timing and `make -f flow/vlsu/top.mk top-taps` on R6 |
+| Hold buffers | under 10% of cell area | slice 1.0%, center 1.1%, top 8.1% | as 1.0.1 (slice 1.0%) | `scripts/own_checks.sh` on R6 |
+| SLVT cells | at most 35% | slice 0.20%, center 0.18%, top 0.83% | as 1.0.1 | `scripts/own_checks.sh` on R6 |
+| Power on the workload | estimate | 135.3 mW at TT, 120.9 mW at SS (top's own cells 18.3 and 15.0 mW) | 135.8 mW at TT, 121.3 mW at SS | `signoff run` on R6 at TT, `--only power` with `signoff/*_ss.toml` at SS |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | slice 0.47%, center 0.66%, top 1.72% | slice 0.47%, center 0.66%, top 1.72% | `signoff run` at each level of R6 |
+| Scan chains | at most 300 flip-flops, one partition each | slice 18 chains of at most 265, center 16 of at most 174, top 16 of its own of at most 226; every chain shifts at its traced length before and after a capture cycle | as 1.0.1; every chain shifts in the flush of the ECO netlists | `scripts/own_checks.sh` on R6, `scripts/scan_flush.sh full` on R6's routed netlists |
+| No control output unknown after reset | four-state simulation | passes at every level with a reset of the minimum 6 edges | passes at every level | `scripts/xcheck.sh` on R6's routed netlists |
+| Placed cells | about 110,000 | 112,927: 4 × 17,148 (slice), 28,031 (center) and 16,304 (top) | 113,123: 4 × 17,197 (slice), 28,031 and 16,304 | `placed_cells` of `signoff run` at each level of R6 |
 
 ## Status
 
@@ -203,13 +231,14 @@ Open (`signoff/pending` is empty):
 - SRAM timing and power rest on the macro's typical-only views, so the SS
   power and the SRAM paths are estimates
 
-### Release 1.1 (in progress)
+### Release 1.1 (signed off at every level, not declared)
 
-Done on main, for release 1.1:
+Closed, on R8 (commit `6bb5a19`) unless named otherwise:
 
 - the specification, the interface and the integration datasheet state the
   signed offset and the one changed outcome, and the review of the release
-  1.1 plan is Table 3 of the review (ECO-1 to ECO-12)
+  1.1 plan is Table 3 of the review (ECO-1 to ECO-12), each with its test
+  or run
 - the RTL, model and bench patches in `eco/`. The bench keeps every
   generator in the signed range, the workload performs 40,643 lanes as in
   release 1.0.1, and the signed-index cases (`signed_window`, `signed_wrap`,
@@ -218,43 +247,62 @@ Done on main, for release 1.1:
 - the function checks of both ECO configurations on the patched copy, in CI
 - the start check against R6's hashes, seen to stop on a changed database
   (`make eco-start-bad`). R7, a clean rebuild of release 1.0.1 on this
-  machine, equals R4 and R6 at every stage and level, and passes it
+  machine, and R8's rebuild equal R4 and R6 at every stage and level
   ([routing record, Section 17.3](runs/routing.rst))
 - the edit, derived before the first ECO run: 124 registers change, 548
   cells are added and 505 removed ([Signed index offsets by ECO,
-  Section 1](runs/eco_signed_index.rst)). The slice ECO of run SE7
-  (commit `93d9285`), with the touched nets repaired (6 buffers) and every
-  new net routed, gave `SIGNOFF PASS` (29 passed) with
-  `signoff/vlsu_slice_eco.toml`: 554 cells added, 505 removed, none resized
-  or moved, 1,521 nets routed again, all within the goals set before the
-  run, setup +64.4 ps at SS (R6: +134.1 ps), hold +6.0 ps, equivalence with
-  the patched synthesis proven. Six runs before it failed, on DRT-1231 and
-  on new nets left without global route guides ([Signed index offsets by
-  ECO, Section 2](runs/eco_signed_index.rst))
-- the top ECO configuration on SE7's slice gave `SIGNOFF PASS` (32
-  passed, the record check among them): the frozen check against the
-  released DEF with every figure zero, the levels check on the slice's ECO
-  run and the center's, LVS and DRC on the GDS streamed again, setup
-  +12.6 ps and hold +8.3 ps, power 135.8 mW at TT, and the fault without
-  the sign extension failing the top's bench. Earlier runs of it held only
-  the center in the levels check and read 38.6 mW, since a `netlist` key
-  made the slice a plain macro to `signoff`; the key is gone. The ECO
-  slice's LEF equals release 1.0.1's, and the top's GDS streamed again from
-  its DEF holds exactly the ECO slice's and the center's cells (`make
+  Section 1](runs/eco_signed_index.rst)). The slice ECO, with the touched
+  nets repaired (6 buffers) and every new net routed, gave `SIGNOFF PASS`
+  (29 passed) and `SIGNOFF PASS` at the release bars with
+  `signoff/vlsu_slice_eco.toml`: 554 cells added, 505 removed, none
+  resized or moved, 1,521 nets routed again, all within the goals set
+  before the run, setup +64.4 ps at SS (R6: +134.1 ps), hold +6.0 ps,
+  equivalence with the patched synthesis proven. R8's ECO slice equals
+  SE7's, the development run, file for file. Six runs before SE7 failed,
+  on DRT-1231 and on new nets left without global route guides ([Signed
+  index offsets by ECO, Section 2](runs/eco_signed_index.rst))
+- the top ECO (`signoff/vlsu_eco.toml`) gave `SIGNOFF PASS` (31
+  passed) and `SIGNOFF PASS` at the release bars: the frozen check against
+  the released DEF with every figure zero, the levels check on the slice's
+  ECO run and the center's run, LVS and DRC on the GDS streamed again,
+  setup +12.6 ps and hold +8.3 ps, power 135.8 mW at TT, and the fault
+  without the sign extension failing the top's bench. The ECO slice's LEF
+  equals release 1.0.1's, and the top's GDS streamed again from its DEF
+  holds exactly the ECO slice's and the center's cells (`make
   eco-gds-check`, which fails on release 1.0.1's top GDS)
-- in the release tree on SE7: the scan flush, the four-state check, the own
+- in the release tree: the scan flush, the four-state check, the own
   target checks with flat timing (flat setup +10.2 ps, hold +27.9 ps at SS
-  and +4.7 ps at FF, tap spread 6.7 and 7.2 ps), the power at SS (121.3 mW,
-  R6 120.9 mW) and the hand-off with its read-back check, through
-  `eco/handoff.patch` on the tree's copy of the flow scripts ([Signed index
-  offsets by ECO, Section 4](runs/eco_signed_index.rst))
+  and +4.7 ps at FF, tap spread 6.7 and 7.2 ps), the power at SS (121.3 mW)
+  and the hand-off with its read-back check (largest arc difference 9.5 ps
+  of 10), through `eco/handoff.patch` on the tree's copy of the flow
+  scripts, whose source check is first seen to refuse the slice ECO run
+  under release 1.0.1's path ([Signed index offsets by ECO,
+  Section 4](runs/eco_signed_index.rst))
+- every step of `make signoff` of release 1.1 from a clean clone (R8,
+  3 h 46 min), with the release runs of both ECO levels
 
 Open for release 1.1:
 
-- `make signoff` (release 1.1) from a clean clone, and the release runs of
-  both ECO levels
+- the declaration: R8's `make signoff` ended with `failed or not run:
+  power-slow`, although that step passed, since it could not write its
+  status file from inside the release tree. Commit `62a0ce5` fixes the
+  script (a harness with stubbed steps shows the old script fail and the
+  new one pass); its `make signoff` from a clean clone (R9) had not ended
+  when this was written, and release 1.1 is declared only on its pass
 - the geometric comparison and the start check cover the layouts, not the
-  kit's files or the tools (ECO-12)
+  kit's files or the tools (ECO-12); the run records name the tools'
+  versions and the machine
+- R8's runs found no lock folder beside their clone and report the lock
+  check as not applicable; the lock was compared on a clone of the same
+  commit beside the working checkout (`signoff lock`: LOCK PASS)
+- the first runs of the top's ECO configuration on SE6 and SE7 held only
+  the center in their levels check and left the slices' power out, since a
+  `netlist` key made the slice a plain macro to `signoff`. Those runs are
+  superseded by the runs without the key, and are listed in the ECO record
+- one CI run beside R8's partition builds failed the top's function check
+  once, since `signoff` could not start a mutant's bench script (`prlimit:
+  ... Text file busy`); the same check passed when run again, and the next
+  whole CI run passed
 
 ## Tools
 
@@ -299,6 +347,7 @@ The main commands are listed below.
 | `make eco-slice-views` | the ECO slice's LEF and Liberty views, the LEF compared with release 1.0.1's |
 | `make eco-top-gds eco-gds-check` | the released top's DEF streamed with the ECO slice's GDS, and the partition cells of that GDS compared with the partitions' own |
 | `make eco-edge2` | the address unit's edge 2 timing before and after the ECO |
+| `make eco-slice-picture` | the routed ECO slice with the ECO's cells highlighted, into `doc/images/vlsu_slice_eco_final.png` (outside `make signoff`) |
 
 CI runs `signoff run --only lock,design,bench,coverage,mutants` at each level,
 lint, the unit benches, the stream at replay depths 2 and 8, the center
@@ -308,7 +357,9 @@ the `eco/` patches (`make eco-copy`) and runs the same function checks with
 the slice and top ECO configurations, and the patched slice unit bench. The
 function runs, the ECO's function runs, the own simulations and the flow run
 as four parallel groups, and the top's early run waits for both partitions.
-On commit `0a7cd4e` it gave 16 passed, 0 failed in 19.1 minutes of wall time
-(1,146 s) from a clean clone with an empty `HOME`, while the R7 rebuild and
-an ECO route shared the machine. On commit `355d696`, before the ECO group,
-it gave 12 passed in 12.6 minutes under a lighter load.
+On commit `427512f` it gave 16 passed, 0 failed in 692 s of wall time
+from a clean clone with an empty `HOME`, while R8 built the top beside it.
+A run on commit `6bb5a19`, beside R8's partition builds, failed the top's
+function check once: `signoff` could not start a mutant's bench script
+(`prlimit: failed to execute ... Text file busy`). That check passed when
+run again on the same clone, and the whole CI passed on `427512f`.
