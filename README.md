@@ -16,7 +16,7 @@ partition, one center partition and a top level. The specification is
 
 **Release 1.0.1 is commit `bea178d`, signed off end to end by run R6, and is
 the current release.** R6 is `make signoff` on a clean clone of that commit
-(today's `make signoff-1.0.1`) at a path other than the working
+(now `make signoff-1.0.1`) at a path other than the working
 checkout's, with `build/` empty. It rebuilt every level from the RTL to
 GDS, gave `SIGNOFF PASS` at the slice, the center and the top, passed the
 power at SS, the scan flush, the four-state check, the own target checks
