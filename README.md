@@ -357,8 +357,9 @@ the `eco/` patches (`make eco-copy`) and runs the same function checks with
 the slice and top ECO configurations, and the patched slice unit bench. The
 function runs, the ECO's function runs, the own simulations and the flow run
 as four parallel groups, and the top's early run waits for both partitions.
-On commit `427512f` it gave 16 passed, 0 failed in 692 s of wall time
-from a clean clone with an empty `HOME`, while R8 built the top beside it.
+On commit `dabe436` it gave 16 passed, 0 failed in 647 s of wall time
+from a clean clone with an empty `HOME`, while R9 built the partitions
+beside it, and on `427512f` 16 passed in 692 s beside R8's top.
 A run on commit `6bb5a19`, beside R8's partition builds, failed the top's
 function check once: `signoff` could not start a mutant's bench script
 (`prlimit: failed to execute ... Text file busy`). That check passed when
