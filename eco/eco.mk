@@ -61,6 +61,29 @@ eco-start-bad:
 	  openroad -exit -no_init -no_splash tests/cases/eco/move_one_cell.tcl
 	! eco/start_check.sh $(ECO_BAD_START)
 
+# The kit, flow scripts and tools against eco/kit.sha1 (outside make signoff)
+.PHONY: kit-check kit-check-bad
+kit-check:
+	eco/kit_check.sh
+
+# A copy of the kit with one word of the fakeram LEF changed, one platform
+# file removed and one added must fail with all three named
+ECO_BAD_KIT := $(abspath $(BUILD))/eco/bad_kit
+kit-check-bad:
+	rm -rf $(ECO_BAD_KIT)
+	mkdir -p $(ECO_BAD_KIT)
+	cd $(FLOW_HOME) && cp -a --parents platforms/asap7 scripts util Makefile $(ECO_BAD_KIT)/
+	sed -i '0,/CLASS BLOCK/s//CLASS RING/' $(ECO_BAD_KIT)/platforms/asap7/lef/fakeram7_256x32.lef
+	rm $(ECO_BAD_KIT)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+	echo 'set extra 1' > $(ECO_BAD_KIT)/scripts/extra.tcl
+	FLOW_HOME=$(ECO_BAD_KIT) eco/kit_check.sh > $(ECO_BAD_KIT).log; test $$? -eq 1
+	cat $(ECO_BAD_KIT).log
+	grep -q '^FAIL kit: flow platforms/asap7/lef/fakeram7_256x32.lef is ' $(ECO_BAD_KIT).log
+	grep -q '^FAIL kit: flow platforms/asap7/lef/asap7_tech_1x_201209.lef is missing' $(ECO_BAD_KIT).log
+	grep -q '^FAIL kit: flow scripts/extra.tcl is not in the record' $(ECO_BAD_KIT).log
+	rm -rf $(ECO_BAD_KIT)
+	@echo "kit-check-bad: the changed kit fails as it should"
+
 # ----------------------------------------------------------------------------
 # Slice ECO stages
 # ----------------------------------------------------------------------------

@@ -57,6 +57,7 @@ simulation_group() {
   step unit make unit
   step depth make depth
   step center-shell make center-shell
+  step kit-check-bad make kit-check-bad
 }
 
 # Flow, early sign-off, floorplan check
@@ -77,7 +78,7 @@ flow_group() {
 
 steps=(function-vlsu_slice function-vlsu_center function-vlsu
   eco-copy function-vlsu_slice_eco function-vlsu_eco eco-unit
-  lint unit depth center-shell
+  lint unit depth center-shell kit-check-bad
   flow-slice early-vlsu_slice floorplan early-vlsu_center early-vlsu)
 
 start=$SECONDS
