@@ -61,7 +61,8 @@ eco-start-bad:
 	  openroad -exit -no_init -no_splash tests/cases/eco/move_one_cell.tcl
 	! eco/start_check.sh $(ECO_BAD_START)
 
-# The kit, flow scripts and tools against eco/kit.sha1 (outside make signoff)
+# The kit, flow scripts and tools against eco/kit.sha1 (the first step of
+# make signoff)
 .PHONY: kit-check kit-check-bad
 kit-check:
 	eco/kit_check.sh

@@ -122,9 +122,14 @@ handoff() (
   HANDOFF_SIGNOFF_DB="vlsu_slice=$ECO_SLICE_DB" make handoff
 )
 
-named partitions top-abstract top-gds eco-slice eco-slice-views signoff-vlsu_slice_eco \
+named kit partitions top-abstract top-gds eco-slice eco-slice-views signoff-vlsu_slice_eco \
   release-vlsu_slice_eco signoff-vlsu_center eco-start eco-top eco-release-tree signoff-vlsu_eco \
   power-slow scan-flush xcheck own-checks handoff release-vlsu_eco
+
+# The kit, flow scripts and tools against eco/kit.sha1 (design review,
+# ECO-12). A difference fails the verdict but does not stop the rebuild, so
+# that the start check still shows whether the layouts came out the same.
+step kit make kit-check
 
 if step partitions partitions; then
   top_branch &
