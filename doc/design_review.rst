@@ -517,6 +517,15 @@ Table 3. Findings on the release 1.1 plan
        machine with another kit checkout could pass it and still stream
        another GDS.
      - low
-     - The ECO run record names the tool versions and the machine of each
-       rebuild. The kit's and the macros' files are not hashed.
-     - The rebuild on this machine against R6, in the routing record.
+     - The thread counts are set in the committed make files. The first
+       step of ``make signoff`` (``eco/kit_check.sh``) hashes every file of
+       the asap7 platform (the macros' views among them), the flow scripts,
+       Yosys's data folder and the tools' executables against the record
+       ``eco/kit.sha1``, and a missing, changed or new file fails the
+       verdict, while the rebuild goes on so that the start check still
+       judges the layouts. The record was written on this machine just
+       before R10 started; the kits of R6, R7 and R8 were not hashed, and
+       those builds are held by the start check alone.
+     - ``make kit-check`` in R10, and ``make kit-check-bad`` in CI, which
+       fails on a copy of the kit with a changed LEF, a removed and an
+       added file.

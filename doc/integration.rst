@@ -23,9 +23,11 @@ the order in which global placement takes the port registers, so its
 placement and routing are new. Every level is signed off, at the release
 bars too, and every own target is met, and the open items are listed in
 Section 11. Each figure names the run that made it. The views of Section 9
-are written by ``make handoff`` from R6's routed databases. Release 1.1,
-which takes the index of an indexed access as a signed offset, is made as
-an ECO on these layouts (Section 10).
+are written by ``make handoff`` from R6's routed databases. Release 1.1
+(commit ``7d7b85b``, run R10), the current release, takes the index of an
+indexed access as a signed offset and is made as an ECO on these layouts:
+only the slice's layout changes, and Section 10 gives what changes for the
+integrator and release 1.1's figures.
 
 2 Outline and pins
 ==================
@@ -467,23 +469,24 @@ Release  Index operand  Address       Outcome
 1.1      0xFFFF_FFF0    0x0001_0010   in the window, performed
 =======  =============  ============  ===========================
 
-Release 1.1 is signed off at every level but not declared yet. In run R8
-(commit ``6bb5a19``), a clean build of release 1.0.1 equal to R6 at every
-level, the slice ECO gave ``SIGNOFF PASS`` at its level and at the release
-bars, with setup +64.4 ps at SS (release 1.0.1: +134.1 ps) and hold
-+6.0 ps, 554 cells added, 505 removed and none moved, and a LEF equal to
-release 1.0.1's. The top, whose layout is release 1.0.1's, gave ``SIGNOFF
-PASS`` at its level and at the release bars with the ECO slice's views:
-setup +12.6 ps and hold +8.3 ps, power 135.8 mW at TT and 121.3 mW at SS.
-Flat timing across the three levels gave setup +10.2 ps at SS and hold
-+27.9 ps at SS and +4.7 ps at FF, insertion delay 547.8 ps at SS and
-346.0 ps at FF, skew 46.6 and 34.9 ps and a tap spread of 6.7 and 7.2 ps.
-The hand-off views of release 1.1 were written and read back in R8. R8's
-``make signoff`` still ended with a failed verdict, since one passed step
-(the power at SS) could not write its status; the script is fixed, and
-release 1.1 is declared only when ``make signoff`` of the fixed commit
-passes from a clean clone. Until then every other figure in this datasheet
-is release 1.0.1's, from R6, and its views are release 1.0.1's.
+Release 1.1 is declared on commit ``7d7b85b`` by run R10, ``make
+signoff`` from a clean clone, which ended with every step passed. R10
+rebuilt release 1.0.1 equal to R6 at every level, and its slice ECO gave
+``SIGNOFF PASS`` at its level and at the release bars, with setup
++64.4 ps at SS (release 1.0.1: +134.1 ps) and hold +6.0 ps, 554 cells
+added, 505 removed and none moved, and a LEF equal to release 1.0.1's. The
+top, whose layout is release 1.0.1's, gave ``SIGNOFF PASS`` at its level
+and at the release bars with the ECO slice's views: setup +12.6 ps and
+hold +8.3 ps, power 135.8 mW at TT and 121.3 mW at SS. Flat timing across
+the three levels gave setup +10.2 ps at SS and hold +27.9 ps at SS and
++4.7 ps at FF, insertion delay 547.8 ps at SS and 346.0 ps at FF, skew
+46.6 and 34.9 ps and a tap spread of 6.7 and 7.2 ps. The hand-off views of
+release 1.1 were written by R10 from the ECO slice and read back, the
+largest arc difference being 9.5 ps of 10; their manifest names R10 at
+every level. The views were written again at every level; the slice's
+Liberty views carry its new timing, and its LEF is unchanged. The other
+figures in this datasheet are release 1.0.1's, from R6; where release 1.1
+differs, this section gives its figure.
 
 11 Open items
 =============
@@ -502,9 +505,10 @@ Table 15. Open items (R6)
 Item                         State
 ===========================  ==================================================
 arc check tolerance          the largest difference between a clock tree path
-                             arc and its reference, 9.6 ps at SS, leaves
-                             0.4 ps of the 10 ps tolerance of the read-back
-                             check, so a changed top may fail it (Section 9)
+                             arc and its reference, 9.6 ps at SS (9.5 ps in
+                             release 1.1, R10), leaves 0.4 ps of the 10 ps
+                             tolerance of the read-back check, so a changed
+                             top may fail it (Section 9)
 routing completion           the proof that the one surviving mutant (a
                              colouring compare) changes no setting starts from
                              a lane to bank permutation; that the completion

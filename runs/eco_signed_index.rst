@@ -447,8 +447,9 @@ the step in a subshell; a small harness that runs the step function with
 stubbed commands shows the old script counting the passed step as failed
 and the new one counting it as passed. Release 1.1 is not declared on R8,
 since its ``make signoff`` did not pass. R9, the same run on commit
-``62a0ce5``, was started on 2026-12-27 at 21:43 UTC and had not ended when
-this record was written.
+``62a0ce5``, was started on 2026-12-27 at 21:43 UTC and stopped when the
+machine was shut down during its partitions, before any later step; R10
+(Section 6) is the run that declares the release.
 
 R8's clone had no lock folder beside it, so its runs report the lock check
 as not applicable. ``signoff lock`` on a clean clone of ``6bb5a19`` beside
@@ -456,3 +457,65 @@ the working checkout gave ``LOCK PASS`` (0 of 27 locked files missing or
 changed), and ``signoff run --only lock`` passed with the slice ECO, the
 top ECO and the center configurations there.
 
+
+
+6 Release run R10
+=================
+
+R10 is ``make signoff`` of release 1.1 (``eco/signoff.sh``,
+``SIGNOFF_RUN=R10``) on a clean clone of commit ``7d7b85b`` in a folder of
+its own beside the working checkout, with ``build/`` a link to an empty
+folder under ``/var/cache``. Its code differs from ``62a0ce5``'s only by
+the kit check (``eco/kit_check.sh`` with its record ``eco/kit.sha1``), which
+is now the first step of ``make signoff`` and a step of the verdict, and by
+that check's bad input in CI. It started on 2026-12-27 at 22:15 UTC and
+ended on 2026-12-28 at 02:27 UTC (4 h 12 min), on the machine of R7 and R8
+with the same tool versions, beside one CI run of 12 minutes during its
+partitions.
+Table 7 lists its steps.
+
+Table 7. Steps of R10
+
+=========================  ========  ==================================================
+Step                       Time (s)  Result
+=========================  ========  ==================================================
+kit                        0         all 660 files of ``eco/kit.sha1`` equal
+partitions                 3,328     slice and center to GDS by the frozen flow
+top-abstract               215       partition views
+top-gds                    9,108     top to GDS by the frozen flow
+signoff-vlsu_center        396       ``SIGNOFF PASS vlsu_center: 28 passed``
+eco-slice                  2,008     edit, placement and route, final report and GDS
+eco-slice-views            52        LEF equal to release 1.0.1's
+signoff-vlsu_slice_eco     319       ``SIGNOFF PASS vlsu_slice_eco: 30 passed``
+release-vlsu_slice_eco     352       ``SIGNOFF PASS`` at the release bars (30 passed)
+eco-start                  0         all 9 files equal release 1.0.1 (R6)
+eco-top                    54        top GDS streamed again; GDS check passed
+eco-release-tree           1         release tree written
+signoff-vlsu_eco           1,185     ``SIGNOFF PASS vlsu_eco: 32 passed``
+power-slow                 363       slice 22.45 mW, center 16.58 mW, top 121.3 mW at SS
+scan-flush                 211       every chain shifts at its traced length
+xcheck                     36        no control output unknown after reset
+own-checks                 271       every own target met, flat timing passed
+handoff                    647       source check refused the unpatched pairing;
+                                     views of every level, read-back check passed
+release-vlsu_eco           1,210     ``SIGNOFF PASS`` at the release bars (32 passed)
+=========================  ========  ==================================================
+
+R10's clone lay beside the working checkout, so its runs found the lock
+folder and ran the lock check: it passed at every level (0 of 27 locked
+files missing or changed), which adds one passed check to each level
+against R8. Every file of the routing record's Table 18 equals R6's in
+R10 (routing record, Section 17.5), and R10's ECO slice equals R8's and
+SE7's (sha1 ``3998dfc1``, ``46171206`` and ``e8c6010d`` for its final
+database, netlist and DEF). Every figure therefore equals R8's: slice
+setup +64.4 ps and hold +6.0 ps at FF, 554 cells added, 505 removed, none
+resized or moved, 1,521 nets routed again; center setup +10.2 ps and hold
++4.7 ps; top setup +12.6 ps and hold +8.3 ps, power 135.8 mW at TT and
+121.3 mW at SS, IR drop 1.72%; flat setup +10.2 ps, hold +27.9 ps at SS
+and +4.7 ps at FF, insertion delay 547.8 and 346.0 ps, skew 46.6 and
+34.9 ps, tap spread 6.7 and 7.2 ps, crossings +53.4 and +25.9 ps at FF;
+and a largest arc difference in the read-back of 9.5 ps of 10 (the top's
+falling minimum at SS). The hand-off manifest names R10 at every level and
+the commit ``7d7b85b`` with a clean working tree. ``signoff/pending`` was
+empty, and ``make signoff`` ended with ``make signoff: every step
+passed``. Release 1.1 is declared on ``7d7b85b`` by this run.

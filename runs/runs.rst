@@ -16,9 +16,10 @@ count at the end of detailed routing. A dot marks a figure that the run did
 not produce. The records are ``placement.rst`` (S1 to S5, C1 to C5),
 ``floorplan.rst`` (outlines and pins), ``top_placement.rst`` (T1 to T5),
 ``routing.rst`` (from S6, C6 and T6, with the end-to-end runs E1, R1,
-R2, R3, R4, R5, R6, R7 and R8), ``replay_depth.rst``, the record "Unannotated
+R2, R3, R4, R5, R6, R7, R8 and R10), ``replay_depth.rst``, the record "Unannotated
 drivers in flat timing" (R3) and "Signed index offsets by ECO" (SE1 to
-SE7, the slice ECO of release 1.1, and Section 5 for R8).
+SE7, the slice ECO of release 1.1, Section 5 for R8 and R9, and Section 6
+for R10).
 
 Table 1. Runs
 
@@ -104,4 +105,8 @@ SE7    vlsu_slice   ECO GDS      +64.4       0        +6.0      0         0     
 R8     vlsu_slice   ECO GDS      +64.4       0        +6.0      0         0      3,229.0      make signoff 1.1, clean clone; equal to SE7 (verdict: Section 5)
 R8     vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      rebuild equal to R6; signed off
 R8     vlsu         GDS          +12.6       .        +8.3      0         0      2,766.8      R6's top with ECO slice views; signed off
+R9     all          partitions   .           .        .         .         .      .            stopped at shutdown; nothing kept   
+R10    vlsu_slice   ECO GDS      +64.4       0        +6.0      0         0      3,229.0      make signoff 1.1, clean clone; equal to R8
+R10    vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      rebuild equal to R6; signed off
+R10    vlsu         GDS          +12.6       .        +8.3      0         0      2,766.8      every step passed; release 1.1
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

@@ -14,17 +14,50 @@ partition, one center partition and a top level. The specification is
 
 ![Routed top level, run R6, which release 1.1 keeps](doc/images/vlsu_final.png)
 
-**Release 1.0.1 is commit `bea178d`, signed off end to end by run R6, and is
-the current release.** R6 is `make signoff` on a clean clone of that commit
-(now `make signoff-1.0.1`) at a path other than the working
-checkout's, with `build/` empty. It rebuilt every level from the RTL to
-GDS, gave `SIGNOFF PASS` at the slice, the center and the top, passed the
+**Release 1.1 is commit `7d7b85b`, signed off end to end by run R10, and is
+the current release.** It takes each index of an indexed access as a
+signed 16-bit offset, `A(i) = base + sext(index[i])` modulo 2^32
+(specification, Section 2.2): indices 16'h8000 to 16'hFFFF now reach
+base - 32,768 to base - 1 instead of base + 32,768 to base + 65,535. It is
+made as an ECO on release 1.0.1's layouts, as the requirements lay down for
+a change after sign-off: the slice gains 554 cells and loses 505 (none
+moved), 1,521 of its nets are routed again, its LEF is unchanged, and the
+top and the center are release 1.0.1's. `make signoff` builds release 1.1
+(`eco/signoff.sh`, also `make signoff-eco`), and `make signoff-1.0.1`
+still rebuilds and signs off release 1.0.1 on its own.
+
+R10 is `make signoff` on a clean clone of commit `7d7b85b` beside the
+working checkout, at a path of its own, with `build/` empty. It checked
+the kit, the flow scripts and the tools against their record
+(`eco/kit.sha1`), rebuilt release 1.0.1 by its frozen flow and found every
+level's final database, netlist and DEF equal to R6's, edited and routed
+the slice again (equal to R8's and SE7's ECO slice), streamed the released
+top's DEF with the ECO slice's GDS, gave `SIGNOFF PASS` at the slice ECO
+(`signoff/vlsu_slice_eco.toml`), the center and the top ECO
+(`signoff/vlsu_eco.toml`), each with the lock check passed, passed the
 power at SS, the scan flush, the four-state check, the own target checks
-and the hand-off views with their read-back check, and then gave `SIGNOFF
-PASS` in `signoff run --release` at each level, with every step passed and
-`signoff/pending` empty. R6's layouts are equal to those of R4 and R5, two
-earlier clean builds of the same layout flow at other paths, and of R7 and
-R8, two later rebuilds, at every level to the final database, netlist and
+with flat timing and the hand-off with its read-back check on release
+1.1, and gave `SIGNOFF PASS` in `signoff run --release` at both ECO levels,
+with `signoff/pending` empty. It ended with `make signoff: every step
+passed` after 4 h 12 min. R8, the same run on commit `6bb5a19`, passed every
+step too, but its verdict counted the power at SS as failed, since that
+step could not write its status from inside the release tree; commit
+`62a0ce5` fixed the script, R9 on that commit stopped when the machine
+was shut down during its partitions, and R10 is the run that declares the release. The
+commits on main after `7d7b85b` change only the documents and the run
+records.
+
+**Release 1.0.1 is commit `bea178d`, signed off end to end by run R6.**
+R6 is `make signoff` on a clean clone of that commit (now `make
+signoff-1.0.1`) at a path other than the working checkout's, with `build/`
+empty. It rebuilt every level from the RTL to GDS, gave `SIGNOFF PASS` at
+the slice, the center and the top, passed the power at SS, the scan flush,
+the four-state check, the own target checks and the hand-off views with
+their read-back check, and then gave `SIGNOFF PASS` in `signoff run
+--release` at each level, with every step passed and `signoff/pending`
+empty. R6's layouts are equal to those of R4 and R5, two earlier clean
+builds of the same layout flow at other paths, and of R7, R8 and R10,
+three later rebuilds, at every level to the final database, netlist and
 DEF ([routing record, Section 17](runs/routing.rst)). The slice and the
 center are those of release 1.0 (S13 and C9). R6 ended with `make signoff:
 every step passed` after 6 h 5 min. Its top's figures were then written
@@ -41,36 +74,7 @@ path, so a rebuild may make another top than R3's.
 |---|---|---|---|
 | 1.0 | `506c62d` | R3 | first release, every level signed off |
 | 1.0.1 | `bea178d` | R6 | the top's port registers are kept by name, since a sort of their handles followed the heap layout and a clean build could make another top; the Liberty views carry clock tree path arcs from each level's own timing, held to the tap report and flat timing by the read-back check; the hand-off manifest names the runs from stamps of the layout steps; flat timing and the read-back fail on an unannotated driver outside the classes that have no wire. The RTL, the floorplan and every target are unchanged, and only the top's layout is new |
-
-**Release 1.1, signed index offsets, is signed off at every level but not
-yet declared.** It takes each index of an indexed access as a signed
-16-bit offset, `A(i) = base + sext(index[i])` modulo 2^32 (specification,
-Section 2.2): indices 16'h8000 to 16'hFFFF now reach base - 32,768 to
-base - 1 instead of base + 32,768 to base + 65,535. It is made as an ECO on
-release 1.0.1's layouts, as the requirements lay down for a change after
-sign-off: the slice gains 554 cells and loses 505 (none moved), 1,521 of
-its nets are routed again, its LEF is unchanged, and the top and the center
-are release 1.0.1's. `make signoff` now builds release 1.1
-(`eco/signoff.sh`, also `make signoff-eco`), and `make signoff-1.0.1`
-still rebuilds and signs off release 1.0.1 on its own.
-
-R8, `make signoff` on a clean clone of commit `6bb5a19` at a path other
-than the working checkout's with `build/` empty, rebuilt release 1.0.1 by
-its frozen flow and found every level's final database, netlist and DEF
-equal to R6's, edited and routed the slice again, streamed the released
-top's DEF with the ECO slice's GDS, gave `SIGNOFF PASS` at the slice ECO
-(`signoff/vlsu_slice_eco.toml`), the center and the top ECO
-(`signoff/vlsu_eco.toml`) and `SIGNOFF PASS` at the release bars at both
-ECO levels, and passed the power at SS, the scan flush, the four-state
-check, the own target checks with flat timing and the hand-off with its
-read-back check on release 1.1, in 3 h 46 min. Its verdict was still `make
-signoff: failed or not run: power-slow`: that step passed, but it ran in
-the release tree and could not write its status file into the relative
-log folder, so the verdict counted it as failed. Commit `62a0ce5` fixes the
-script, and release 1.1 is declared only once `make signoff` of that
-commit passes from a clean clone (run R9, started after R8). The commits
-on main after `62a0ce5` change only the documents, the run records and
-`doc/images`.
+| 1.1 | `7d7b85b` | R10 | each index of an indexed access is a signed 16-bit offset, which the baseband software needs to gather on both sides of a centre sample; made as an ECO on release 1.0.1's layouts: the slice's address unit is edited and routed again on its touched nets, the top and the center are release 1.0.1's, and the top's GDS is streamed again with the ECO slice. `make signoff` first checks the kit and the tools against their record and holds the rebuild of release 1.0.1 to R6's hashes. Indices 16'h8000 to 16'hFFFF address below the base now; every other outcome, port, pin and target is unchanged |
 
 The frozen RTL, bench, model and flow of release 1.0.1 stay as they are.
 The RTL, model and bench changes are patches in `eco/`, which `make
@@ -84,25 +88,25 @@ slice is the ECO slice, with `eco/handoff.patch` on its copy of the flow
 scripts. The ECO is recorded in [Signed index offsets by
 ECO](runs/eco_signed_index.rst).
 
-![Slice of release 1.1 with the ECO's 554 cells highlighted, run SE7 (equal to R8)](doc/images/vlsu_slice_eco_final.png)
+![Slice of release 1.1 with the ECO's 554 cells highlighted, run SE7 (equal to R8 and R10)](doc/images/vlsu_slice_eco_final.png)
 
 ## Targets
 
 The measured figures below come from R6, the release run of 1.0.1 (run
-record in [routing record, Section 17](runs/routing.rst)), and from R8,
-the run of release 1.1 (run record in [Signed index offsets by ECO,
-Section 5](runs/eco_signed_index.rst)), whose every step passed although
-its verdict did not (see above). Partition figures are `signoff run`'s on
+record in [routing record, Section 17](runs/routing.rst)), and from R10,
+the release run of 1.1 (run record in [Signed index offsets by ECO,
+Section 6](runs/eco_signed_index.rst)), whose figures equal R8's.
+Partition figures are `signoff run`'s on
 the extracted layouts, and the top's come from `signoff run` on the top
 and from flat timing across both levels (`scripts/own_checks.sh`, for
 release 1.1 in its release tree) on the extracted layouts of all three
-levels. The sources name R6; R8 ran the same checks with the ECO
+levels. The sources name R6; R10 ran the same checks with the ECO
 configurations.
 SRAM paths and power are estimates, since the macro's timing and power
 views are typical only. The run records are listed in
 [Minla-VLSU runs](runs/runs.rst).
 
-| Target | Limit | Release 1.0.1 (R6) | Release 1.1 (R8) | Source |
+| Target | Limit | Release 1.0.1 (R6) | Release 1.1 (R10) | Source |
 |---|---|---|---|---|
 | Clock at SS, 0.63 V, 100 C, setup | 943 ps | slice +134.1 ps, center +10.2 ps, top +12.8 ps. Flat timing +10.2 ps | slice +64.4 ps, center +10.2 ps, top +12.6 ps. Flat timing +10.2 ps | `signoff run` at each level of R6, flat timing on R6 |
 | Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +6.5 ps, center +4.7 ps, top +8.3 ps in both modes. Flat timing +27.9 ps at SS and +4.7 ps at FF in both modes. Slice-center crossings +52.9 ps and +26.6 ps at FF | slice +6.0 ps, center +4.7 ps, top +8.3 ps. Flat timing +27.9 ps at SS and +4.7 ps at FF. Crossings +53.4 and +25.9 ps at FF | `signoff run` at each level of R6, flat timing on R6 |
@@ -231,9 +235,9 @@ Open (`signoff/pending` is empty):
 - SRAM timing and power rest on the macro's typical-only views, so the SS
   power and the SRAM paths are estimates
 
-### Release 1.1 (signed off at every level, not declared)
+### Release 1.1 (current release, declared on R10)
 
-Closed, on R8 (commit `6bb5a19`) unless named otherwise:
+Closed, on R10 (commit `7d7b85b`) unless named otherwise:
 
 - the specification, the interface and the integration datasheet state the
   signed offset and the one changed outcome, and the review of the release
@@ -247,21 +251,28 @@ Closed, on R8 (commit `6bb5a19`) unless named otherwise:
 - the function checks of both ECO configurations on the patched copy, in CI
 - the start check against R6's hashes, seen to stop on a changed database
   (`make eco-start-bad`). R7, a clean rebuild of release 1.0.1 on this
-  machine, and R8's rebuild equal R4 and R6 at every stage and level
-  ([routing record, Section 17.3](runs/routing.rst))
+  machine, and the rebuilds inside R8 and R10 equal R4 and R6 at every
+  stage and level ([routing record, Sections 17.3 to 17.5](runs/routing.rst))
+- the kit check (design review, ECO-12), the first step of `make signoff`:
+  every file of the asap7 platform, the flow scripts, Yosys's data folder
+  and the tools' executables against `eco/kit.sha1` (660 files), which
+  fails the verdict on any missing, changed or new file; seen to fail on a
+  kit copy with a changed LEF, a removed and an added file (`make
+  kit-check-bad`, in CI). It passed in R10. The kits of R6 to R8 were not
+  hashed, and their builds are held by the start check alone
 - the edit, derived before the first ECO run: 124 registers change, 548
   cells are added and 505 removed ([Signed index offsets by ECO,
   Section 1](runs/eco_signed_index.rst)). The slice ECO, with the touched
   nets repaired (6 buffers) and every new net routed, gave `SIGNOFF PASS`
-  (29 passed) and `SIGNOFF PASS` at the release bars with
+  (30 passed) and `SIGNOFF PASS` at the release bars with
   `signoff/vlsu_slice_eco.toml`: 554 cells added, 505 removed, none
   resized or moved, 1,521 nets routed again, all within the goals set
   before the run, setup +64.4 ps at SS (R6: +134.1 ps), hold +6.0 ps,
-  equivalence with the patched synthesis proven. R8's ECO slice equals
-  SE7's, the development run, file for file. Six runs before SE7 failed,
+  equivalence with the patched synthesis proven. The ECO slices of R8 and
+  R10 equal SE7's, the development run, file for file. Six runs before SE7 failed,
   on DRT-1231 and on new nets left without global route guides ([Signed
   index offsets by ECO, Section 2](runs/eco_signed_index.rst))
-- the top ECO (`signoff/vlsu_eco.toml`) gave `SIGNOFF PASS` (31
+- the top ECO (`signoff/vlsu_eco.toml`) gave `SIGNOFF PASS` (32
   passed) and `SIGNOFF PASS` at the release bars: the frozen check against
   the released DEF with every figure zero, the levels check on the slice's
   ECO run and the center's run, LVS and DRC on the GDS streamed again,
@@ -278,23 +289,21 @@ Closed, on R8 (commit `6bb5a19`) unless named otherwise:
   scripts, whose source check is first seen to refuse the slice ECO run
   under release 1.0.1's path ([Signed index offsets by ECO,
   Section 4](runs/eco_signed_index.rst))
-- every step of `make signoff` of release 1.1 from a clean clone (R8,
-  3 h 46 min), with the release runs of both ECO levels
+- `make signoff` of release 1.1 from a clean clone of `7d7b85b` (R10,
+  4 h 12 min), ending with `make signoff: every step passed`, with the
+  release runs of both ECO levels and `signoff/pending` empty. R10's
+  clone lay beside the working checkout, so the lock check ran inside
+  every level's sign-off and passed (0 of 27 locked files changed). R8,
+  the same run on `6bb5a19`, passed every step but its verdict counted the
+  power at SS as failed, since that step could not write its status from
+  inside the release tree (fixed in `62a0ce5`); R9, on `62a0ce5`, stopped
+  when the machine was shut down during its partitions
 
 Open for release 1.1:
 
-- the declaration: R8's `make signoff` ended with `failed or not run:
-  power-slow`, although that step passed, since it could not write its
-  status file from inside the release tree. Commit `62a0ce5` fixes the
-  script (a harness with stubbed steps shows the old script fail and the
-  new one pass); its `make signoff` from a clean clone (R9) had not ended
-  when this was written, and release 1.1 is declared only on its pass
-- the geometric comparison and the start check cover the layouts, not the
-  kit's files or the tools (ECO-12); the run records name the tools'
-  versions and the machine
-- R8's runs found no lock folder beside their clone and report the lock
-  check as not applicable; the lock was compared on a clone of the same
-  commit beside the working checkout (`signoff lock`: LOCK PASS)
+- the kit record was written on this machine just before R10; a machine
+  with another build of the same tool versions fails the kit check, and
+  whether it would make the same layouts is not known
 - the first runs of the top's ECO configuration on SE6 and SE7 held only
   the center in their levels check and left the slices' power out, since a
   `netlist` key made the slice a plain macro to `signoff`. Those runs are
@@ -329,7 +338,7 @@ The main commands are listed below.
 | `make test` | lint, unit testbenches, the top-level bench at replay depth 8, and the stream at depths 2 and 8 |
 | `make model` | the Rumur protocol models |
 | `make equivalence` | the center without its unread registers against the frozen RTL, and the proofs for the surviving reset mutants and the colouring mutant, each with its bad input |
-| `make signoff` | release 1.1 (`eco/signoff.sh`): release 1.0.1 rebuilt by the frozen flow, the start check against R6's hashes, the slice ECO beside the top's rebuild, the top's GDS streamed again, `signoff run` on the slice ECO, the center and the top ECO, the power at SS, the scan flush, the four-state check, the own target checks and the hand-off in the release tree, and, with every step passed and nothing pending, `signoff run --release` on both ECO levels (`SIGNOFF_RUN` names the run in each level's stamp) |
+| `make signoff` | release 1.1 (`eco/signoff.sh`): the kit check, release 1.0.1 rebuilt by the frozen flow, the start check against R6's hashes, the slice ECO beside the top's rebuild, the top's GDS streamed again, `signoff run` on the slice ECO, the center and the top ECO, the power at SS, the scan flush, the four-state check, the own target checks and the hand-off in the release tree, and, with every step passed and nothing pending, `signoff run --release` on both ECO levels (`SIGNOFF_RUN` names the run in each level's stamp) |
 | `make signoff-1.0.1` | release 1.0.1 on its own (`scripts/signoff.sh all`): every level from the RTL to GDS, then `signoff run` at each level, the power at SS, the scan flush, the four-state check, the own target checks and the hand-off views, and, with every step passed and nothing pending, `signoff run --release` at each level (`SIGNOFF_RUN` names the run in the stamp that each level's last layout step writes, from which the views' manifest takes it) |
 | `make signoff-checks` | the same sign-off runs and own checks on the layouts already built |
 | `make handoff` | hand-off views of every level in `build/handoff` from the routed databases and the sign-off extraction, then their read-back check (`make handoff-check`) |
@@ -342,6 +351,7 @@ The main commands are listed below.
 | `make signoff-eco` | the same as `make signoff` |
 | `make eco-copy` | the RTL, model, bench and tests with the `eco/` patches applied, in `build/eco/src` (`make eco-bench` runs the bench there) |
 | `make eco-synth` | the patched slice synthesized with the frozen settings |
+| `make kit-check` | the asap7 platform, the flow scripts, Yosys's data folder and the tools' executables against `eco/kit.sha1`; `make kit-check-bad` shows it fail on a changed kit copy (`eco/kit_check.sh --write` writes the record) |
 | `make eco-start` | the final database, netlist and DEF of each level against R6's hashes; `make eco-start-bad` shows it stop on a changed database |
 | `make eco-slice` | the slice ECO: edit, placement and routing of the touched nets, final report and GDS (`eco-slice-edit`, `eco-slice-route`, `eco-slice-final`) |
 | `make eco-slice-views` | the ECO slice's LEF and Liberty views, the LEF compared with release 1.0.1's |
@@ -351,15 +361,16 @@ The main commands are listed below.
 
 CI runs `signoff run --only lock,design,bench,coverage,mutants` at each level,
 lint, the unit benches, the stream at replay depths 2 and 8, the center
-bench's shell check, the slice through global placement, `signoff run
---early` at each level and the floorplan check. For release 1.1 it applies
+bench's shell check, the kit check's bad input (`make kit-check-bad`), the
+slice through global placement, `signoff run --early` at each level and the
+floorplan check. For release 1.1 it applies
 the `eco/` patches (`make eco-copy`) and runs the same function checks with
 the slice and top ECO configurations, and the patched slice unit bench. The
 function runs, the ECO's function runs, the own simulations and the flow run
 as four parallel groups, and the top's early run waits for both partitions.
-On commit `dabe436` it gave 16 passed, 0 failed in 647 s of wall time
-from a clean clone with an empty `HOME`, while R9 built the partitions
-beside it, and on `427512f` 16 passed in 692 s beside R8's top.
+On commit `7d7b85b` it gave 17 passed, 0 failed in 689 s of wall time
+from a clean clone with an empty `HOME`, while R10 built the partitions
+beside it.
 A run on commit `6bb5a19`, beside R8's partition builds, failed the top's
 function check once: `signoff` could not start a mutant's bench script
 (`prlimit: failed to execute ... Text file busy`). That check passed when
