@@ -368,9 +368,9 @@ the `eco/` patches (`make eco-copy`) and runs the same function checks with
 the slice and top ECO configurations, and the patched slice unit bench. The
 function runs, the ECO's function runs, the own simulations and the flow run
 as four parallel groups, and the top's early run waits for both partitions.
-On commit `7d7b85b` it gave 17 passed, 0 failed in 689 s of wall time
-from a clean clone with an empty `HOME`, while R10 built the partitions
-beside it.
+On commit `116604d` it gave 17 passed, 0 failed in 526 s of wall time
+from a clean clone with an empty `HOME`, alone on the machine, and on
+`7d7b85b` 17 passed in 689 s while R10 built the partitions beside it.
 A run on commit `6bb5a19`, beside R8's partition builds, failed the top's
 function check once: `signoff` could not start a mutant's bench script
 (`prlimit: failed to execute ... Text file busy`). That check passed when
