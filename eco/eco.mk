@@ -63,13 +63,15 @@ eco-start-bad:
 
 # The kit, flow scripts and tools against eco/kit.sha1 (the first step of
 # make signoff)
-.PHONY: kit-check kit-check-bad
+.PHONY: kit-check kit-check-bad kit-check-unread
 kit-check:
 	eco/kit_check.sh
 
 # A copy of the kit with one word of the fakeram LEF changed, one platform
-# file removed and one added must fail with all three named
-ECO_BAD_KIT := $(abspath $(BUILD))/eco/bad_kit
+# file removed and one added, and a copy of Yosys's data folder with a
+# changed techmap, must fail with all four named
+ECO_BAD_KIT   := $(abspath $(BUILD))/eco/bad_kit
+YOSYS_DATDIR   = $(shell yosys-config --datdir)
 kit-check-bad:
 	rm -rf $(ECO_BAD_KIT)
 	mkdir -p $(ECO_BAD_KIT)
@@ -77,13 +79,39 @@ kit-check-bad:
 	sed -i '0,/CLASS BLOCK/s//CLASS RING/' $(ECO_BAD_KIT)/platforms/asap7/lef/fakeram7_256x32.lef
 	rm $(ECO_BAD_KIT)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 	echo 'set extra 1' > $(ECO_BAD_KIT)/scripts/extra.tcl
-	FLOW_HOME=$(ECO_BAD_KIT) eco/kit_check.sh > $(ECO_BAD_KIT).log; test $$? -eq 1
+	test -n "$(YOSYS_DATDIR)" && cp -a $(YOSYS_DATDIR) $(ECO_BAD_KIT)/yosys-share
+	echo '// changed' >> $(ECO_BAD_KIT)/yosys-share/techmap.v
+	FLOW_HOME=$(ECO_BAD_KIT) KIT_YOSYS_DATDIR=$(ECO_BAD_KIT)/yosys-share eco/kit_check.sh > $(ECO_BAD_KIT).log; \
+	  test $$? -eq 1
 	cat $(ECO_BAD_KIT).log
 	grep -q '^FAIL kit: flow platforms/asap7/lef/fakeram7_256x32.lef is ' $(ECO_BAD_KIT).log
 	grep -q '^FAIL kit: flow platforms/asap7/lef/asap7_tech_1x_201209.lef is missing' $(ECO_BAD_KIT).log
 	grep -q '^FAIL kit: flow scripts/extra.tcl is not in the record' $(ECO_BAD_KIT).log
+	grep -q '^FAIL kit: yosys-share techmap.v is ' $(ECO_BAD_KIT).log
+	test $$(grep -c '^FAIL kit: ' $(ECO_BAD_KIT).log) -eq 5
 	rm -rf $(ECO_BAD_KIT)
 	@echo "kit-check-bad: the changed kit fails as it should"
+
+# A copy of Yosys's data folder that differs only in what no step loads (a
+# changed and an added plugin, a changed header, a byte-code cache) must
+# pass, as a machine with another build of the plugins does
+ECO_UNREAD_KIT := $(abspath $(BUILD))/eco/unread_kit
+kit-check-unread:
+	rm -rf $(ECO_UNREAD_KIT)
+	mkdir -p $(ECO_UNREAD_KIT)
+	test -n "$(YOSYS_DATDIR)" && cp -a $(YOSYS_DATDIR) $(ECO_UNREAD_KIT)/yosys-share
+	test -f $(ECO_UNREAD_KIT)/yosys-share/plugins/ghdl.so
+	printf 'other build' >> $(ECO_UNREAD_KIT)/yosys-share/plugins/ghdl.so
+	echo 'other plugin' > $(ECO_UNREAD_KIT)/yosys-share/plugins/other.so
+	test -f $(ECO_UNREAD_KIT)/yosys-share/include/kernel/yosys.h
+	echo '// other build' >> $(ECO_UNREAD_KIT)/yosys-share/include/kernel/yosys.h
+	mkdir -p $(ECO_UNREAD_KIT)/yosys-share/python3/__pycache__
+	echo 'cache' > $(ECO_UNREAD_KIT)/yosys-share/python3/__pycache__/sby_cmdline.cpython-313.pyc
+	KIT_YOSYS_DATDIR=$(ECO_UNREAD_KIT)/yosys-share eco/kit_check.sh > $(ECO_UNREAD_KIT).log; \
+	  status=$$?; cat $(ECO_UNREAD_KIT).log; test $$status -eq 0
+	grep -q '^PASS kit: ' $(ECO_UNREAD_KIT).log
+	rm -rf $(ECO_UNREAD_KIT)
+	@echo "kit-check-unread: a kit that differs only in what no step loads passes"
 
 # ----------------------------------------------------------------------------
 # Slice ECO stages

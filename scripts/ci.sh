@@ -58,6 +58,7 @@ simulation_group() {
   step depth make depth
   step center-shell make center-shell
   step kit-check-bad make kit-check-bad
+  step kit-check-unread make kit-check-unread
 }
 
 # Flow, early sign-off, floorplan check
@@ -78,7 +79,7 @@ flow_group() {
 
 steps=(function-vlsu_slice function-vlsu_center function-vlsu
   eco-copy function-vlsu_slice_eco function-vlsu_eco eco-unit
-  lint unit depth center-shell kit-check-bad
+  lint unit depth center-shell kit-check-bad kit-check-unread
   flow-slice early-vlsu_slice floorplan early-vlsu_center early-vlsu)
 
 start=$SECONDS

@@ -52,8 +52,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after placement"
 
-# Remainder of 1.5 mW per accessed SRAM beyond its Liberty clock energy,
-# derived in the Minla-VLSU specification, Section 8
+# Added to each SRAM instance, accessed or not: the remainder of 1.5 mW per
+# accessed SRAM beyond 1.426 mW taken as one clock edge's energy (1.345 pJ)
+# per access (Minla-VLSU specification, Section 8.3). The SRAM's Liberty
+# charges 1.345 pJ on both edges of its gated clock, so the power check
+# already counts 2.69 pJ per access, and this addition comes on top
 [power]
 macro_mw.fakeram7_256x32 = 0.074
 
