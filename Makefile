@@ -13,7 +13,7 @@ RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('
 
 .PHONY: all test lint unit bench depth model ci signoff signoff-build signoff-checks \
   signoff-function scan-flush xcheck equivalence clean handoff center-shell signoff-eco \
-  signoff-1.0.1
+  signoff-1.0.1 margin-paths margin-paths-check
 
 all: test
 
@@ -105,6 +105,37 @@ equivalence:
 
 ci:
 	scripts/ci.sh
+
+# Worst paths of each level from make signoff's own timing runs, split into
+# cell, wire and clock skew (routing record, Section 18); margin-paths-check
+# runs the splitter on a kept path, then on copies with one delay changed
+# and with the end cut off, which must fail
+MARGIN_RUNS := vlsu_slice_eco:SS:max vlsu_slice_eco:FF:min vlsu_center:SS:max vlsu_center:FF:min \
+  vlsu_eco:SS:max vlsu_eco:FF:min
+margin-paths:
+	mkdir -p $(BUILD)/margin
+	for run in $(MARGIN_RUNS); do \
+	  IFS=: read level corner delay <<< "$$run"; \
+	  name=$(BUILD)/margin/$${level}_$${corner}_$$delay; \
+	  MARGIN_RUN=$(BUILD)/signoff/$$level/timing/func/$$corner MARGIN_BUILD=$(abspath $(BUILD)) \
+	    MARGIN_DELAY=$$delay MARGIN_COUNT=10 \
+	    openroad -no_splash -no_init -threads 1 -exit scripts/margin_paths.tcl > $$name.rpt 2>&1 || exit 1; \
+	  scripts/margin_paths.py $$name.rpt > $$name.tsv || exit 1; \
+	  echo "$$name.tsv"; \
+	done
+
+MARGIN_CASE := tests/cases/margin/slice_setup.rpt
+margin-paths-check:
+	mkdir -p $(BUILD)/margin-check
+	scripts/margin_paths.py $(MARGIN_CASE) > $(BUILD)/margin-check/good.tsv
+	awk -F'\t' 'NR == 2 && $$15 == "64.4" && $$5 == 10 && $$3 == "u_address" {found = 1} END {exit !found}' \
+	  $(BUILD)/margin-check/good.tsv
+	sed 's/0\.046467    1\.010041/0.056467    1.010041/' $(MARGIN_CASE) > $(BUILD)/margin-check/changed.rpt
+	! cmp -s $(MARGIN_CASE) $(BUILD)/margin-check/changed.rpt
+	! scripts/margin_paths.py $(BUILD)/margin-check/changed.rpt
+	grep -v '^MARGIN END' $(MARGIN_CASE) > $(BUILD)/margin-check/cut.rpt
+	! scripts/margin_paths.py $(BUILD)/margin-check/cut.rpt
+	@echo "margin-paths-check: the kept path splits, the changed and cut copies fail"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -59,6 +59,7 @@ simulation_group() {
   step center-shell make center-shell
   step kit-check-bad make kit-check-bad
   step kit-check-unread make kit-check-unread
+  step margin-paths-check make margin-paths-check
 }
 
 # Flow, early sign-off, floorplan check
@@ -79,7 +80,7 @@ flow_group() {
 
 steps=(function-vlsu_slice function-vlsu_center function-vlsu
   eco-copy function-vlsu_slice_eco function-vlsu_eco eco-unit
-  lint unit depth center-shell kit-check-bad kit-check-unread
+  lint unit depth center-shell kit-check-bad kit-check-unread margin-paths-check
   flow-slice early-vlsu_slice floorplan early-vlsu_center early-vlsu)
 
 start=$SECONDS
