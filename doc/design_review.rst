@@ -117,6 +117,11 @@ Table 1. Findings
      - The power and IR checks of ``signoff run`` on runs S13, C7 and T14,
        with the activity of bench ``+test=workload`` and the SRAM power of
        each slice (Minla-VLSU integration datasheet, Sections 7 and 8).
+       The power check's report of R10 shows each SRAM's gate open on 48.1%
+       of the cycles (15.4 accesses a cycle) and the Liberty's 1.345 pJ
+       charged on both clock edges, 2.69 pJ an access; the remainder of
+       0.074 mW was derived with one edge an access (Minla-VLSU releases,
+       Section 5.2).
    * - DR-9
      - ``vlsu_slice`` is hardened once and placed four times, and no port
        carried a slice number. A strided load with base 0 and stride 1 made

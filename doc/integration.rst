@@ -319,11 +319,27 @@ All power figures in this section come from the power check of ``signoff
 run`` on each level, in mode ``func`` on the workload test
 (``+test=workload``, 2,494 ns at 943 ps): the full sign-off runs of R6 at
 TT, and ``--only power`` runs of ``signoff/*_ss.toml`` at SS on R6. The
-macro draws 135.3 mW at TT and 120.9 mW at SS, split as in Table 11. The SRAM
-has a typical-only Liberty model, so its share is the same at both corners
-and every figure that holds it is an estimate, with 0.074 mW added to each
-SRAM for its access energy beyond the clock. At the top's SS run the
-partitions count with their own SS figures (``scripts/power_macros.py``).
+macro draws 135.3 mW at TT and 120.9 mW at SS, split as in Table 11. At the
+top's SS run the partitions count with their own SS figures
+(``scripts/power_macros.py``). Release 1.1's figures, from R10, follow
+Table 11.
+
+Basis of every power figure. The power check counts each clock pin at its
+own toggle rate in the workload's simulation, so clock gating counts. Each
+SRAM's clock is gated by its enable and toggles on 48.1% of the cycles:
+the workload makes 15.4 SRAM accesses a cycle of at most 16 (the bench's
+40,729 performed lanes in 2,645 cycles of the power check's run, each lane
+one SRAM access). The SRAM's Liberty charges 1.345 pJ on the rising and
+again on the falling edge of its clock pin, so each access counts 2.69 pJ.
+The power settings add 0.074 mW to each of the 32 SRAMs, accessed or not.
+The SRAM column of Table 11 is thus the SRAMs' internal power (11.06 mW a
+slice: the two-edge clock energy at 48.1% of the cycles and the other
+pins' energy), leakage (1.03 mW), switching (0.11 mW) and the added
+0.59 mW. The SRAM has a typical-only Liberty model, so its share is the
+same at both corners and every figure that holds it is an estimate. The
+lane queues' gated entry registers are clocked on 4.9% of the cycles and
+the scoreboard's slot registers on 5.2%, and their clock power is counted
+at those rates.
 
 Table 11. Power on the workload (mW)
 
@@ -341,6 +357,11 @@ leakage rises (slice 1.06 to 1.32 mW, center 0.02 to 0.18 mW). Of the
 top-level cells, 2.91 mW at TT is clock power and 0.02 mW leakage. Glitch
 power is left out, because the activity comes from a simulation without cell
 delays.
+
+In release 1.1 (R10, on the same basis) the ECO slice draws 24.30 mW at TT
+and 22.45 mW at SS, of which the SRAMs' 12.80 mW is unchanged, the center
+20.28 and 16.58 mW, and the top-level cells 18.29 and 14.96 mW: 135.8 mW at
+TT and 121.3 mW at SS for the macro.
 
 9 Views
 =======
@@ -477,7 +498,8 @@ rebuilt release 1.0.1 equal to R6 at every level, and its slice ECO gave
 added, 505 removed and none moved, and a LEF equal to release 1.0.1's. The
 top, whose layout is release 1.0.1's, gave ``SIGNOFF PASS`` at its level
 and at the release bars with the ECO slice's views: setup +12.6 ps and
-hold +8.3 ps, power 135.8 mW at TT and 121.3 mW at SS. Flat timing across
+hold +8.3 ps, power 135.8 mW at TT and 121.3 mW at SS (on the basis of
+Section 8). Flat timing across
 the three levels gave setup +10.2 ps at SS and hold +27.9 ps at SS and
 +4.7 ps at FF, insertion delay 547.8 ps at SS and 346.0 ps at FF, skew
 46.6 and 34.9 ps and a tap spread of 6.7 and 7.2 ps. The hand-off views of

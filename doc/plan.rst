@@ -486,8 +486,8 @@ settle one shift period before a capture edge.
 ---------------
 
 Each SRAM's clock is gated by its chip enable, because the macro's Liberty
-charges 1.345 pJ of clock energy on every edge whether or not the macro is
-accessed. Read data is used only under a registered read-valid, because the
+charges 1.345 pJ of clock energy on every edge, rising and falling, whether
+or not the macro is accessed. Read data is used only under a registered read-valid, because the
 macro's output is unknown after a cycle without ``ce_in``.
 
 Each SRAM of the slice gets a clock buffer (``BUFx4f``) behind its clock
@@ -656,11 +656,26 @@ M9 carry power over the whole die, joined to the partitions' M6 pins through
 M7. The static IR drop limit of 3% per rail is shared as 2% for the top and 1%
 for each partition, with 1.5 mW counted for each accessed SRAM.
 
-With its clock gated by ``ce_in``, an SRAM draws its Liberty clock energy of
-1.345 pJ only when accessed, which is 1.426 mW at 943 ps. The remaining
-0.074 mW per access is added to every SRAM instance in the power settings.
-That is an upper bound, since at most half of the SRAMs are accessed in any
-cycle.
+With its clock gated by ``ce_in``, an SRAM's clock pin toggles only in the
+cycles in which it is accessed, and the power check counts each clock pin
+at its own toggle rate. The SRAM's Liberty charges 1.345 pJ on the rising
+and again on the falling edge of its clock pin, so each access draws
+2.69 pJ of clock energy, 2.85 mW if it came on every cycle at 943 ps. The
+power settings add 0.074 mW to every SRAM instance, accessed or not. That
+figure was derived as the remainder of 1.5 mW beyond one edge's energy per
+access (1.426 mW); it is kept so that the figures stay those of the
+signed-off runs, and is listed as open in the README.
+
+On the workload, each SRAM's clock gate is open on 48.1% of the cycles, and
+the workload makes 15.4 SRAM accesses a cycle of the 16 that can be made
+(the bench's 40,729 performed lanes in 2,645 cycles of the power check's
+run, each lane one SRAM access). The lane queues' gated entry registers
+are clocked on 4.9% of the cycles and the scoreboard's slot registers on
+5.2%, and their clock power is counted at those rates. Each slice's SRAM
+power is thus 11.06 mW of internal power (the two-edge clock energy at
+48.1% of the cycles and the energy of the other pins), 1.03 mW of leakage,
+0.11 mW of switching and the 0.59 mW added by the settings: 12.80 mW, and
+51.2 mW for the 32 SRAMs.
 
 The top's M8 and M9 straps are 2.0 um wide at a 10.8 um pitch per rail. The
 chip feeds the M9 straps from bumps at a 43.2 um pitch per rail, on every
@@ -670,19 +685,23 @@ about 16 um. Chip integration must provide feed points at least this dense.
 ``scripts/power_sources.py`` writes them for the sign-off's drop analysis.
 
 On the sustained workload the block draws the power of Table 9, measured by
-sign-off on the routed layouts of run R6. The SRAM share rests on the
-typical-only SRAM model at both corners, so every figure is an estimate.
+the power check of sign-off on the routed layouts of run R6 (release 1.0.1)
+and R10 (release 1.1, whose slice is the ECO slice), on the basis above:
+every clock pin at its own toggle rate, the SRAM's two-edge clock energy at
+15.4 accesses a cycle, and 0.074 mW added to each SRAM. The SRAM share rests
+on the typical-only SRAM model at both corners, so every figure is an
+estimate.
 
 Table 9. Power on the workload (mW)
 
-==========  =========  =========
-Level       TT         SS
-==========  =========  =========
-slice       24.17      22.34
-center      20.28      16.58
-top cells   18.32      14.98
-block       135.29     120.93
-==========  =========  =========
+==========  =========  =========  =========  =========  ===================
+Level       TT, R6     SS, R6     TT, R10    SS, R10    Of it, SRAM (both)
+==========  =========  =========  =========  =========  ===================
+slice       24.17      22.34      24.30      22.45      12.80
+center      20.28      16.58      20.28      16.58      0
+top cells   18.32      14.98      18.29      14.96      0
+block       135.29     120.93     135.77     121.32     51.20
+==========  =========  =========  =========  =========  ===================
 
 9 Port budgets
 ==============

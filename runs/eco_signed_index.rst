@@ -519,3 +519,43 @@ falling minimum at SS). The hand-off manifest names R10 at every level and
 the commit ``7d7b85b`` with a clean working tree. ``signoff/pending`` was
 empty, and ``make signoff`` ended with ``make signoff: every step
 passed``. Release 1.1 is declared on ``7d7b85b`` by this run.
+
+7 Make targets of the ECO
+=========================
+
+``make signoff`` runs the ECO's targets in order (``eco/signoff.sh``), and
+each can be run alone on a build that holds its inputs. Table 8 lists them.
+
+Table 8. Make targets of the ECO
+
+===================================  ==========================================================
+Target                               What it does
+===================================  ==========================================================
+``make signoff-eco``                 the same as ``make signoff``
+``make eco-copy``                    the RTL, model, bench and tests with the ``eco/`` patches
+                                     applied, in ``build/eco/src`` (``make eco-bench`` runs the
+                                     bench there)
+``make eco-synth``                   the patched slice synthesized with the frozen settings
+``make kit-check``                   the asap7 platform, the flow scripts, Yosys's data folder
+                                     (without its plugins and headers) and the tools'
+                                     executables against ``eco/kit.sha1``; ``make
+                                     kit-check-bad`` shows it fail on a changed kit copy, ``make
+                                     kit-check-unread`` pass on a copy that differs only in what
+                                     no step loads (``eco/kit_check.sh --write`` writes the
+                                     record)
+``make eco-start``                   the final database, netlist and DEF of each level against
+                                     R6's hashes; ``make eco-start-bad`` shows it stop on a
+                                     changed database
+``make eco-slice``                   the slice ECO: edit, placement and routing of the touched
+                                     nets, final report and GDS (``eco-slice-edit``,
+                                     ``eco-slice-route``, ``eco-slice-final``)
+``make eco-slice-views``             the ECO slice's LEF and Liberty views, the LEF compared with
+                                     release 1.0.1's
+``make eco-top-gds eco-gds-check``   the released top's DEF streamed with the ECO slice's GDS,
+                                     and the partition cells of that GDS compared with the
+                                     partitions' own
+``make eco-edge2``                   the address unit's edge 2 timing before and after the ECO
+``make eco-slice-picture``           the routed ECO slice with the ECO's cells highlighted, into
+                                     ``doc/images/vlsu_slice_eco_final.png`` (outside ``make
+                                     signoff``)
+===================================  ==========================================================
