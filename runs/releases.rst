@@ -377,8 +377,8 @@ R10 (``build/signoff/vlsu_slice_eco/activity/activity.tcl`` and
   cycles. Its enable is high for 0.481 of the time. The lane queue's gated
   entry clocks toggle at 0.049 of ``clk`` and the scoreboard's slot clocks
   at 0.052, and the registers behind them draw their clock power at that
-  rate (an entry register 0.39 uW against 1.76 uW for an ungated one of
-  the same cell)
+  rate (the internal power of an entry register is 0.39 uW, that of an
+  ungated register of the same cell 1.76 uW)
 - the SRAM accesses per cycle on the workload are 15.4 of at most 16: the
   bench's workload run inside the power check performed 40,729 lanes in
   2,645 cycles (its own print, ``performed lanes``, and its edge count),

@@ -19,7 +19,10 @@ not produce. The records are ``placement.rst`` (S1 to S5, C1 to C5),
 R2, R3, R4, R5, R6, R7, R8 and R10), ``replay_depth.rst``, the record "Unannotated
 drivers in flat timing" (R3) and "Signed index offsets by ECO" (SE1 to
 SE7, the slice ECO of release 1.1, Section 5 for R8 and R9, and Section 6
-for R10).
+for R10). "Minla-VLSU releases" gives each release's run (R3, R6, R10 and
+R11), what it closed and left open, and the CI runs named in the README;
+the routing record's Section 17.6 holds R11's rebuild, and its Section 18
+the margin and power of release 1.1 from R10's sign-off runs.
 
 Table 1. Runs
 
