@@ -24,10 +24,13 @@ placement and routing are new. Every level is signed off, at the release
 bars too, and every own target is met, and the open items are listed in
 Section 11. Each figure names the run that made it. The views of Section 9
 are written by ``make handoff`` from R6's routed databases. Release 1.1
-(commit ``7d7b85b``, run R10), the current release, takes the index of an
-indexed access as a signed offset and is made as an ECO on these layouts:
-only the slice's layout changes, and Section 10 gives what changes for the
-integrator and release 1.1's figures.
+(commit ``7d7b85b``, run R10) takes the index of an indexed access as a
+signed offset and is made as an ECO on these layouts: only the slice's
+layout changes, and Section 10 gives what changes for the integrator and
+release 1.1's figures. Release 1.1.1 (commit ``21a2c86``, run R11), the
+current release, has release 1.1's function and layouts, which R11 rebuilt
+file for file; it changes the kit check and the documents, and states the
+basis of every power figure (Section 8).
 
 2 Outline and pins
 ==================

@@ -41,7 +41,7 @@ Release  Commit       Run    What changed and why
                              the ECO slice. ``make signoff`` first checks the kit and
                              the tools against their record and holds the rebuild of
                              release 1.0.1 to R6's hashes
-1.1.1    see 5        R11    the same function and layouts as release 1.1. The kit
+1.1.1    ``21a2c86``  R11    the same function and layouts as release 1.1. The kit
                              check leaves out what no step loads, so that a machine
                              with another build of Yosys's plugins passes it; every
                              power figure states its basis; the README is short, and
@@ -419,8 +419,70 @@ targets moved into "Signed index offsets by ECO", Section 7.
 5.4 Release run R11
 -------------------
 
-R11 is ``make signoff`` of release 1.1.1. Its record follows once it has
-ended.
+R11 is ``make signoff`` of release 1.1.1 (``eco/signoff.sh``,
+``SIGNOFF_RUN=R11``) on a clean clone of commit ``21a2c86`` in a folder of
+its own beside the working checkout, with ``build/`` a link to an empty
+folder under ``/var/cache``. ``21a2c86`` holds the kit check of Section 5.1
+and the margin scripts of the routing record's Section 18, which no step
+of ``make signoff`` runs; its RTL, bench, flow and sign-off settings are
+release 1.1's but for a comment in ``signoff/vlsu_slice_eco.toml``. It
+started on 2026-12-28 at 03:10 UTC and ended at 08:08 UTC (4 h 58 min), on
+the machine and tool versions of R10, beside one CI run of 11 minutes
+during its partitions. Table 3 lists its steps.
+
+Table 3. Steps of R11
+
+=========================  ========  ==================================================
+Step                       Time (s)  Result
+=========================  ========  ==================================================
+kit                        0         all 603 files of ``eco/kit.sha1`` equal
+partitions                 3,947     slice and center to GDS by the frozen flow
+top-abstract               233       partition views, equal to R10's
+signoff-vlsu_center        509       ``SIGNOFF PASS vlsu_center: 28 passed``
+eco-slice                  2,094     edit, placement and route, final report and GDS
+eco-slice-views            81        LEF equal to release 1.0.1's
+signoff-vlsu_slice_eco     333       ``SIGNOFF PASS vlsu_slice_eco: 30 passed``
+release-vlsu_slice_eco     352       ``SIGNOFF PASS`` at the release bars (30 passed)
+top-gds                    10,457    top to GDS by the frozen flow
+eco-start                  1         all 9 files equal release 1.0.1 (R6)
+eco-top                    85        top GDS streamed again; GDS check passed
+eco-release-tree           1         release tree written
+xcheck                     61        no control output unknown after reset
+scan-flush                 333       every chain shifts at its traced length
+power-slow                 530       slice 22.45 mW, center 16.58 mW, top 121.3 mW at SS
+signoff-vlsu_eco           1,597     ``SIGNOFF PASS vlsu_eco: 32 passed``
+own-checks                 352       every own target met, flat timing passed
+handoff                    812       views of every level, read-back check passed
+release-vlsu_eco           1,563     ``SIGNOFF PASS`` at the release bars (32 passed)
+=========================  ========  ==================================================
+
+Every file of the routing record's Table 18 equals R6's in R11 (routing
+record, Section 17.6), so this machine's rebuild does not differ from R6.
+R11's ECO slice equals R10's (sha1 ``3998dfc1``, ``46171206`` and
+``e8c6010d`` for its final database, netlist and DEF), and so do the
+partition views. Every figure of the sign-off reports of the slice ECO,
+the center and the top ECO equals R10's, the bench's simulation time
+alone differing; the power at SS (22.45, 16.58 and 121.32 mW), the own
+checks' logs, the flat timing reports and the hand-off's read-back report
+(largest arc difference 9.5 ps of 10) are equal to R10's, and the worst
+paths of Section 18 of the routing record, listed again from R11's
+sign-off runs by ``scripts/margin_paths.tcl``, are equal to R10's at every
+level and corner. The hand-off manifest names R11 at every level and the
+commit ``21a2c86`` with a clean working tree. ``signoff/pending`` was
+empty, and ``make signoff`` ended with ``make signoff: every step
+passed``. Release 1.1.1 is declared on ``21a2c86`` by this run.
+
+5.5 Open after release 1.1.1
+----------------------------
+
+- the 0.074 mW added to each SRAM was derived as the remainder of 1.5 mW
+  beyond one clock edge's energy per access, while the Liberty charges two
+  edges; it is kept so that the figures stay those of the signed-off runs
+- the kit record was written on this machine; the kits of R6 to R8 were
+  not hashed, and whether a machine with other builds of the kit makes the
+  same layouts is not known. The second machine's kit was not at hand, so
+  the check was not run there after the change
+- the open items of Sections 3.2 and 4.2 that are not closed here
 
 6 CI
 ====
@@ -449,4 +511,6 @@ Commit       Result                            Wall time   Note
 ``427512f``  passed                            .           the next whole run
 ``7d7b85b``  17 passed, 0 failed               689 s       beside R10's partitions
 ``116604d``  17 passed, 0 failed               526 s       alone on the machine
+``21a2c86``  19 passed, 0 failed               649 s       beside R11's partitions; the kit check's
+                                                           unread input and the margin check added
 ===========  ================================  ==========  ===========================================

@@ -112,4 +112,7 @@ R9     all          partitions   .           .        .         .         .     
 R10    vlsu_slice   ECO GDS      +64.4       0        +6.0      0         0      3,229.0      make signoff 1.1, clean clone; equal to R8
 R10    vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      rebuild equal to R6; signed off
 R10    vlsu         GDS          +12.6       .        +8.3      0         0      2,766.8      every step passed; release 1.1
+R11    vlsu_slice   ECO GDS      +64.4       0        +6.0      0         0      3,229.0      make signoff 1.1.1, clean clone; = R10
+R11    vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      rebuild equal to R6; signed off
+R11    vlsu         GDS          +12.6       .        +8.3      0         0      2,766.8      every step passed; release 1.1.1
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

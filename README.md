@@ -24,7 +24,7 @@ datasheet [doc/integration.rst](doc/integration.rst), the design review
 
 ## Current release
 
-**Release 1.1.1 is commit `COMMIT111`, signed off end to end by run R11.**
+**Release 1.1.1 is commit `21a2c86`, signed off end to end by run R11.**
 It has the function and layouts of release 1.1: each index of an indexed
 access is a signed 16-bit offset, made as an ECO on release 1.0.1's routed
 slice, with the top and the center of release 1.0.1. Release 1.1.1 mends
@@ -84,11 +84,11 @@ Section 8.3).
 | 1.0 | `506c62d` | R3 | first release, every level signed off |
 | 1.0.1 | `bea178d` | R6 | a repeatable top from a clean build, clock tree path arcs in the views, run names in the hand-off manifest |
 | 1.1 | `7d7b85b` | R10 | signed 16-bit index offsets, by ECO on the slice; kit check and start check in `make signoff` |
-| 1.1.1 | `COMMIT111` | R11 | same function and layouts as 1.1; kit check without what no step loads, power basis stated, short README, margin and power section |
+| 1.1.1 | `21a2c86` | R11 | same function and layouts as 1.1; kit check without what no step loads, power basis stated, short README, margin and power section |
 
 ## Open
 
-- Kit: the record was written on this machine; kits before R10 were not hashed, and whether a machine with other builds makes the same layouts is not known.
+- Kit: the record was written on this machine; kits before R10 were not hashed, the changed check was not run again on the second machine, and whether a machine with other builds makes the same layouts is not known.
 - The 0.074 mW added to each SRAM was derived with one clock edge per access; it is kept so that the figures stay R6's and R10's.
 - The arc check's 10 ps tolerance leaves 0.4 ps (R6); TT partition arcs are held to the tap report's mean only.
 - The DRT-1231 restart of the ECO router has not been exercised at the top.
