@@ -482,6 +482,10 @@ passed``. Release 1.1.1 is declared on ``21a2c86`` by this run.
   not hashed, and whether a machine with other builds of the kit makes the
   same layouts is not known. The second machine's kit was not at hand, so
   the check was not run there after the change
+- ``signoff`` failed once more to start a mutant's bench script
+  (``prlimit: ... Text file busy``) in the CI run of ``a8cf820``, this time
+  with the machine otherwise idle; a rerun passed. The fault lies in the
+  command's start of its scripts, and can fail a CI run at random
 - the open items of Sections 3.2 and 4.2 that are not closed here
 
 6 CI
@@ -513,4 +517,10 @@ Commit       Result                            Wall time   Note
 ``116604d``  17 passed, 0 failed               526 s       alone on the machine
 ``21a2c86``  19 passed, 0 failed               649 s       beside R11's partitions; the kit check's
                                                            unread input and the margin check added
+``a8cf820``  18 passed, 1 failed               607 s       alone on the machine: the slice ECO's function
+                                                           check failed once, since ``signoff`` could not
+                                                           start a mutant's bench script (``prlimit: ...
+                                                           Text file busy``), the fault seen on
+                                                           ``6bb5a19``; the same check passed when run
+                                                           again on the same clone (4 passed)
 ===========  ================================  ==========  ===========================================

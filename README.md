@@ -97,7 +97,7 @@ Section 8.3).
 - SRAM timing and power rest on the macro's typical-only views.
 - Two center buffers drive no load; removing them would change the center's layout.
 - 1,128 and 192 unannotated drivers on another machine's build of release 1.0 were not classified.
-- Superseded top ECO runs with a `netlist` key, and one CI failure on `prlimit: Text file busy`, are listed in the records.
+- Superseded top ECO runs with a `netlist` key are listed in the ECO record; `signoff` twice failed to start a mutant's bench script in CI (`prlimit: Text file busy`, on `6bb5a19` and `a8cf820`), and the rerun passed each time (releases record, Section 6).
 
 `signoff/pending` is empty.
 
