@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 22000
+cells = 11000
 
 [limits]
 ir_drop_pct = 2.0

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 46000
+cells = 23000
 
 [limits]
 ir_drop_pct = 1.0

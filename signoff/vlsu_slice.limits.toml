@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 38000
+cells = 19000
 
 [limits]
 ir_drop_pct = 1.0
