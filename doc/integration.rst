@@ -216,9 +216,10 @@ In four-state simulation of the routed netlists of R6, no
 control output is unknown after a reset of six edges.
 
 A reset drops all accepted accesses that have not completed. A load in flight
-may get no response, and a store may be partly written. The SRAM contents
-are kept, and the window base and the skew rows return to their reset
-values. No transfer is accepted while the logic behind the channel is in
+may get no response, and a store may be partly written (which of its grants
+are written is given in the Minla-VLSU interface, Section 5, Table 5). The
+SRAM contents are kept, and the window base and the skew rows return to
+their reset values. No transfer is accepted while the logic behind the channel is in
 reset. The edges of a reset are listed in Table 6, counted from the first
 rising edge after ``rst_n`` changes.
 
@@ -228,10 +229,14 @@ Table 6. Reset edges
 Event                                       Edges
 ==========================================  =============================================
 ``rst_n`` falls before edge 1               ``req_ready`` low after edge 3, every stage
-                                            takes its reset value at edges 4 to 9
-``rst_n`` rises before edge 1               last reset value at edge 3, stages run from
-                                            edge 4, ``req_ready`` high after edge 4,
+                                            takes its reset value from edge 4 to the
+                                            second edge after ``rst_n`` is first sampled
+                                            high (edge 9 for a reset of six edges)
+``rst_n`` rises before edge 1, still high   last reset value at edge 3, stages run from
+at edge 2                                   edge 4, ``req_ready`` high after edge 4,
                                             first transfer accepted at edge 5
+``rst_n`` rises before edge 1, low again    ``req_ready`` stays low
+at edge 2
 release missing the synchronizer's setup    each of the above one edge later
 ==========================================  =============================================
 

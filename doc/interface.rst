@@ -49,9 +49,13 @@ Section 5.4).
 ``rsp_valid`` is high for one cycle per load, with ``rsp_data`` and
 ``rsp_fault`` valid in that cycle. There is no back-pressure. A conflict-free
 load accepted at edge 0, with no access waiting ahead of it, has
-``rsp_valid`` high after edge 17. Each extra grant cycle of the load or of an
-access ahead of it adds one cycle. When ``rsp_valid`` is low, ``rsp_data``
-and ``rsp_fault`` are zero.
+``rsp_valid`` high after edge 17. An access's first grant is registered at
+edge 5 after its acceptance, or at the edge after the last grant of the
+access ahead of it if that is later, and its further grant cycles take the
+edges that follow. A load's ``rsp_valid`` is high after edge ``g + 12``,
+where ``g`` is the edge at which its last grant is registered. A
+configuration packet takes no grant cycle (the specification, Section 5.4).
+When ``rsp_valid`` is low, ``rsp_data`` and ``rsp_fault`` are zero.
 
 The port budgets are 380 ps on every request input, 470 ps on ``req_ready``
 and 425 ps on the response outputs, counted from the clock arrival at the
@@ -133,17 +137,17 @@ access with no performed lane              one scoreboard cycle; a load gets a r
                                            with zero data
 reset in mid-traffic                       accepted accesses that have not completed are
                                            dropped, and a dropped load gets no response
-reset in mid-store                         the store leaves exactly the lanes of its first
-                                           ``k`` grants written, for some ``k`` from 0 to
-                                           its number of grants
+reset in mid-store                         the grants of the store registered at or before
+                                           edge ``L - 5`` are written, and its later grants
+                                           are not (``L`` of Table 8, grant edges as in
+                                           Section 2)
 transfer at the last edge before           accepted, then dropped by the reset
 ``req_ready`` falls for a reset
 access in the first cycle after reset      accepted at edge ``H + 4`` of Table 8 and
                                            served normally
 =========================================  ================================================
 
-The order is never free. Every outcome above is exact, except that the
-number ``k`` of grants that a reset lets a store complete is not fixed.
+The order is never free, and every outcome above is exact.
 
 6 Partition ports
 =================
@@ -274,3 +278,5 @@ Edge        Registered at this edge
 ``H + 3``   every stage runs, ``req_ready`` high
 ``H + 4``   earliest transfer
 ==========  ==================================================================
+
+When ``rst_n`` is sampled low again at edge ``H + 1``, ``req_ready`` stays low.

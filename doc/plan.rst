@@ -392,7 +392,7 @@ set for the next cycle only while fewer than ``Q`` credits are held after the
 current edge, so a stream needs ``Q >= 12`` and the first 12 entries are its
 conflict-free occupancy. The replay depth ``D`` is the number of further
 accesses that may wait behind a conflicting one. Configuration packets take no
-credit and no queue entry.
+credit, no queue entry and no grant cycle.
 
 ``D`` is the constant ``REPLAY_DEPTH`` of the package ``vlsu_pkg`` (planned
 4, allowed 2 to 8, set to 8), so that the top and the hardened slice always
@@ -424,10 +424,10 @@ the first at which it samples it high again, so ``rst_n`` is low for
 ``H - L`` edges. A change of ``rst_n`` close to a clock edge may be taken at
 that edge or the next. ``req_ready`` is low after edge ``L + 2``, every
 stage takes its reset value at edges ``L + 3`` to ``H + 2`` and runs from
-edge ``H + 3``, at which ``req_ready`` rises, and the earliest transfer is
-accepted at edge ``H + 4`` (Minla-VLSU interface, Section 7, Table 8). No
-transfer is therefore accepted while the logic behind the channel is in
-reset.
+edge ``H + 3``, at which ``req_ready`` rises unless ``rst_n`` is sampled low
+again at edge ``H + 1``, and the earliest transfer is accepted at edge
+``H + 4`` (Minla-VLSU interface, Section 7, Table 8). No transfer is
+therefore accepted while the logic behind the channel is in reset.
 
 The response register's data and fault bits take the reset too, unlike
 other wide data registers, because ``rsp_data`` and ``rsp_fault`` must be
@@ -435,8 +435,10 @@ zero whenever ``rsp_valid`` is low, also after a reset edge that drops a
 response.
 
 A reset drops every accepted access that has not completed, so a load in
-flight may get no response, and a store may be partly written. It keeps the
-SRAM contents otherwise, and returns ``W`` and ``R`` to their reset values.
+flight may get no response, and a store may be partly written: its grants
+registered at or before edge ``L - 5`` are written and its later grants are
+not (Minla-VLSU interface, Section 5, Table 5). It keeps the SRAM contents
+otherwise, and returns ``W`` and ``R`` to their reset values.
 
 ``rst_n`` must stay low for at least six edges (``H - L >= 6``). The
 synchronizer and the distribution register delay the reset but do not
@@ -899,7 +901,8 @@ The models fixed these rules, which the RTL follows:
 * A transfer at the last edge with ``req_ready`` high before a reset is
   accepted and then dropped with no response.
 * A store cut by a reset is written in whole grants, so exactly the lanes of
-  its first k grants are written, for some k.
+  its first k grants are written. Which grants these are is given in the
+  Minla-VLSU interface, Section 5, Table 5.
 * The launched bits serve only to check that each lane leaves once, so they
   are assertion state.
 * A full lane queue and a conflict at the head are handled at ``D = 0``. The
