@@ -544,8 +544,5 @@ routing completion           the proof that the one surviving mutant (a
                              a lane to bank permutation; that the completion
                              gives one for every conflict-free grant is
                              checked in simulation, not proven
-planned sizes                the locked planned sizes are twice the estimates,
-                             which loosens the size check, while the
-                             synthesized counts meet both
 SRAM layout                  not in the platform, see Section 9
 ===========================  ==================================================

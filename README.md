@@ -93,7 +93,6 @@ Section 8.3).
 - The arc check's 10 ps tolerance leaves 0.4 ps (R6); TT partition arcs are held to the tap report's mean only.
 - The DRT-1231 restart of the ECO router has not been exercised at the top.
 - That the colouring completion pairs every lane with one bank is not proven (undecided); the bench checks every access's routing.
-- The locked planned sizes are twice the requirements' estimates, which loosens the size check.
 - SRAM timing and power rest on the macro's typical-only views.
 - Two center buffers drive no load; removing them would change the center's layout.
 - 1,128 and 192 unannotated drivers on another machine's build of release 1.0 were not classified.
