@@ -27,10 +27,14 @@ are written by ``make handoff`` from R6's routed databases. Release 1.1
 (commit ``7d7b85b``, run R10) takes the index of an indexed access as a
 signed offset and is made as an ECO on these layouts: only the slice's
 layout changes, and Section 10 gives what changes for the integrator and
-release 1.1's figures. Release 1.1.1 (commit ``21a2c86``, run R11), the
-current release, has release 1.1's function and layouts, which R11 rebuilt
-file for file; it changes the kit check and the documents, and states the
-basis of every power figure (Section 8).
+release 1.1's figures. Release 1.1.1 (commit ``21a2c86``, run R11) has
+release 1.1's function and layouts, which R11 rebuilt file for file; it
+changes the kit check and the documents, and states the basis of every
+power figure (Section 8). Release 1.1.2 (commit ``a7288e0``, run R12)
+holds the sign-off's size check to the requirements' estimates, and
+release 1.1.3 (commit ``ef3958a``), the current release, changes only the
+documents, with R12's figures; R12 rebuilt release 1.1's layouts file for
+file.
 
 2 Outline and pins
 ==================

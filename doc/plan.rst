@@ -688,8 +688,9 @@ about 16 um. Chip integration must provide feed points at least this dense.
 
 On the sustained workload the block draws the power of Table 9, measured by
 the power check of sign-off on the routed layouts of run R6 (release 1.0.1)
-and R10 (release 1.1, whose slice is the ECO slice; R11, the release run
-of release 1.1.1, gave the same figures), on the basis above:
+and R10 (release 1.1, whose slice is the ECO slice; R11 and R12, the
+release runs of releases 1.1.1 and 1.1.2, gave the same figures), on the
+basis above:
 every clock pin at its own toggle rate, the SRAM's two-edge clock energy at
 15.4 accesses a cycle, and 0.074 mW added to each SRAM. The SRAM share rests
 on the typical-only SRAM model at both corners, so every figure is an

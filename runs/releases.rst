@@ -47,6 +47,16 @@ Release  Commit       Run    What changed and why
                              power figure states its basis; the README is short, and
                              the run stories are in this record; the routing record
                              gains the margin and power section (Section 18)
+1.1.2    ``a7288e0``  R12    the same function and layouts as release 1.1. The limits
+                             files set the planned sizes to the requirements'
+                             estimates, where they had been twice those figures, so
+                             the size check holds each level to 1.5 times its estimate
+1.1.3    ``ef3958a``  R12    documents only: the interface, the specification and the
+                             datasheet state the grant edges and load latency behind
+                             an access that replays, that configuration packets take
+                             no grant cycle, which grants of a store a reset keeps,
+                             ``req_ready`` across resets one edge apart, and the
+                             datasheet's reset edges at every reset length
 =======  ===========  =====  ==========================================================
 
 Release 1.0 is rebuilt from a clone of its commit, but its top depends on
@@ -194,6 +204,7 @@ These stay open in every later release (``signoff/pending`` is empty):
 - the locked planned sizes (``cells``) are twice the estimates of the
   requirements (38,000, 46,000 and 22,000 against 19,000, 23,000 and
   11,000), which loosens the size check. The synthesized counts meet both
+  (closed by release 1.1.2, Section 6)
 - SRAM timing and power rest on the macro's typical-only views, so the SS
   power and the SRAM paths are estimates
 
@@ -310,7 +321,7 @@ On R10 (commit ``7d7b85b``) unless named otherwise:
 - one CI run beside R8's partition builds failed the top's function check
   once, since ``signoff`` could not start a mutant's bench script
   (``prlimit: ... Text file busy``); the same check passed when run again,
-  and the next whole CI run passed (Section 6)
+  and the next whole CI run passed (Section 8)
 
 5 Release 1.1.1 (R11)
 =====================
@@ -488,7 +499,159 @@ passed``. Release 1.1.1 is declared on ``21a2c86`` by this run.
   command's start of its scripts, and can fail a CI run at random
 - the open items of Sections 3.2 and 4.2 that are not closed here
 
-6 CI
+6 Release 1.1.2 (R12)
+=====================
+
+Release 1.1.2 holds the size check to the requirements' estimates. The
+limits files of the three levels now set the planned size (``cells``) to
+19,000 for ``vlsu_slice``, 23,000 for ``vlsu_center`` and 11,000 for
+``vlsu``, the figures of the specification's Table 3, where they had been
+twice those figures. With the size check's ratio of 1.5, the bars are
+28,500, 34,500 and 16,500 cells. Nothing else in the limits files
+changed, and the RTL, bench, flow, settings and layouts are release
+1.1.1's.
+
+6.1 Lock and size checks
+------------------------
+
+``signoff run --only lock,size`` was run with its own ``--out`` on each
+configuration that includes the limits files, on the synthesized netlists
+of R12 (clone of commit ``a7288e0``). Table 4 gives the figures. The size
+check counts the synthesized cells with buffers and ties aside; its
+figure ``synth_cells`` counts them all. The ECO configurations read the
+synthesis of the patched RTL (slice) and release 1.0.1's top synthesis
+(top).
+
+Table 4. Lock and size checks of release 1.1.2
+
+==================  ====  =====  ============  =========  ===========  =======
+Configuration       Lock  Size   Counted       Bar        synth_cells  Planned
+==================  ====  =====  ============  =========  ===========  =======
+``vlsu_slice``      pass  pass   14,053        28,500     15,099       19,000
+``vlsu_slice_ss``   pass  pass   14,053        28,500     15,099       19,000
+``vlsu_slice_eco``  pass  pass   14,141        28,500     15,207       19,000
+``vlsu_center``     pass  pass   22,988        34,500     24,795       23,000
+``vlsu_center_ss``  pass  pass   22,988        34,500     24,795       23,000
+``vlsu``            pass  pass   8,604         16,500     9,104        11,000
+``vlsu_ss``         pass  pass   8,604         16,500     9,104        11,000
+``vlsu_eco``        pass  pass   8,604         16,500     9,104        11,000
+==================  ====  =====  ============  =========  ===========  =======
+
+Every level meets its bar, so ``signoff/pending`` stays empty. At the top
+(``vlsu``, ``vlsu_ss``, ``vlsu_eco``) the check counts the top's own cells
+and notes that the cells inside ``vlsu_center`` and ``vlsu_slice`` are not
+counted; each partition is held to its own bar. The center has the least
+room: 22,988 counted cells against a planned 23,000 and a bar of 34,500,
+and 28,031 placed cells in its sign-off run, a figure that the size check
+does not judge.
+The whole sign-off runs of R12 at the slice ECO, the center and the top
+ECO, and at their release bars, give the same size figures (Section
+6.2).
+
+6.2 Release run R12
+-------------------
+
+R12 is ``make signoff`` of release 1.1.2 (``eco/signoff.sh``, started
+without ``SIGNOFF_RUN``) on a clean clone of commit ``a7288e0`` in a folder of
+its own beside the working checkout, with ``build/`` a link to an empty
+folder under ``/var/cache``. ``a7288e0`` is release 1.1.1 with the three
+limits files changed. It started on 2026-12-28 at 16:24 UTC and ended at
+21:16 UTC (4 h 52 min), beside one CI run of 12 minutes during its
+partitions and the lock and size checks of Section 6.1. Table 5 lists its
+steps.
+
+Table 5. Steps of R12
+
+=========================  ========  ==================================================
+Step                       Time (s)  Result
+=========================  ========  ==================================================
+kit                        0         all 603 files of ``eco/kit.sha1`` equal
+partitions                 4,025     slice and center to GDS by the frozen flow
+top-abstract               228       partition views
+signoff-vlsu_center        413       ``SIGNOFF PASS vlsu_center: 28 passed``
+eco-slice                  1,988     edit, placement and route, final report and GDS
+eco-slice-views            70        LEF equal to release 1.0.1's
+signoff-vlsu_slice_eco     288       ``SIGNOFF PASS vlsu_slice_eco: 30 passed``
+release-vlsu_slice_eco     367       ``SIGNOFF PASS`` at the release bars (30 passed)
+top-gds                    10,478    top to GDS by the frozen flow
+eco-start                  0         all 9 files equal release 1.0.1 (R6)
+eco-top                    75        top GDS streamed again; GDS check passed
+eco-release-tree           2         release tree written
+xcheck                     54        no control output unknown after reset
+scan-flush                 258       every chain shifts at its traced length
+power-slow                 383       slice 22.45 mW, center 16.58 mW, top 121.3 mW at SS
+signoff-vlsu_eco           1,410     ``SIGNOFF PASS vlsu_eco: 32 passed``
+own-checks                 351       every own target met, flat timing passed
+handoff                    683       views of every level, read-back check passed
+release-vlsu_eco           1,335     ``SIGNOFF PASS`` at the release bars (32 passed)
+=========================  ========  ==================================================
+
+Every file of the routing record's Table 18 equals R6's in R12 (routing
+record, Section 17.7). R12's ECO slice equals R10's and R11's (sha1
+``3998dfc1``, ``46171206`` and ``e8c6010d`` for its final database,
+netlist and DEF). The lock check passed in each of R12's sign-off runs,
+and the size check gave the figures of Table 4: 14,141 counted cells of
+28,500 at the slice ECO, 22,988 of 34,500 at the center and 8,604 of
+16,500 at the top ECO. Every figure that ``runs/signoff.csv`` records for
+the slice ECO, the center and the top ECO equals R12's at the precision
+recorded (setup +64.4, +10.2 and +12.6 ps, hold +6.0, +4.7 and +8.3 ps,
+power 24.30, 20.28 and 135.77 mW at TT). The earlier runs' reports were
+not at hand on this machine, so R12's reports were compared with that
+record and with the figures of the README, not file by file with R11's.
+The hand-off manifest names the commit ``a7288e0`` with a clean working
+tree at every level and each level's run as "unnamed", since the run was
+started without ``SIGNOFF_RUN``; this record and the runs table name it
+R12. ``signoff/pending`` was empty, and
+``make signoff`` ended with ``make signoff: every step passed``. Release
+1.1.2 is declared on ``a7288e0`` by this run.
+
+7 Release 1.1.3
+===============
+
+Release 1.1.3 changes only the documents of release 1.1.2, so that a
+reader of the interface can predict five outcomes at the ports that the
+design already gave; its figures are R12's. Each rule now stands in one
+place, and the other documents refer to it.
+
+Table 6. Rules stated in release 1.1.3
+
+=====================================  ============================  ==================================================
+Rule                                   Where                         What checks it
+=====================================  ============================  ==================================================
+an access's first grant is registered  interface, Section 2          the top-level bench predicts each grant edge by
+at edge 5 after acceptance, or at the                                this rule and fails a load whose ``rsp_valid``
+edge after the last grant of the                                     is not high after edge ``g + 12``, where no reset
+access ahead if that is later; a                                     came between acceptance and response
+load's ``rsp_valid`` is high after
+edge ``g + 12``
+configuration packets take no credit,  specification, Section 5.4    the same prediction, in which a packet moves no
+no queue entry and no grant cycle                                    grant edge
+a reset writes the grants of a store   interface, Section 5,         the bench's reset sweep (30 reset edges over a
+registered at or before edge           Table 5                       16-grant store) accepts any whole-grant prefix
+``L - 5``, and none later                                            of the store; the edge ``L - 5`` is not checked
+                                                                     by any test
+``req_ready`` stays low when           interface, Section 7,         read from ``rtl/vlsu_credit.sv``: ``req_ready``
+``rst_n`` is sampled low again at      under Table 8                 is cleared by the synchronizer output and set
+edge ``H + 1``                                                       only with the distribution register high; no
+                                                                     bench case places two resets one edge apart
+every stage takes its reset value      integration datasheet,        the interface's Table 8; the bench checks that
+from edge 4 to the second edge after   Section 5, Table 6            ``req_ready`` stays low while the stages are in
+``rst_n`` is first sampled high                                      reset, at reset lengths of 6 to 9 edges
+=====================================  ============================  ==================================================
+
+The specification (Sections 6 and 11) and the datasheet (Section 5) refer
+to the interface's Table 5 for the store, and the specification's Section 6
+to the interface's Table 8 for the resets one edge apart, which the
+datasheet's Table 6 lists in its own edge numbers.
+
+7.1 Open after release 1.1.3
+----------------------------
+
+- no test checks the edge ``L - 5`` at which a reset cuts a store, nor
+  ``req_ready`` across two resets one edge apart; both rules are stated
+  from the pipeline's edges and the RTL, not from a run
+
+8 CI
 ====
 
 CI (``.ci/run``, ``scripts/ci.sh``) runs ``signoff run --only
@@ -502,7 +665,7 @@ configurations, and the patched slice unit bench. The function runs, the
 ECO's function runs, the own simulations and the flow run as four parallel
 groups, and the top's early run waits for both partitions.
 
-Table 2. CI runs named in the README
+Table 7. CI runs named in the README
 
 ===========  ================================  ==========  ===========================================
 Commit       Result                            Wall time   Note
@@ -523,4 +686,7 @@ Commit       Result                            Wall time   Note
                                                            Text file busy``), the fault seen on
                                                            ``6bb5a19``; the same check passed when run
                                                            again on the same clone (4 passed)
+``c1d3b08``  passed                            755 s       the CI run of the landing of release 1.1.1
+``ef3958a``  19 passed, 0 failed               732 s       beside R12's partitions; the limits files
+                                                           with the estimates as planned sizes
 ===========  ================================  ==========  ===========================================

@@ -19,10 +19,12 @@ not produce. The records are ``placement.rst`` (S1 to S5, C1 to C5),
 R2, R3, R4, R5, R6, R7, R8 and R10), ``replay_depth.rst``, the record "Unannotated
 drivers in flat timing" (R3) and "Signed index offsets by ECO" (SE1 to
 SE7, the slice ECO of release 1.1, Section 5 for R8 and R9, and Section 6
-for R10). "Minla-VLSU releases" gives each release's run (R3, R6, R10 and
-R11), what it closed and left open, and the CI runs named in the README;
-the routing record's Section 17.6 holds R11's rebuild, and its Section 18
-the margin and power of release 1.1 from R10's sign-off runs.
+for R10). "Minla-VLSU releases" gives each release's run (R3, R6, R10, R11
+and R12), what it closed and left open, the lock and size checks of
+release 1.1.2 (Section 6.1), and the CI runs named in the README; the
+routing record's Sections 17.6 and 17.7 hold R11's and R12's rebuilds, and
+its Section 18 the margin and power of release 1.1 from R10's sign-off
+runs.
 
 Table 1. Runs
 
@@ -115,4 +117,7 @@ R10    vlsu         GDS          +12.6       .        +8.3      0         0     
 R11    vlsu_slice   ECO GDS      +64.4       0        +6.0      0         0      3,229.0      make signoff 1.1.1, clean clone; = R10
 R11    vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      rebuild equal to R6; signed off
 R11    vlsu         GDS          +12.6       .        +8.3      0         0      2,766.8      every step passed; release 1.1.1
+R12    vlsu_slice   ECO GDS      +64.4       0        +6.0      0         0      3,229.0      make signoff 1.1.2, clean clone; = R10
+R12    vlsu_center  GDS          +10.2       0        +4.7      0         0      3,473.5      rebuild equal to R6; signed off
+R12    vlsu         GDS          +12.6       .        +8.3      0         0      2,766.8      every step passed; release 1.1.2
 =====  ===========  ===========  ==========  =======  ========  ========  =====  ===========  =====================================

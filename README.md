@@ -9,11 +9,11 @@ sets a 16-port Benes network for each grant by the looping algorithm. The
 block is built in ASAP7 at 943 ps (1.06 GHz) as four copies of the slice
 partition, one center partition and a top level with a scripted H-tree.
 
-<img src="doc/images/vlsu_final.png" width="480" alt="Routed top level, run R6, which releases 1.1 and 1.1.1 keep">
+<img src="doc/images/vlsu_final.png" width="480" alt="Routed top level, run R6, which releases 1.1 to 1.1.3 keep">
 
 *Routed top level (run R6): two slices on each side, the center between
-them, and the top's port registers in the north strip. Releases 1.1 and
-1.1.1 keep it.*
+them, and the top's port registers in the north strip. Releases 1.1 to
+1.1.3 keep it.*
 
 Documents: the specification [doc/plan.rst](doc/plan.rst), the ports and
 ordering rules [doc/interface.rst](doc/interface.rst), the integration
@@ -24,26 +24,31 @@ datasheet [doc/integration.rst](doc/integration.rst), the design review
 
 ## Current release
 
-**Release 1.1.1 is commit `21a2c86`, signed off end to end by run R11.**
-It has the function and layouts of release 1.1: each index of an indexed
-access is a signed 16-bit offset, made as an ECO on release 1.0.1's routed
-slice, with the top and the center of release 1.0.1. Release 1.1.1 mends
-the hand-off: the kit check leaves out what no step loads, every power
-figure states its basis, and this README is short. R11 is `make signoff`
-on a clean clone of that commit with `build/` empty: the kit check, the
-rebuild of release 1.0.1 (equal to R6), the slice ECO (equal to R10), and
-`SIGNOFF PASS` at the slice ECO, the center and the top ECO and at the
-release bars, with `signoff/pending` empty (Minla-VLSU releases,
-Section 5). Later commits on main change only documents and run records.
+**Release 1.1.3 is commit `ef3958a`. Its figures are from run R12, `make
+signoff` of release 1.1.2 (commit `a7288e0`), from which it differs in
+documents only.** Both have the function and layouts of release 1.1: each
+index of an indexed access is a signed 16-bit offset, made as an ECO on
+release 1.0.1's routed slice, with the top and the center of release
+1.0.1. Release 1.1.2 holds the size check to the requirements' estimates
+(planned 19,000, 23,000 and 11,000 cells). Release 1.1.3 states at the
+ports the grant edges and load latency behind an access that replays, that
+configuration packets take no grant cycle, which grants of a store a reset
+keeps, `req_ready` across resets one edge apart, and the reset edges at
+every reset length. R12 is `make signoff` on a clean clone of `a7288e0`
+with `build/` empty: the kit check, the rebuild of release 1.0.1 (equal to
+R6), the slice ECO (equal to R10), and `SIGNOFF PASS` at the slice ECO,
+the center and the top ECO and at the release bars, with `signoff/pending`
+empty (Minla-VLSU releases, Sections 6 and 7). Later commits on main
+change only documents and run records.
 
 ## Targets
 
-Figures of release 1.1.1 are from R11. Partition figures are `signoff
+Figures of release 1.1.3 are from R12. Partition figures are `signoff
 run`'s on the extracted layouts; the top's are `signoff run`'s on the top
 ECO and flat timing across both levels (`scripts/own_checks.sh`). A
 release 1.0.1 figure (R6) is given only where it differs.
 
-| Target | Limit | Release 1.1.1 (R11) | Source |
+| Target | Limit | Release 1.1.3 (R12) | Source |
 |---|---|---|---|
 | Setup at SS (0.63 V, 100 C) | 943 ps | slice +64.4 ps (1.0.1: +134.1), center +10.2 ps, top +12.6 ps (1.0.1: +12.8); flat +10.2 ps | `signoff run`, flat timing |
 | Hold at SS and FF | 0 ps with 8 ps uncertainty | slice +6.0 ps (1.0.1: +6.5), center +4.7 ps, top +8.3 ps; flat +27.9 ps at SS, +4.7 ps at FF | `signoff run`, flat timing |
@@ -62,6 +67,7 @@ release 1.0.1 figure (R6) is given only where it differs.
 | Static IR drop | 3% per rail | slice 0.47%, center 0.66%, top 1.72% | `signoff run` |
 | Scan chains | at most 300 flip-flops | slice 18 chains of at most 265, center 16 of at most 174, top 16 of at most 226; every chain shifts | `scripts/own_checks.sh`, `scripts/scan_flush.sh` |
 | No control output unknown after reset | four-state simulation | passes at every level | `scripts/xcheck.sh` |
+| Synthesized cells | 1.5 times the planned 19,000, 23,000, 11,000 | slice 14,141 (ECO), center 22,988, top 8,604, buffers and ties aside | `signoff run` size check |
 | Placed cells | about 110,000 | 113,123: 4 × 17,197 (slice), 28,031 (center), 16,304 (top) (1.0.1: 112,927) | `signoff run` |
 
 Power basis: each power figure is the power check of `signoff run` on the
@@ -85,6 +91,8 @@ Section 8.3).
 | 1.0.1 | `bea178d` | R6 | a repeatable top from a clean build, clock tree path arcs in the views, run names in the hand-off manifest |
 | 1.1 | `7d7b85b` | R10 | signed 16-bit index offsets, by ECO on the slice; kit check and start check in `make signoff` |
 | 1.1.1 | `21a2c86` | R11 | same function and layouts as 1.1; kit check without what no step loads, power basis stated, short README, margin and power section |
+| 1.1.2 | `a7288e0` | R12 | same function and layouts; the planned sizes of the size check are the requirements' estimates |
+| 1.1.3 | `ef3958a` | R12 | documents only: grant edges and load latency, packets and grant cycles, what a reset keeps of a store, resets one edge apart, reset edges |
 
 ## Open
 
@@ -93,10 +101,11 @@ Section 8.3).
 - The arc check's 10 ps tolerance leaves 0.4 ps (R6); TT partition arcs are held to the tap report's mean only.
 - The DRT-1231 restart of the ECO router has not been exercised at the top.
 - That the colouring completion pairs every lane with one bank is not proven (undecided); the bench checks every access's routing.
+- No test checks the edge `L - 5` at which a reset cuts a store, nor `req_ready` across two resets one edge apart; both rules are stated from the pipeline's edges and the RTL (Minla-VLSU releases, Section 7).
 - SRAM timing and power rest on the macro's typical-only views.
 - Two center buffers drive no load; removing them would change the center's layout.
 - 1,128 and 192 unannotated drivers on another machine's build of release 1.0 were not classified.
-- Superseded top ECO runs with a `netlist` key are listed in the ECO record; `signoff` twice failed to start a mutant's bench script in CI (`prlimit: Text file busy`, on `6bb5a19` and `a8cf820`), and the rerun passed each time (releases record, Section 6).
+- Superseded top ECO runs with a `netlist` key are listed in the ECO record; `signoff` twice failed to start a mutant's bench script in CI (`prlimit: Text file busy`, on `6bb5a19` and `a8cf820`), and the rerun passed each time (Minla-VLSU releases, Section 8).
 
 `signoff/pending` is empty.
 
@@ -119,7 +128,7 @@ Section 8.3).
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: the checks of CI, ending with `N passed, N failed` |
 | `make test` | lint, unit benches, the top-level bench and the stream at replay depths 2 and 8 |
-| `make signoff` | release 1.1.1 end to end (`eco/signoff.sh`, about 4 h): kit check, release 1.0.1 rebuilt and held to R6's hashes, slice ECO, `signoff run` at the slice ECO, center and top ECO, power at SS, scan flush, four-state check, own checks, hand-off, and the release bars |
+| `make signoff` | the current release end to end (`eco/signoff.sh`, about 4 h): kit check, release 1.0.1 rebuilt and held to R6's hashes, slice ECO, `signoff run` at the slice ECO, center and top ECO, power at SS, scan flush, four-state check, own checks, hand-off, and the release bars |
 | `make signoff-1.0.1` | release 1.0.1 on its own, every level from RTL to GDS and its sign-off |
 | `make handoff` | hand-off views of every level in `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC) and their read-back check |
 | `make kit-check` | the kit, flow scripts and tools against `eco/kit.sha1` (`kit-check-bad`, `kit-check-unread` show it fail and pass) |
@@ -131,4 +140,4 @@ The ECO's own targets are listed in "Signed index offsets by ECO",
 Section 7. CI runs the function checks of every level and of both ECO
 configurations, the own simulations, the kit and margin checks, and the
 flow through global placement with early sign-off; its runs are listed in
-Minla-VLSU releases, Section 6.
+Minla-VLSU releases, Section 8.
