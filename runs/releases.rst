@@ -689,4 +689,6 @@ Commit       Result                            Wall time   Note
 ``c1d3b08``  passed                            755 s       the CI run of the landing of release 1.1.1
 ``ef3958a``  19 passed, 0 failed               732 s       beside R12's partitions; the limits files
                                                            with the estimates as planned sizes
+``ab9a252``  19 passed, 0 failed               619 s       alone on the machine; the records of
+                                                           releases 1.1.2 and 1.1.3
 ===========  ================================  ==========  ===========================================
